@@ -149,6 +149,7 @@ and answers OKAY.
    0x0050         TERM_SELECT  RW     [13:12] channel, [11:8] gain, [5:4] type, [3:0] lag
    0x0054         TERM_LOW     RO     [31:0] bits 31:0 of the selected term
    0x0058         TERM_HIGH    RO     [31:0] bits 47:32, sign-extended
+   0x005C         INFO         RO     [5:0] lanes per channel, [12:8] windows per set
    0x1000-0x17FC  COEF         RW     coefficient memory, section 3.2
    ============== ============ ====== ==========================================
 
@@ -185,6 +186,9 @@ corrector.
 of channel N, ``fit_failed[N]`` when a fit of that round failed, and
 ``block_dropped[N]`` when channel N dropped a block. ``irq`` is high
 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+``INFO`` gives the build's lane count, read from partition 0, and the
+number of windows in a set, 64 divided by the lane count.
 
 ``FIT_FAIL_N`` bit g is set when a fit of gain g of channel N fails and
 cleared when one succeeds. ``ROUNDS_N`` counts the rounds of channel N.
@@ -328,6 +332,7 @@ partition has one parameter, ``LANES`` (4, 8, 16 or 32; 16 as built).
    sts_ready              out   north  reset and clear sweeps have ended
    sts_set_done           out   north  one-cycle pulse: a set has ended and been drained
    sts_drop               out   north  one-cycle pulse: a block was dropped
+   sts_lanes[5:0]         out   north  the value of LANES, constant
    ====================== ===== ====== ==================================================
 
 6.1 Sample path
