@@ -1,0 +1,122 @@
+# =============================================================================
+# Makefile : synthesis, layout and views of Solano-IQC
+# =============================================================================
+
+include tools/flow.mk
+-include flow/*.mk
+
+BUILD     := build
+SHELL     := /bin/bash
+FILE_LIST := rtl/files.f
+RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null)
+
+# Content hash of a seed and a list of files; a stage reruns when it changes
+content_hash = $(firstword $(shell (echo $(1) $(2); cat $(2)) | sha256sum))
+
+.PHONY: synth-iqc_channel synth-solano_iqc place-iqc_channel abstract-iqc_channel picture-iqc_channel
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_COMMON := $(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) tools/flow.mk
+
+# Cell count summary with and without buffers and inverters
+define count_cells
+	$(call SYNTH_COUNT,$(1),$(2),$(3)) > $(3).log 2>&1
+	awk '/ cells$$/ { cells = $$1 } \
+	     / sg13g2_(buf|inv)_/ { buffers += $$1 } \
+	     / RM_IHPSG13_/ { macros += $$1 } \
+	     / sg13g2_s?df/ { flops += $$1 } \
+	     END { printf "%-10s %8s %8s %8s %8s %10s\n", "level", "cells", "no_buf", "flops", "macros", "buffers"; \
+	           printf "%-10s %8d %8d %8d %8d %10d\n", "$(1)", cells, cells - buffers, flops, macros, buffers }' \
+	     $(3) > $(4)
+endef
+
+CHANNEL_SYNTH_INPUTS := $(SYNTH_COMMON) constraints/iqc_channel_func.sdc constraints/iqc_channel_common.sdc
+CHANNEL_SYNTH_HASH   := $(call content_hash,synth,$(CHANNEL_SYNTH_INPUTS))
+CHANNEL_SYNTH_DIR    := $(BUILD)/synth/iqc_channel
+CHANNEL_SYNTH_STAMP  := $(CHANNEL_SYNTH_DIR)/stamp.$(CHANNEL_SYNTH_HASH)
+CHANNEL_NETLIST      := $(CHANNEL_SYNTH_DIR)/iqc_channel.v
+
+synth-iqc_channel: $(CHANNEL_SYNTH_STAMP)
+
+$(CHANNEL_SYNTH_STAMP):
+	mkdir -p $(CHANNEL_SYNTH_DIR)
+	rm -f $(CHANNEL_SYNTH_DIR)/stamp.*
+	$(call SYNTH_RUN,iqc_channel,constraints/iqc_channel_func.sdc,$(FILE_LIST),$(CHANNEL_SYNTH_DIR)) \
+	  > $(CHANNEL_SYNTH_DIR)/synth.log 2>&1
+	$(call count_cells,iqc_channel,$(CHANNEL_NETLIST),$(CHANNEL_SYNTH_DIR)/cells.rpt,$(CHANNEL_SYNTH_DIR)/counts.rpt)
+	cat $(CHANNEL_SYNTH_DIR)/counts.rpt
+	touch $@
+
+TOP_SYNTH_INPUTS := $(SYNTH_COMMON) constraints/solano_iqc_func.sdc constraints/solano_iqc_common.sdc
+TOP_SYNTH_HASH   := $(call content_hash,synth,$(TOP_SYNTH_INPUTS))
+TOP_SYNTH_DIR    := $(BUILD)/synth/solano_iqc
+TOP_SYNTH_STAMP  := $(TOP_SYNTH_DIR)/stamp.$(TOP_SYNTH_HASH)
+TOP_NETLIST      := $(TOP_SYNTH_DIR)/solano_iqc.v
+
+synth-solano_iqc: $(TOP_SYNTH_STAMP)
+
+$(TOP_SYNTH_STAMP):
+	mkdir -p $(TOP_SYNTH_DIR)
+	rm -f $(TOP_SYNTH_DIR)/stamp.*
+	$(call SYNTH_RUN,solano_iqc,constraints/solano_iqc_func.sdc,$(FILE_LIST),$(TOP_SYNTH_DIR),iqc_channel) \
+	  > $(TOP_SYNTH_DIR)/synth.log 2>&1
+	$(call count_cells,solano_iqc,$(TOP_NETLIST),$(TOP_SYNTH_DIR)/cells.rpt,$(TOP_SYNTH_DIR)/counts.rpt)
+	cat $(TOP_SYNTH_DIR)/counts.rpt
+	touch $@
+
+# =============================================================================
+# Partition layout
+# =============================================================================
+
+CHANNEL_DIR     := $(BUILD)/iqc_channel
+CHANNEL_COMMON  := flow/iqc_channel/settings.tcl $(wildcard flow/common/*.tcl) \
+                   constraints/iqc_channel_func.sdc constraints/iqc_channel_common.sdc \
+                   $(wildcard tools/hooks/*.tcl) tools/flow.mk
+CHANNEL_STAGES  := floorplan scan_swap pdn place scan_stitch detail_place
+
+# One stamp per stage, named by the hash of its inputs and of the stage before
+define channel_stage
+CHANNEL_$(1)_HASH  := $$(call content_hash,$(1) $(3),flow/iqc_channel/$(1).tcl $(CHANNEL_COMMON))
+CHANNEL_$(1)_STAMP := $(CHANNEL_DIR)/$(1).stamp.$$(CHANNEL_$(1)_HASH)
+
+$$(CHANNEL_$(1)_STAMP): $(2)
+	mkdir -p $(CHANNEL_DIR)/logs $(CHANNEL_DIR)/reports
+	rm -f $(CHANNEL_DIR)/$(1).stamp.*
+	BUILD_DIR=$(CHANNEL_DIR) NETLIST=$(CHANNEL_NETLIST) \
+	  $$(call PNR_RUN,flow/iqc_channel/$(1).tcl,$(CHANNEL_DIR)/logs/$(1).log)
+	touch $$@
+endef
+
+$(eval $(call channel_stage,floorplan,$(CHANNEL_SYNTH_STAMP),$(CHANNEL_SYNTH_HASH)))
+$(eval $(call channel_stage,scan_swap,$(CHANNEL_floorplan_STAMP),$(CHANNEL_floorplan_HASH)))
+$(eval $(call channel_stage,pdn,$(CHANNEL_scan_swap_STAMP),$(CHANNEL_scan_swap_HASH)))
+$(eval $(call channel_stage,place,$(CHANNEL_pdn_STAMP),$(CHANNEL_pdn_HASH)))
+$(eval $(call channel_stage,scan_stitch,$(CHANNEL_place_STAMP),$(CHANNEL_place_HASH)))
+$(eval $(call channel_stage,detail_place,$(CHANNEL_scan_stitch_STAMP),$(CHANNEL_scan_stitch_HASH)))
+
+place-iqc_channel: $(CHANNEL_detail_place_STAMP)
+
+# Picture of the placed partition
+picture-iqc_channel: $(CHANNEL_detail_place_STAMP)
+	BUILD_DIR=$(CHANNEL_DIR) $(call PICTURE_RUN,flow/iqc_channel/picture.tcl,$(CHANNEL_DIR)/logs/picture.log)
+
+# =============================================================================
+# Partition abstract: LEF once, Liberty in one session per corner
+# =============================================================================
+
+CHANNEL_ABSTRACT_HASH  := $(call content_hash,abstract $(CHANNEL_detail_place_HASH),flow/iqc_channel/abstract.tcl $(CHANNEL_COMMON))
+CHANNEL_ABSTRACT_STAMP := $(CHANNEL_DIR)/abstract.stamp.$(CHANNEL_ABSTRACT_HASH)
+
+abstract-iqc_channel: $(CHANNEL_ABSTRACT_STAMP)
+
+$(CHANNEL_ABSTRACT_STAMP): $(CHANNEL_detail_place_STAMP)
+	mkdir -p $(CHANNEL_DIR)/abstract
+	rm -f $(CHANNEL_DIR)/abstract.stamp.*
+	for corner in slow typ fast; do \
+	  BUILD_DIR=$(CHANNEL_DIR) CORNER=$$corner \
+	    $(call PNR_RUN,flow/iqc_channel/abstract.tcl,$(CHANNEL_DIR)/logs/abstract_$$corner.log) || exit 1; \
+	done
+	touch $@

@@ -1,0 +1,23 @@
+# =============================================================================
+# solano_iqc_func.sdc : top-level constraints, functional mode
+# =============================================================================
+
+create_clock -name clk -period 6.400 [get_ports clk]
+
+# The register clock is the core clock divided by 2, rising edges aligned
+create_generated_clock -name axi_aclk -source [get_ports clk] -divide_by 2 [get_ports axi_aclk]
+
+set_clock_uncertainty -setup 0.200 [get_clocks {clk axi_aclk}]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk axi_aclk}]
+
+# Functional mode: scan test off
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode: no shift
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan ports carry no data in this mode; they take the sample budget.
+set scan_port_delay  2.6
+set reset_port_delay 3.0
+
+source constraints/solano_iqc_common.sdc

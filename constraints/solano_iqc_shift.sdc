@@ -1,0 +1,24 @@
+# =============================================================================
+# solano_iqc_shift.sdc : top-level constraints, scan shift
+# =============================================================================
+
+create_clock -name clk -period 40.000 [get_ports clk]
+
+# In shift the register clock has the core clock's waveform
+create_generated_clock -name axi_aclk -source [get_ports clk] -divide_by 1 [get_ports axi_aclk]
+
+set_clock_uncertainty -setup 0.200 [get_clocks {clk axi_aclk}]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk axi_aclk}]
+
+# Shift mode: scan test on
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift mode: every flop shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# In test mode the synchronizers are bypassed, so the reset ports reach
+# every flop's reset pin directly and need the longer bound.
+set scan_port_delay  8.0
+set reset_port_delay 20.0
+
+source constraints/solano_iqc_common.sdc

@@ -1,0 +1,62 @@
+# =============================================================================
+# reports.tcl : timing and utilization reports of a stage
+# =============================================================================
+
+proc write_placed_reports {report_dir stage} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  # Utilization over row area; banks, halos and blockages hold no rows
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  set cell_area 0.0
+  set cell_count 0
+  set buffer_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cell_count
+    if {[string match "sg13g2_buf_*" [$master getName]] || [string match "sg13g2_inv_*" [$master getName]]} {
+      incr buffer_count
+    }
+  }
+
+  set stream [open $report_dir/${stage}_utilization.rpt w]
+  puts $stream [format "%-24s %14.1f" "row area (um2)" $row_area]
+  puts $stream [format "%-24s %14.1f" "cell area (um2)" $cell_area]
+  puts $stream [format "%-24s %14.1f" "utilization (%)" [expr {100.0 * $cell_area / $row_area}]]
+  puts $stream [format "%-24s %14d" "cells" $cell_count]
+  puts $stream [format "%-24s %14d" "buffers and inverters" $buffer_count]
+  close $stream
+
+  with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+  }
+  set stream [open $report_dir/${stage}_summary.rpt w]
+  puts $stream $summary
+  close $stream
+
+  with_output_to_variable paths {
+    report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+  }
+  set stream [open $report_dir/${stage}_setup_paths.rpt w]
+  puts $stream $paths
+  close $stream
+
+  with_output_to_variable checks {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set stream [open $report_dir/${stage}_electrical.rpt w]
+  puts $stream $checks
+  close $stream
+
+  puts "$stage: [string trim $summary]"
+  puts "$stage: utilization [format %.1f [expr {100.0 * $cell_area / $row_area}]]% of [format %.0f $row_area] um2 of rows, $cell_count cells"
+}

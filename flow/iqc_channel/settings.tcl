@@ -1,0 +1,61 @@
+# =============================================================================
+# settings.tcl : partition sizes, margins and stage settings
+# =============================================================================
+
+source flow/common/hooks.tcl
+
+set design        iqc_channel
+set sram_macros   {RM_IHPSG13_1P_256x48_c2_bm_bist}
+set build_dir     $::env(BUILD_DIR)
+set report_dir    $build_dir/reports
+set sdc_file      constraints/iqc_channel_func.sdc
+file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline in um; width on the site grid, core height a whole number of rows
+set die_width          2380.32
+set die_height         597.24
+set core_margin_x      2.40
+set core_margin_y      3.78
+
+# Bank block: 2x2 at the east end, pin edges facing the band between pairs
+set bank_east_gap      100.0
+set bank_pair_gap      20.0
+set bank_halo_x        10.0
+set bank_halo_y        12.0
+
+# Pin layers and the north-edge windows (x in um from the west edge)
+set pin_layer_hor      Metal3
+set pin_layer_ver      Metal4
+set north_west_window  {20 420}
+set north_clock_window {980 1060}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width         0.44
+set strap_tm1_width    4.0
+set strap_tm1_pitch    90.0
+set strap_tm1_offset   20.0
+set macro_m5_width     2.0
+set macro_m5_pitch     18.9
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains        8
+set scan_max_length    1000
+set scan_column_width  20.0
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density      0.70
+set place_threads      $::env(PLACE_THREADS)
+set utilization_target 0.62
