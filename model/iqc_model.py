@@ -525,7 +525,8 @@ def probe_rejection_float(receiver, a, h, frequency=1 / 8, n=4096):
 
 class _ScalarEstimator:
     # Sample-by-sample restatement of the estimation rules, kept apart from
-    # the vector model above so that the two check each other.
+    # the vector model above so that the two check each other. It spells
+    # its numbers out rather than sharing the constants above.
 
     def __init__(self, lanes, window_log2):
         self.lanes = lanes
@@ -559,7 +560,7 @@ class _ScalarEstimator:
         self.line_q = [rq] + self.line_q[:-1]
         if gain != self.previous:
             self._flush()
-            self.holdoff = HOLDOFF
+            self.holdoff = 15
         self.previous = gain
         if self.block is None:
             self.block = {"gain": gain, "count": 0, "sums": [0] * self.lanes}
@@ -574,7 +575,7 @@ class _ScalarEstimator:
                 older = (self.line_i, self.line_q, self.line_q, self.line_i)[kind][lag]
                 self.block["sums"][lane] += newest * older
         self.position += 1
-        if self.position % BLOCK == 0:
+        if self.position % 1024 == 0:
             self._flush()
         if self.position == self.length:
             self.position = 0
@@ -683,10 +684,36 @@ def selftest():
     return failed == 0
 
 
+# =============================================================================
+# Noisy tones on a balanced receiver
+# =============================================================================
+
+def tone_sweep(window_log2=16, seeds=20):
+    # A tone only fixes the correction at its own frequency, so a fit that
+    # passes is judged by the image rejection it leaves at +fs/8.
+    print("window_log2 %d, %d tones each, amplitude 1200, balanced receiver" % (window_log2, seeds))
+    for noise in (30.0, 60.0, 100.0, 200.0):
+        rejections = []
+        for seed in range(seeds):
+            rng = np.random.default_rng(seed)
+            frequency = rng.uniform(-0.45, 0.45)
+            tone = tone_signal(rng, 4 << window_log2, 1200.0, frequency, noise)
+            result = _learn(Receiver(), tone, window_log2=window_log2, threshold=512)
+            if result.status == STATUS_PASS:
+                rejections.append(probe_rejection(Receiver(), result.a_fixed, result.h_fixed))
+        text = " ".join("%.0f" % x for x in sorted(rejections))
+        print("SNR %2.0f dB: %2d of %d fits pass, image rejection at +fs/8 after: %s" %
+              (20 * math.log10(1200 / noise), len(rejections), seeds, text or "-"))
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--tone-sweep", action="store_true")
     arguments = parser.parse_args()
     if arguments.selftest:
         sys.exit(0 if selftest() else 1)
+    if arguments.tone_sweep:
+        tone_sweep()
+        sys.exit(0)
     parser.print_help()
