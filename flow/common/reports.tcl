@@ -2,7 +2,7 @@
 # reports.tcl : timing and utilization reports of a stage
 # =============================================================================
 
-proc write_placed_reports {report_dir stage} {
+proc write_placed_reports {report_dir stage unit_patterns source_patterns} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
@@ -48,6 +48,46 @@ proc write_placed_reports {report_dir stage} {
   }
   set stream [open $report_dir/${stage}_setup_paths.rpt w]
   puts $stream $paths
+  close $stream
+
+  # Worst path of each unit, by endpoint or by the banks' pins
+  set units {}
+  set registers {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {![string match "*/D" $name]} continue
+    foreach {unit pattern} $unit_patterns {
+      if {[string match $pattern $name]} {
+        dict lappend registers $unit $pin
+        break
+      }
+    }
+  }
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend banks [get_cells [$inst getName]]
+    }
+  }
+  with_output_to_variable by_unit {
+    puts "unit: SRAM read (from the banks)"
+    report_checks -path_delay max -from $banks -format end -group_path_count 3
+    puts "unit: SRAM address and data (into the banks)"
+    report_checks -path_delay max -to $banks -format end -group_path_count 3
+    puts "unit: output ports"
+    report_checks -path_delay max -to [all_outputs] -format end -group_path_count 3
+    foreach {unit pattern} $source_patterns {
+      set sources [lsearch -all -inline -glob [lmap cell [get_cells *] {get_full_name $cell}] $pattern]
+      puts "unit: $unit"
+      report_checks -path_delay max -from [get_cells $sources] -format end -group_path_count 3
+    }
+    dict for {unit pins} $registers {
+      puts "unit: $unit"
+      report_checks -path_delay max -to $pins -format end -group_path_count 3
+    }
+  }
+  set stream [open $report_dir/${stage}_units.rpt w]
+  puts $stream $by_unit
   close $stream
 
   with_output_to_variable checks {

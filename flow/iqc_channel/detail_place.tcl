@@ -12,12 +12,22 @@ read_sdc $sdc_file
 source flow/common/place_setup.tcl
 
 # -----------------------------------------------------------------------------
-# Repair and legalize
+# Repair
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design
 source_hook detail_place
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+source flow/iqc_channel/spares.tcl
+
+# -----------------------------------------------------------------------------
+# Legalize
+# -----------------------------------------------------------------------------
 
 detailed_placement
 optimize_mirroring
@@ -29,7 +39,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source flow/common/reports.tcl
-write_placed_reports $report_dir placed
+write_placed_reports $report_dir placed $unit_patterns $source_patterns
 
 write_db  $build_dir/6_placed.odb
 write_def $build_dir/6_placed.def

@@ -59,3 +59,24 @@ set scan_column_width  20.0
 set place_density      0.70
 set place_threads      $::env(PLACE_THREADS)
 set utilization_target 0.62
+
+# Units of the path report, by the name of their registers
+set unit_patterns {
+  input       u_input.*
+  lag_line    u_lag_line.*
+  lanes       g_lane*
+  window      u_window_control.*
+  banks       u_bank_control.*
+  corrector   u_corrector.*
+}
+set source_patterns {
+  lag_line_fanout u_lag_line.*
+}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+set spare_grid_pitch   190.0
+set spare_edge_pitch   120.0
+set spare_cells        {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_inv_4 sg13g2_buf_4 sg13g2_sdfrbpq_1}

@@ -1,0 +1,15 @@
+# =============================================================================
+# global_place.tcl : first global placement, for scan stitching
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_stage 2_pdn
+set_thread_count $threads
+set_routing_layers -signal Metal2-TopMetal1
+
+# Wire length alone is enough to order the chains by location; the timed
+# placement follows once they are stitched.
+global_placement -density [place_density] -skip_io
+
+write_stage 3_1_global_place

@@ -1,0 +1,28 @@
+# =============================================================================
+# picture.tcl : layout picture of a stage from its DEF
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set stage [setting PICTURE_STAGE 3_place]
+set image [setting PICTURE_FILE $report_dir/$stage.png]
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $sram_dir/lef/$sram.lef
+}
+read_lef [partition_view iqc_channel*.lef]
+read_def $build_dir/$stage.def
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Misc/Regions" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Rows" visible true
+save_image -resolution 1.5 $image

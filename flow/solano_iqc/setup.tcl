@@ -1,0 +1,136 @@
+# =============================================================================
+# setup.tcl : paths, libraries and stage checkpoints of the top
+# =============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_dir     [setting SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set build_dir    [setting TOP_BUILD_DIR build/solano_iqc]
+set abstract_dir [setting ABSTRACT_DIR build/iqc_channel/abstract]
+set netlist      [setting TOP_NETLIST build/synth/solano_iqc.v]
+set sdc_file     [setting TOP_SDC constraints/solano_iqc_func.sdc]
+set threads      [setting PLACE_THREADS 8]
+
+set report_dir $build_dir/reports
+file mkdir $build_dir $report_dir
+
+set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# Partition abstract
+# The abstract folder holds one LEF and one Liberty view a corner; the top
+# is placed and timed at the slow corner only.
+proc partition_view {pattern} {
+  set files [glob -nocomplain -directory $::abstract_dir $pattern]
+  if {[llength $files] != 1} {
+    error "expected one $pattern in $::abstract_dir, found [llength $files]"
+  }
+  return [lindex $files 0]
+}
+
+proc read_libraries {} {
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+  foreach sram $::srams {
+    read_lef $::sram_dir/lef/$sram.lef
+  }
+  read_lef [partition_view iqc_channel*.lef]
+
+  read_liberty $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach sram $::srams {
+    read_liberty $::sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  }
+  read_liberty [partition_view iqc_channel*slow*.lib]
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Supply nets and pins
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# Scan twins of the kit's flops
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
+}
+
+proc insts_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  set named {}
+  foreach inst $found {
+    lappend named [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+}
+
+# Placement density
+# The side margins hold little beyond the boundary registers, so the band
+# carries most of the cells: its own fill sets the target.
+proc place_density {} {
+  set block [ord::get_db_block]
+  set band_bottom 1e12
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set band_rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_bottom} {
+      set band_rows [expr {$band_rows + [um [$box dx]] * [um [$box dy]]}]
+    }
+  }
+  set band_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$inst getGroup] eq "NULL"} {
+      set band_cells [expr {$band_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set density [expr {min(0.92, max(0.60, $band_cells / $band_rows + 0.08))}]
+  puts [format "place density %.2f (band rows %.0f um2, cells outside the margins %.0f um2)" $density $band_rows $band_cells]
+  return $density
+}
