@@ -68,9 +68,10 @@ foreach pair {north south} {
   }
 }
 
-# One tie-low cell holds every input of its cluster, the spare flop's clock
-# and reset included, so the flop stays out of the clock tree and the chains.
+# One tie-low cell holds every input of its cluster. The spare flop hangs on
+# the clock, so that timing sees no unclocked register, and is held in reset.
 set tie_master [$db findMaster sg13g2_tielo]
+set clock_net  [[$block findBTerm clk] getNet]
 set spare_count 0
 foreach site $sites {
   lassign $site x y
@@ -82,7 +83,9 @@ foreach site $sites {
   foreach cell $spare_cells {
     set inst [odb::dbInst_create $block [$db findMaster $cell] ${cluster}_[string range $cell 7 end]]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      if {[$iterm isClocked]} {
+        $iterm connect $clock_net
+      } elseif {[$iterm isInputSignal]} {
         $iterm connect $tie_net
       }
     }

@@ -12,9 +12,9 @@ estimate_parasitics -placement
 set fields {slew cap fanout input_pins}
 
 proc report_to {file args} {
-  set channel [open $::report_dir/$file w]
-  puts $channel [sta::capture_output {*}$args]
-  close $channel
+  sta::redirect_file_begin $::report_dir/$file
+  {*}$args
+  sta::redirect_file_end
 }
 
 # Paths by kind
