@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_libraries
+read_libraries 1
 read_verilog $netlist
 link_design solano_iqc
 read_sdc $sdc_file
@@ -85,7 +85,7 @@ set die_height  [expr {$band_y + $band_depth}]
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
-source $platform_dir/make_tracks.tcl
+source flow/common/tracks.tcl
 
 # =============================================================================
 # Partitions, north to south

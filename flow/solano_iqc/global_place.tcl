@@ -5,8 +5,10 @@
 source [file dirname [info script]]/setup.tcl
 
 read_stage 2_pdn
-set_thread_count $threads
-set_routing_layers -signal Metal2-TopMetal1
+source flow/common/place_setup.tcl
+
+# The top routes up to TopMetal1.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Wire length alone is enough to order the chains by location; the timed
 # placement follows once they are stitched.

@@ -5,9 +5,10 @@
 source [file dirname [info script]]/setup.tcl
 
 read_stage 3_2_scan_stitch
-set_thread_count $threads
-set_routing_layers -signal Metal2-TopMetal1
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
+source flow/common/place_setup.tcl
+
+# The top routes up to TopMetal1.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # =============================================================================
 # Placement

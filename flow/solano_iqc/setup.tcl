@@ -2,6 +2,8 @@
 # setup.tcl : paths, libraries and stage checkpoints of the top
 # =============================================================================
 
+source flow/common/hooks.tcl
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -9,22 +11,18 @@ proc setting {name default} {
   return $default
 }
 
-set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
-set sram_dir     [setting SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set design       solano_iqc
+set sram_macros  {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set build_dir    [setting TOP_BUILD_DIR build/solano_iqc]
 set abstract_dir [setting ABSTRACT_DIR build/iqc_channel/abstract]
-set netlist      [setting TOP_NETLIST build/synth/solano_iqc.v]
+set netlist      [setting TOP_NETLIST build/synth/solano_iqc/solano_iqc.v]
 set sdc_file     [setting TOP_SDC constraints/solano_iqc_func.sdc]
-set threads      [setting PLACE_THREADS 8]
-
-set report_dir $build_dir/reports
+set report_dir   $build_dir/reports
+set stage_start  [clock milliseconds]
 file mkdir $build_dir $report_dir
 
-set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-
-# Partition abstract
-# The abstract folder holds one LEF and one Liberty view a corner; the top
-# is placed and timed at the slow corner only.
+# Partition abstract: one LEF, and one Liberty view a corner. The top is
+# placed and timed at the slow corner only.
 proc partition_view {pattern} {
   set files [glob -nocomplain -directory $::abstract_dir $pattern]
   if {[llength $files] != 1} {
@@ -33,31 +31,29 @@ proc partition_view {pattern} {
   return [lindex $files 0]
 }
 
-proc read_libraries {} {
-  read_lef $::platform_dir/lef/sg13g2_tech.lef
-  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
-  foreach sram $::srams {
-    read_lef $::sram_dir/lef/$sram.lef
-  }
-  read_lef [partition_view iqc_channel*.lef]
-
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach sram $::srams {
-    read_liberty $::sram_dir/lib/${sram}_slow_1p08V_125C.lib
+proc read_libraries {physical} {
+  set ::read_physical $physical
+  uplevel #0 source flow/common/libraries.tcl
+  if {$physical} {
+    read_lef [partition_view iqc_channel*.lef]
   }
   read_liberty [partition_view iqc_channel*slow*.lib]
 }
 
 proc read_stage {name} {
-  read_libraries
+  read_libraries 0
   read_db $::build_dir/$name.odb
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  source flow/common/rc.tcl
 }
 
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  set times [open $::report_dir/stage_times.rpt a]
+  puts $times [format "%-20s %8.1f s" $name $seconds]
+  close $times
 }
 
 # Supply nets and pins
