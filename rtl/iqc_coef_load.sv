@@ -24,9 +24,19 @@ module iqc_coef_load (
     logic [3:0]  send_index;
     logic        sending;
     logic        send_now;
+    logic [15:0] send_data;
 
     // Coefficient 4w+k comes from word w, so it may go once that word has landed
     assign send_now = sending && (send_index != 4'd9) && ({1'b0, send_index[3:2]} < {1'b0, landed});
+
+    always_comb begin
+        send_data = buffer[8];
+        for (int k = 0; k < 8; k++) begin
+            if (send_index == 4'(k)) begin
+                send_data = buffer[k];
+            end
+        end
+    end
 
     // Landing buffer
     always_ff @(posedge clk or negedge rst_n) begin
@@ -35,14 +45,23 @@ module iqc_coef_load (
                 buffer[k] <= '0;
             end
         end else if (land_valid) begin
-            if (land_word == 2'd2) begin
-                buffer[8] <= land_data0[15:0];
-            end else begin
-                buffer[4*land_word + 0] <= land_data0[15:0];
-                buffer[4*land_word + 1] <= land_data0[31:16];
-                buffer[4*land_word + 2] <= land_data1[15:0];
-                buffer[4*land_word + 3] <= land_data1[31:16];
-            end
+            case (land_word)
+                2'd0: begin
+                    buffer[0] <= land_data0[15:0];
+                    buffer[1] <= land_data0[31:16];
+                    buffer[2] <= land_data1[15:0];
+                    buffer[3] <= land_data1[31:16];
+                end
+                2'd1: begin
+                    buffer[4] <= land_data0[15:0];
+                    buffer[5] <= land_data0[31:16];
+                    buffer[6] <= land_data1[15:0];
+                    buffer[7] <= land_data1[31:16];
+                end
+                default: begin
+                    buffer[8] <= land_data0[15:0];
+                end
+            endcase
         end
     end
 
@@ -62,7 +81,7 @@ module iqc_coef_load (
             coef_commit <= 1'b0;
             if (send_now) begin
                 coef_index <= send_index;
-                coef_data  <= buffer[send_index];
+                coef_data  <= send_data;
             end
 
             if (land_valid && (land_word == 2'd0)) begin

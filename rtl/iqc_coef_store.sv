@@ -79,6 +79,7 @@ module iqc_coef_store (
     logic        tag_macro   [3];
 
     // Arbitration
+    logic [3:0]  burst_seen;
     logic [3:0]  eligible;
     logic        start_found;
     logic [1:0]  start_channel;
@@ -92,7 +93,9 @@ module iqc_coef_store (
     logic        serve_solver;
     logic        serve_host;
 
-    assign eligible = pending & ~solver_burst;
+    // The burst is taken a cycle late to keep it off the path to solver_write_ready. A fetch
+    // that starts as a burst begins still holds back that channel's writes until its reads end.
+    assign eligible = pending & ~burst_seen;
 
     always_comb begin
         start_found   = 1'b0;
@@ -133,7 +136,9 @@ module iqc_coef_store (
             active_gain    <= 4'd0;
             last_channel   <= 2'd3;
             last_host      <= 1'b0;
+            burst_seen     <= 4'h0;
         end else begin
+            burst_seen <= solver_burst;
             if (sweep_active) begin
                 sweep_address <= sweep_address + 8'd1;
                 if (sweep_address == 8'hff) begin
@@ -272,7 +277,7 @@ module iqc_coef_store (
             tag_fetch[0]   <= fetch_read;
             tag_channel[0] <= read_channel;
             tag_word[0]    <= read_word;
-            tag_host[0]    <= serve_host && !fetch_read && !serve_solver && !sweep_active && !host_write;
+            tag_host[0]    <= serve_host && !host_write;
             tag_macro[0]   <= host_macro;
             for (int s = 1; s < 3; s++) begin
                 tag_fetch[s]   <= tag_fetch[s-1];

@@ -33,14 +33,14 @@ module iqc_core_regs (
     output logic         cfg_decay,
 
     // Partition and solver events
-    input  logic [3:0]   sts_drop,
-    input  logic         fit_done,
-    input  logic [1:0]   fit_channel,
-    input  logic [3:0]   fit_gain,
-    input  logic         fit_failed,
-    input  logic         round_done,
-    input  logic [1:0]   round_channel,
-    input  logic         round_failed,
+    input  logic [3:0]   sts_drop_in,
+    input  logic         fit_done_in,
+    input  logic [1:0]   fit_channel_in,
+    input  logic [3:0]   fit_gain_in,
+    input  logic         fit_failed_in,
+    input  logic         round_done_in,
+    input  logic [1:0]   round_channel_in,
+    input  logic         round_failed_in,
     input  logic [3:0]   solver_pending,
     input  logic         solver_busy,
 
@@ -338,6 +338,38 @@ module iqc_core_regs (
             end else begin
                 clear_busy <= !(&sts_ready);
             end
+        end
+    end
+
+    // Event register
+    logic [3:0]   sts_drop;
+    logic         fit_done;
+    logic [1:0]   fit_channel;
+    logic [3:0]   fit_gain;
+    logic         fit_failed;
+    logic         round_done;
+    logic [1:0]   round_channel;
+    logic         round_failed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sts_drop      <= '0;
+            fit_done      <= 1'b0;
+            fit_channel   <= '0;
+            fit_gain      <= '0;
+            fit_failed    <= 1'b0;
+            round_done    <= 1'b0;
+            round_channel <= '0;
+            round_failed  <= 1'b0;
+        end else begin
+            sts_drop      <= sts_drop_in;
+            fit_done      <= fit_done_in;
+            fit_channel   <= fit_channel_in;
+            fit_gain      <= fit_gain_in;
+            fit_failed    <= fit_failed_in;
+            round_done    <= round_done_in;
+            round_channel <= round_channel_in;
+            round_failed  <= round_failed_in;
         end
     end
 
