@@ -10,6 +10,9 @@ SHELL     := /bin/bash
 FILE_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null)
 
+# Wall time and peak memory of a step
+STAGE_TIME := /usr/bin/time -f "%e s %M KB"
+
 # Content hash of a seed and a list of files; a stage reruns when it changes
 content_hash = $(firstword $(shell (echo $(1) $(2); cat $(2)) | sha256sum))
 
@@ -44,7 +47,7 @@ synth-iqc_channel: $(CHANNEL_SYNTH_STAMP)
 $(CHANNEL_SYNTH_STAMP):
 	mkdir -p $(CHANNEL_SYNTH_DIR)
 	rm -f $(CHANNEL_SYNTH_DIR)/stamp.*
-	$(call SYNTH_RUN,iqc_channel,constraints/iqc_channel_func.sdc,$(FILE_LIST),$(CHANNEL_SYNTH_DIR)) \
+	$(STAGE_TIME) -o $(CHANNEL_SYNTH_DIR)/synth.time $(call SYNTH_RUN,iqc_channel,constraints/iqc_channel_func.sdc,$(FILE_LIST),$(CHANNEL_SYNTH_DIR)) \
 	  > $(CHANNEL_SYNTH_DIR)/synth.log 2>&1
 	$(call count_cells,iqc_channel,$(CHANNEL_NETLIST),$(CHANNEL_SYNTH_DIR)/cells.rpt,$(CHANNEL_SYNTH_DIR)/counts.rpt)
 	cat $(CHANNEL_SYNTH_DIR)/counts.rpt
@@ -61,7 +64,7 @@ synth-solano_iqc: $(TOP_SYNTH_STAMP)
 $(TOP_SYNTH_STAMP):
 	mkdir -p $(TOP_SYNTH_DIR)
 	rm -f $(TOP_SYNTH_DIR)/stamp.*
-	$(call SYNTH_RUN,solano_iqc,constraints/solano_iqc_func.sdc,$(FILE_LIST),$(TOP_SYNTH_DIR),iqc_channel) \
+	$(STAGE_TIME) -o $(TOP_SYNTH_DIR)/synth.time $(call SYNTH_RUN,solano_iqc,constraints/solano_iqc_func.sdc,$(FILE_LIST),$(TOP_SYNTH_DIR),iqc_channel) \
 	  > $(TOP_SYNTH_DIR)/synth.log 2>&1
 	$(call count_cells,solano_iqc,$(TOP_NETLIST),$(TOP_SYNTH_DIR)/cells.rpt,$(TOP_SYNTH_DIR)/counts.rpt)
 	cat $(TOP_SYNTH_DIR)/counts.rpt
@@ -85,7 +88,7 @@ CHANNEL_$(1)_STAMP := $(CHANNEL_DIR)/$(1).stamp.$$(CHANNEL_$(1)_HASH)
 $$(CHANNEL_$(1)_STAMP): $(2)
 	mkdir -p $(CHANNEL_DIR)/logs $(CHANNEL_DIR)/reports
 	rm -f $(CHANNEL_DIR)/$(1).stamp.*
-	BUILD_DIR=$(CHANNEL_DIR) NETLIST=$(CHANNEL_NETLIST) \
+	BUILD_DIR=$(CHANNEL_DIR) NETLIST=$(CHANNEL_NETLIST) $(STAGE_TIME) -o $(CHANNEL_DIR)/logs/$(1).time \
 	  $$(call PNR_RUN,flow/iqc_channel/$(1).tcl,$(CHANNEL_DIR)/logs/$(1).log)
 	touch $$@
 endef
