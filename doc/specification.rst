@@ -7,8 +7,69 @@
 Solano-IQC specification
 ========================
 
-.. Draft. Sections 3 and 4 fix the estimation and fitting rules that the
-   RTL, the reference model and the testbench share.
+1 Design
+========
+
+Solano-IQC estimates and corrects the IQ imbalance of the four receive
+chains of a zero-IF wideband transceiver. It is built on IHP SG13G2 at a
+core clock of 156.25 MHz. Every channel passes through a two-path corrector
+at full rate, which rebuilds Q from scaled Q and an 8-tap filter on I.
+Beside the corrector, multiply-accumulate lanes build correlation terms of
+the channel's own samples, and a shared FP32 solver turns them into the
+nine coefficients of each channel and AGC gain state. Sections 3 and 4 fix
+the estimation and fitting rules that the RTL, the reference model and the
+testbench share. What is seen at the ports and registers is given in the
+Solano-IQC interface, which this document completes.
+
+The hierarchy has two levels. The top level ``solano_iqc`` holds the
+register interface, the solver, the coefficient store and the boundary
+registers. Four copies of the hardened partition ``iqc_channel``
+(``u_channel0`` to ``u_channel3``, channel 0 north-most) hold the estimator
+front end, the correlation banks and the corrector. The partition has one
+sizing parameter, ``LANES`` (4, 8, 16 or 32, built with 16), which is set
+in its own module and never overridden at the top.
+
+2 Units
+=======
+
+The units and their first size estimates at LANES = 16 are listed below.
+Every SRAM, clock gate and synchronizer sits behind a wrapper of its own.
+
+.. table:: Units and cell estimates
+
+   ============= ==================== ================================================ ===================== ===========
+   Level         Unit                 Function                                         Memory                Cells
+   ============= ==================== ================================================ ===================== ===========
+   iqc_channel   iqc_channel_input    input register, rounding to 10 bits,             \                     600
+                                      gain-change detect
+   iqc_channel   iqc_lag_line         16-deep line of rounded I and Q                  \                     800
+   iqc_channel   iqc_lane (x LANES)   term select, 10x10 multiply in 2 stages,         \                     16 x 1,000
+                                      block accumulator, flush register
+   iqc_channel   iqc_window_control   block and window counters, lane map,             \                     2,500
+                                      per-(window, gain) counts
+   iqc_channel   iqc_bank_control     drain, snapshot readout with halving,            4 x 256x48            2,500
+                                      clear sweep
+   iqc_channel   iqc_corrector        shadow and active sets, I delay line,            \                     6,500
+                                      9 multiplies, sum, round, saturate
+   solano_iqc    iqc_boundary_regs    top input and output registers                   \                     700
+   solano_iqc    iqc_axi_regs         AXI4-Lite slave, register file, interrupt        \                     2,500
+   solano_iqc    iqc_coef_store       coefficient memory, arbiter, fetch engine        2 x 256x32            2,500
+   solano_iqc    iqc_solver           sequencer, snapshot collection, conversions,     64x64                 7,000
+                                      Cholesky, substitution
+   solano_iqc    iqc_fma              FP32 fused multiply-add, about 6 stages          \                     8,500
+   solano_iqc    iqc_reset_sync       one per clock domain, bypassed in test mode      \                     20
+   ============= ==================== ================================================ ===================== ===========
+
+The partition's units add up to 28,900 cells and the top's to 21,220, which
+the plan carries as 29,000 and 22,000. The whole block is then about
+4 x 29,000 + 22,000 = 138,000 cells. Lanes move the size most: each lane is
+about 1,000 cells, so a partition is about 16,900 cells at LANES = 4 and
+44,900 at LANES = 32.
+
+The SRAMs are the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (16, four per
+partition), ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (2) and
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` (1). Their BIST pins are tied inactive
+and A_DLY is tied to 1.
 
 3 Estimation
 ============
@@ -28,7 +89,9 @@ samples, lag 0 being the newest.
 3.2 Terms and lanes
 -------------------
 
-Term (y, k) of gain g is the sum over accumulated samples n of gain g of
+Term (y, k) of gain g is the sum, over the accumulated samples n of gain g,
+of the product given below. The products are taken on rounded samples, for
+lags k = 0 to 15.
 
 .. table:: Term types
 
@@ -41,11 +104,11 @@ Term (y, k) of gain g is the sum over accumulated samples n of gain g of
    3    Q.I    Q[n] * I[n-k]
    ==== ====== ================
 
-on rounded samples, for lags k = 0 to 15. A set is W = 64/LANES windows of
-2^window_log2 estimator samples. The window length is latched when a set
-starts. In window w, lane l accumulates type ``l mod 4`` at lag
-``(LANES/4)*w + floor(l/4)``, so every term is built in exactly one window
-of a set.
+A set is W = 64/LANES windows of 2^window_log2 estimator samples. The
+window length is latched when a set starts. In window w, lane l accumulates
+type ``l mod 4`` at lag ``(LANES/4)*w + floor(l/4)``, so every term is
+built in exactly one window of a set, and term (y, k) belongs to window
+``floor(k * W / 16)``.
 
 3.3 Blocks
 ----------
@@ -72,6 +135,9 @@ been drained, dropped or found empty, the partition pulses
 ``sts_set_done`` and a new set starts in window 0, with the window length
 latched again.
 
+A block holds at most 1,024 products of at most 2^18 in magnitude, so the
+30-bit accumulator cannot overflow.
+
 3.4 Halving
 -----------
 
@@ -80,6 +146,32 @@ Each gain has a flag that is set when a drain leaves one of its counts at
 that gain halves it when the flag is set or when ``snap_decay`` is high,
 and then clears the flag. Halving shifts every sum and count of the gain
 right by one bit, arithmetically.
+
+3.5 Sets and set time
+---------------------
+
+Sets follow one another with no gap, and the hold-off does not restart at a
+set or window boundary. With a valid sample in every cycle a set therefore
+takes W x 2^window_log2 cycles, and the interval between two complete
+coefficient updates of a channel in steady state (``FIGURE set_cycles``)
+is the set time whenever the solver's round is shorter than a set. The set
+times at the reset window length (window_log2 = 16) are listed below.
+
+.. table:: Set time by LANES at window_log2 = 16
+
+   ====== ========= ================ ===========================
+   LANES  Windows   Set (cycles)     set_cycles x LANES
+   ====== ========= ================ ===========================
+   4      16        1,048,576        4,194,304
+   8      8         524,288          4,194,304
+   16     4         262,144          4,194,304
+   32     2         131,072          4,194,304
+   ====== ========= ================ ===========================
+
+The throughput goal is set_cycles x LANES of at most 4,194,304, which the
+design meets exactly and with no margin. The workload run must therefore
+present a valid sample in every cycle and keep the channel's gain and
+CONTROL unchanged while it measures.
 
 4 Fitting
 =========
@@ -92,7 +184,7 @@ that arrive while the bit is set merge into it. The solver serves pending
 channels in turn, starting after the channel that it served last. A round
 of channel N clears its pending bit, takes a snapshot of each gain g = 0 to
 15 in order, and fits each gain that is seen. A gain is seen when any of
-its window counts is at least ``max(THRESHOLD, 1)``; a gain that is not
+its window counts is at least ``max(THRESHOLD, 1)``. A gain that is not
 seen is skipped and its FIT_FAIL bit is left as it was. At the end of the
 round ``ROUNDS_N`` counts up and ``round_done[N]`` is set, together with
 ``fit_failed[N]`` if any fit of the round failed.
@@ -102,9 +194,11 @@ round ``ROUNDS_N`` counts up and ``round_done[N]`` is set, together with
 
 Each term is divided by the count of its window. With R_II(k) from I.I,
 R_QQ(0) from Q.Q, R_IQ(k) from I.Q and R_QI(k) from Q.I, the fit solves
-(T + H) c = r for j, k = 0 to 7, with T(j,k) = R_II(|j-k|),
+(T + H) c = r for j, k = 0 to 7, with ``T(j,k) = R_II(|j-k|)``,
 H(j,k) = R_II(j+k) and r_j = R_QI(j) + R_IQ(j). Then
 P = R_QQ(0) - 2 c.R_QI + c'Tc, a = sqrt(R_II(0) / P) and h_k = -a c_k.
+The fit uses I.I at lags 0 to 14, Q.I and I.Q at lags 0 to 7 and Q.Q at
+lag 0, so at LANES = 16 it needs all four windows.
 
 The fit fails, sets its FIT_FAIL bit and leaves the stored set as it was
 when:
@@ -119,6 +213,16 @@ Otherwise it clears its FIT_FAIL bit, writes a = round(a * 2^14) and
 h_k = round(h_k * 2^15) into the coefficient memory and posts a fetch for
 the channel.
 
+The fit restores properness rather than projecting Q onto lagged I. A wanted
+signal that is not symmetric about DC has I and Q correlated at nonzero
+lags, and a projection would remove that correlation along with the
+imbalance (design review, finding R1). The properness-restoring fit makes
+the corrected pair's cross-correlations R_QI(k) + R_IQ(k) vanish at lags 0
+to 7 instead, which a balanced receiver already meets with c = 0.
+
+4.3 Solver arithmetic and tolerance
+-----------------------------------
+
 The solver computes in FP32 with one fused multiply-add, rounding to
 nearest even, with subnormal results flushed to zero. Its coefficients may
 differ from a double-precision fit of the same terms by a few units in the
@@ -126,3 +230,457 @@ last place of the fixed-point result. The testbench accepts a difference
 of at most 8 units of Q1.15 or Q2.14 on each coefficient, and checks the
 failure verdict exactly only where the double-precision margin to each
 test above is at least 2^-10 relative.
+
+The reference model measures the margin of each test in the scale of the
+quantity tested, which is the precision that FP32 can resolve there. The
+scales are listed below. A fit whose verdict depends on a test within the
+margin is not checked, while a fit that fails a later test by more than the
+margin is still checked as failed.
+
+.. table:: Margin of each failure test
+
+   ================== ====================================== ===========================================
+   Test               Distance to the threshold              Divided by
+   ================== ====================================== ===========================================
+   pivot j            d_j - 2^-20 (T+H)(j,j)                 (T+H)(j,j)
+   P                  P                                      largest of R_QQ(0), 2 c.R_QI and c'Tc
+   a                  2 - a                                  2
+   h_k                1 - 2^-15 - h_k and h_k + 1            1
+   ================== ====================================== ===========================================
+
+Here d_j is the pivot before its square root, the diagonal entry less the
+squares of the factor's entries to its left. The count and saturation tests
+compare integers and need no margin.
+
+4.4 Solver schedule
+-------------------
+
+The working store is single-port, so the solver keeps the active row of the
+factor and its partial sums in registers. Each FMA issue reads at most one
+store word (two FP32 values), and each result is written once. The FMA's
+latency (about 6 cycles) is hidden by issuing the independent dot products
+of a column in turn, so only the diagonal's reciprocal square root (a
+Newton-Raphson iteration from a small table) and the substitution chains
+wait on it. The estimate per fit is given below against a budget of 2,048
+cycles.
+
+.. table:: Solver cycles per fit, estimate
+
+   =============================================================== ==========
+   Step                                                            Cycles
+   =============================================================== ==========
+   snapshot stream, 1 + 2W + 192 words (201 at LANES 16, 225 at 4) 225
+   int48 to FP32, reciprocals of the W counts, scaling of terms    40
+   T + H and r, 44 additions                                       50
+   factorization, 8 reciprocal square roots of about 60 each       480
+   factorization, dot products and column scaling                  420
+   back substitution, 8 dependent steps                            220
+   P, a and the taps                                               150
+   range tests, fixed-point conversion, 3 write slots              40
+   total                                                           1,625
+   =============================================================== ==========
+
+The estimate leaves about 420 cycles (20%) of the budget. A round is at
+most 16 fits, or 32,768 cycles, and four rounds take 131,072 cycles, which
+is one set at LANES = 32 with the reset window length. The solver therefore
+keeps up at every legal LANES with that window. With short windows the
+round, not the set, sets the update interval. The cycles per fit will be
+measured from the solver's busy time in the workload run (planned), and the
+table above is an estimate until then.
+
+4.5 Limits of one set
+---------------------
+
+The terms of different windows are taken over different samples, so the
+estimated T + H is positive semi-definite only in the limit. Where the
+wanted signal leaves part of the band empty, the estimation error of a
+single set can exceed the smallest eigenvalue of T + H and the pivot test
+fails. The reference model's band sweep (``--band-sweep``) shows this for a
+signal 0.15 fs wide at +fs/8 on a balanced and an imbalanced receiver. With
+noise 40 dB down no fit of a single set of 65,536-sample windows passed
+(0 of 12), with noise 20 dB down 4 of 12 passed, and with noise 10 dB down
+all 12 passed. The
+sums are running totals, so the error shrinks as sets accumulate and the
+same signal is fitted once enough sets have been added. Until then the old
+set stays in use.
+
+The tests of section 4.2 reject a noisy single tone at a high signal-to-
+noise ratio, but not every tone. In the reference model's tone sweep
+(``--tone-sweep``, 20 tones of random frequency on a balanced receiver,
+window_log2 = 16), no fit passed at 32 dB, while at 26 dB 15 of 20 passed
+and left an image rejection at +fs/8 of 8 to 50 dB, and at 22 dB 19 of 20
+passed with 3 to 53 dB. A gain whose signal is a single strong tone can
+therefore receive a set that degrades other frequencies.
+
+5 Correction
+============
+
+5.1 Sample path
+---------------
+
+The corrector computes ``bbN_q`` from the 12-bit samples and the set in use
+as given in the Solano-IQC interface, section 2.1, and passes I and the
+gain through unchanged. The scale a is in Q2.14 and the taps in Q1.15, and
+the I delay line holds the last 8 valid samples and resets to zero. Its
+register stages fix the latency, as counted below from the sample's
+presentation on ``rxN_*``.
+
+.. table:: Corrector stages
+
+   ====== ============================================== =================
+   Edge   Register                                       Unit
+   ====== ============================================== =================
+   0      top input register                             iqc_boundary_regs
+   1      partition input register                       iqc_channel_input
+   2      multiply, first stage                          iqc_corrector
+   3      multiply, second stage                         iqc_corrector
+   4      sum                                            iqc_corrector
+   5      round and saturate                             iqc_corrector
+   6      partition output register                      iqc_channel
+   7      top output register                            iqc_boundary_regs
+   ====== ============================================== =================
+
+The latency is 7 cycles against a limit of 8. The spare cycle is held in
+reserve for the partition boundary. The multiplies and the sum have exactly
+these stages, because the transceiver's turnaround budget fixes the
+latency.
+
+5.2 Gain switch
+---------------
+
+The top input register compares the gain of each valid sample with the
+previous one, and a change requests a fetch of the channel's nine
+coefficients. A fetch reads words 0 to 2 of both 256x32 macros. The words
+are sent over ``coef_*`` into the partition's shadow set, one coefficient a
+cycle, and a ``coef_commit`` pulse copies the shadow set into the active set
+at one clock edge.
+
+The worst case is all four channels changing gain in the same cycle, with
+one of them changing again during its fetch. Five fetches are then
+outstanding, and the last one waits for the 12 reads of the other four.
+Reads use the first three cycles of each frame of four, and the fourth is
+lost to a waiting solver write or host access. Counted from the cycle the
+first sample of the new gain is presented (cycle 0), the stages of the last
+fetch are listed below. The count assumes that the transfer starts only
+after the last read has landed, which bounds a transfer that starts
+earlier.
+
+.. table:: Gain switch, worst case
+
+   ========= ==================================================================
+   Edge      Event
+   ========= ==================================================================
+   0         new gain in the top input register, compared with the last one
+   1         fetch request registered in the coefficient store
+   2         first cycle in which a read can reach the macros, a reserved slot
+   3 to 21   15 reads in frames of four, each fourth cycle reserved
+   22        last read captured at the macro's pin edge
+   23 to 31  nine coefficients on ``coef_*``
+   32        ``coef_commit`` registered
+   33        active set loaded in the partition
+   34        first multiply stage of the sample presented in cycle 32
+   ========= ==================================================================
+
+The first sample corrected with the new set is therefore presented in
+cycle 32, against a limit of 64. A solver burst to the same channel holds
+that channel's fetch until the burst's three slots have passed, which adds
+at most 12 cycles (three reserved slots, one per frame) and gives 44. The
+margin of 20 cycles covers an extra register stage in the request, the
+arbiter or the transfer. This figure is derived from the rules of the
+Solano-IQC interface, section 4.1, and will be confirmed by the
+testbench's ``gain_switch`` run (``FIGURE gain_switch_cycles``).
+
+5.3 Coefficient updates
+-----------------------
+
+The solver writes a set as three words to each macro in consecutive
+reserved slots and posts one fetch after the last word, and fetches of that
+set wait for the burst to end. Host writes reach a corrector only through
+COMMIT. A sample is therefore never corrected with a mixed set. Core reset
+fills the memory with the identity set (a = 1, every tap 0) in a 256-cycle
+sweep, and the corrector's active and shadow sets reset to the same set.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has two clock inputs, and no clock is asynchronous to the other.
+The clocks in each mode are listed below.
+
+.. table:: Clocks
+
+   ========== ========== ========== ===============================================
+   Clock      func       shift      Domain
+   ========== ========== ========== ===============================================
+   clk        6.4 ns     40 ns      everything but the register interface
+   axi_aclk   12.8 ns    40 ns      iqc_axi_regs
+   ========== ========== ========== ===============================================
+
+In ``func``, ``axi_aclk`` is generated from ``clk`` divided by 2 with its
+rising edges on rising edges of ``clk``, and the crossings between the two
+clocks are timed paths. In ``shift`` both clocks have the same 25 MHz
+waveform. Host requests to the core use a request and acknowledge pair,
+timed both ways. The core keeps its own copy of the configuration, reset by
+``rst_n`` alone.
+
+6.2 Modes
+---------
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+both reset synchronizers are bypassed and every chain shifts at 25 MHz.
+
+6.3 Resets
+----------
+
+``rst_n`` and ``axi_aresetn`` each pass through a two-flop synchronizer of
+their own clock, which asserts and releases the reset on an edge of that
+clock, so both clocks must run during reset. The effect of each reset alone
+is summarized below, and the Solano-IQC interface, section 2.2, gives the
+complete rules.
+
+.. table:: Resets
+
+   ============= ==================== ============================================================
+   Reset         Minimum length       Effect alone
+   ============= ==================== ============================================================
+   rst_n         8 clk cycles         clears the core and the partitions, runs the two 256-cycle
+                                      sweeps, completes a pending host request with SLVERR, core
+                                      accesses answer SLVERR until ready
+   axi_aresetn   4 axi_aclk cycles    clears the AXI4-Lite slave and ``irq``, drops a pending
+                                      request unanswered, leaves every core setting and count
+   ============= ==================== ============================================================
+
+The lengths follow from three needs. A low pulse of L cycles at a port can
+be seen by the synchronizer at only L - 1 edges when both of its edges fall
+close to a clock edge, so the synchronized reset lasts at least L - 1
+cycles. Every register of the domain clears at the first edge. The other
+domain must then see the reset through its timed copy, a register in the
+reset's own domain, and the handshake must be idle before the reset ends.
+
+For the core reset, the copy is set at the first clk edge C of the reset.
+The register interface samples it at its next edge, at most 2 clk cycles
+later, completes the pending request with SLVERR and drops ``request`` at
+the edge after, by C + 4. The core samples the dropped request by C + 5,
+while it is still in reset, since the synchronized reset lasts at least 7
+cycles from an 8-cycle pulse. The core therefore leaves reset with no stale
+request, with 2 cycles to spare.
+
+For the reset of the register interface, the copy is set at the first
+axi_aclk edge A of the reset. The core samples it at the next clk edge and
+clears ``acknowledge`` at the edge after, by A + 2 clk cycles. The
+register interface leaves reset no earlier than 3 axi_aclk cycles, or 6 clk
+cycles, after A, so it never sees a stale acknowledge, with 4 cycles to
+spare.
+
+After ``rst_n`` rises, the synchronizer releases the core reset 2 cycles
+later and the sweeps take 256 cycles, so the core is ready 258 ``clk``
+cycles after ``rst_n`` rises. Until then samples are corrected with the
+identity set, nothing is accumulated, and fetches and host accesses wait or
+answer SLVERR. At the end of the sweeps each channel fetches the set of its
+current gain.
+
+7 SRAM read path
+================
+
+At the slow corner (1.08 V, 125 C) the kit's timing tables give the three
+macros a clock-to-output of 5.0 to 5.35 ns for a clock slew of up to 0.2 ns
+and a load of up to 10 fF, and up to 5.57 ns at the tables' largest slew
+and load. That leaves about 1 ns of a 6.4 ns period. Every SRAM output is therefore
+captured by a register at the macro's pin edge, with no logic in between,
+and the macro's clock is taken from the tree 0.3 to 0.5 ns early. The
+address and data side has about 5 ns to spare, which absorbs the early
+clock. Hold at the capture register is met by the macro's own
+clock-to-output. The clock tree keeps the slew at the macro clock pins low
+to stay on the fast side of the tables.
+
+Each of the lag line's 16 taps (20 bits of rounded I and Q) feeds the
+operand select of every lane. The select is static for a whole window and
+each lane registers its operand, so that path is one buffered stage. If
+placed timing misses there, the line is replicated per group of four lanes.
+No multicycle or false path is planned inside a clock.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition is sized from a flop-weighted estimate at 62% utilization.
+About 6,000 scan flops at 69 um2 (``sg13g2_sdfrbp_1``) take 414,000 um2, and
+23,000 other cells at a mean of about 12 um2 take 276,000 um2, so the cells
+need 690,000 um2. At 62% that is 1,113,000 um2 of rows. The four 256x48
+banks (596.48 x 118.78 um each) add 283,400 um2, and their halos about
+25,000 um2, which gives about 1.42 mm2. At an aspect of 4:1 the first cut
+is 2,380 x 595 um (1.416 mm2). The outline is derived again from the first
+synthesis.
+
+The four banks form a 2x2 block at the east end, 1,193 um wide, about
+100 um in from the east edge. The north pair lies against the north edge
+and the south pair against the south edge, and both are oriented with
+their pin edges facing the 357 um band between them, where the bank
+controller sits. The input stage, the lag line and the lanes fill the west
+part (about 830 um, 494,000 um2), with the lanes nearest the banks. Their
+17,400 cells need about 420,000 to 470,000 um2 of rows at 62%. The
+corrector runs along the band from the west edge to the east edge, and its
+output stage and the snapshot readout lie in the strip east of the banks.
+
+The partition's pins are placed by edge as listed below.
+
+.. table:: Partition pins by edge
+
+   ====== ================================================================ =======
+   Edge   Pins                                                             Count
+   ====== ================================================================ =======
+   west   in_valid, in_i, in_q, in_gain                                    29
+   east   out_valid, out_i, out_q, out_gain                                29
+   north  clk, rst_n, test_mode, scan_en, cfg_*, coef_*, scan_in at the    81
+          west end; snap_*, sts_*, scan_out in the east strip
+   ====== ================================================================ =======
+
+Spare-cell clusters lie on a grid of at most 200 um pitch, and at most
+150 um apart along each bank pair's pin edge, so that no point of the core,
+over a macro included, is more than 150 um from one. Signals route on
+Metal1 to Metal5.
+
+8.2 Top
+-------
+
+The top is about 2,440 x 2,930 um (1:1.2) with the first-cut partitions.
+The partitions are stacked north to south with 40 um channels, which are
+routing channels with no rows. Margins of 30 um at the west and east edges
+hold each channel's boundary registers level with its partition's pins.
+The width is 2,380 + 2 x 30 = 2,440 um, and the height is
+4 x 595 + 3 x 40 = 2,500 um of partitions and channels, a 400 um band
+along the north edge and a 30 um margin at the south edge.
+
+The band holds the register interface under its pins, the solver, the
+working store and the coefficient store with its two macros. Its depth
+follows from the top's cells. At the partition's mean of about 24 um2 a
+cell (690,000 um2 over 29,000 cells), the top's 22,000 cells need about
+528,000 um2, which at 64% is 825,000 um2 of rows. The three macros add
+149,500 um2 (two of 416.64 x 118.78 um and one of 784.48 x 64.36 um) and
+their halos about 15,000 um2, so the band needs about 990,000 um2, or
+405 um across the 2,440 um width. The top-facing buses run down the side
+margins and along the channel above each partition. The top routes on
+TopMetal1 over the partitions, between their straps, where a margin runs
+short.
+
+The top's pins are placed by edge as listed below.
+
+.. table:: Top pins by edge
+
+   ====== ====================================================================== =======
+   Edge   Pins                                                                   Count
+   ====== ====================================================================== =======
+   west   rxN_valid, rxN_i, rxN_q, rxN_gain, beside partition N                  116
+   east   bbN_valid, bbN_i, bbN_q, bbN_gain, beside partition N                  116
+   north  clk, rst_n, axi_aclk, axi_aresetn, s_axi_*, irq, test_mode, scan_en,   193
+          scan_in[35:0], scan_out[35:0]
+   ====== ====================================================================== =======
+
+Utilization at both levels is the standard-cell area over the row area,
+which leaves out macros, their halos and blockages. The project's own
+script measures it, because the sign-off figure counts the macros. The
+final outline is derived from it at RTL freeze.
+
+9 Power
+=======
+
+The peak power is estimated at 0.25 W at 1.2 V, or 208 mA, with all four
+channels streaming, every lane accumulating and the solver running. The
+limit is a static IR drop of 2% per rail at 1.25 times peak power. The drop
+scales with the current, so that is 1.6% (19.2 mV) at the workload's peak.
+The levels' drops add, and the budget is split as 0.8% (9.6 mV) inside a
+partition and 0.8% in the top's grid. The grid of each level is listed
+below.
+
+.. table:: Power grid
+
+   ============ ============================================= ==========================================
+   Level        Layers                                        Supply
+   ============ ============================================= ==========================================
+   iqc_channel  Metal1 rails, Metal5 horizontal straps,       TopMetal1 straps are the supply pins;
+                TopMetal1 vertical straps                     Metal5 straps cross the SRAMs' Metal4 pins
+   solano_iqc   TopMetal2 horizontal straps over the die,     five TopMetal2 taps per rail at the die
+                TopMetal1 vertical straps in its own area     edge, listed as power sources
+                and over the partitions between their straps
+   ============ ============================================= ==========================================
+
+The top's TopMetal1 straps cover at least 10% of the width per rail. VDD
+has three taps on the north edge and two on the south, and VSS two on the
+north and three on the south, so each tap carries about 52 mA at 1.25 times
+peak power. TopMetal2 lines wider than 5 um keep 5 um apart where they run
+side by side for over 50 um, in straps and rings too, and the project's
+own check measures that on the final layout. Decap fills at least half of
+the free row area after placement. The activity for the IR analysis comes
+from the testbench's workload run. The IR figures of both levels will come
+from the first routed runs (planned).
+
+10 Test
+=======
+
+Every flop is a scan flop. Chains hold at most 1,000 flops and keep to one
+clock domain, so no lockup latch is needed. A partition's 6,000 flops with
+20% margin make 7,200, which needs 8 chains (750 flops each, nominal). The
+top's 4 chains hold up to 3,333 flops with the same margin. The design has
+36 chains in all, on ``scan_in[35:0]`` and ``scan_out[35:0]``, chains 8N to
+8N+7 in partition N and 32 to 35 in the top. The chain counts are set from
+the flop counts of the first synthesis. Flops are swapped to scan flops
+after the floorplan, and chains are stitched by location after global
+placement. A chain of 1,000 flops shifts in 40 us at 25 MHz.
+
+Clock gates use ``sg13g2_slgcp_1`` behind the ``iqc_clock_gate`` wrapper,
+with the test enable on ``scan_en``, so that every gated register shifts.
+A scan shift simulation runs through every chain.
+
+11 Verification
+===============
+
+The reference model is written in Python and is bit-exact for the
+estimator (rounding, lag line, lanes, blocks, hold-off, counts, saturating
+sums, halving) and the corrector. It fits in double precision and reports
+the margin of each failure test. The model generates the top-level
+testbench's cases (stimulus, terms, counts and expected coefficient sets),
+and its self-test reproduces the design review's findings R1 and R6. The
+model assumes that no block is dropped, so the cases keep every snapshot
+clear of a block end.
+
+The self-test ran with the results below, at the reset window length
+(4 windows of 65,536 samples) and with the image rejection measured on a
+tone at +fs/8 through the receiver and the bit-exact corrector.
+
+.. table:: Reference model self-test
+
+   ========================================================== ================ ===========
+   Check                                                      Floor            Result
+   ========================================================== ================ ===========
+   balanced receiver, properness-restoring fit                at least 40 dB   67.2 dB
+   balanced receiver, projection of Q onto lagged I           at most 20 dB    13.6 dB
+   imbalanced receiver (5%, 3 degrees, I-to-Q filter), fit    at least 40 dB   64.5 dB
+   the same receiver before correction                        \                26.7 dB
+   noisy single tone (SNR 52 dB), fit                         rejected         pivot 2
+   window count 0 at THRESHOLD 0                              rejected         rejected
+   ========================================================== ================ ===========
+
+The estimator's terms and counts also agree with a sample-by-sample
+restatement of section 3 at LANES 4, 16 and 32.
+
+The testbench compares terms and counts exactly and the coefficients
+within the tolerance of section 4.3. It prints the figures below, which the
+locked limits check.
+
+.. table:: Testbench figures
+
+   ========================== ===================================================== ==========
+   Figure                     Meaning                                               Limit
+   ========================== ===================================================== ==========
+   lanes                      LANES as built                                        \
+   set_cycles                 cycles between two complete coefficient updates of    x LANES at
+                              one channel in steady state                           most 2^22
+   corrector_latency          cycles from the top input register to the top         at most 8
+                              output register
+   gain_switch_cycles         cycles from a gain change to the first sample         at most 64
+                              corrected with the new gain's set
+   ========================== ===================================================== ==========

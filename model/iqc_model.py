@@ -706,14 +706,31 @@ def tone_sweep(window_log2=16, seeds=20):
               (20 * math.log10(1200 / noise), len(rejections), seeds, text or "-"))
 
 
+def band_sweep(window_log2=16, seeds=6):
+    print("window_log2 %d, signal 0.15 fs wide at +fs/8, %d signals on two receivers" % (window_log2, seeds))
+    receivers = (Receiver(), Receiver(0.05, 3.0, (0.0, 0.03, -0.012)))
+    for noise_db in (-40.0, -20.0, -10.0):
+        passed = 0
+        for seed in range(seeds):
+            rng = np.random.default_rng(seed)
+            signal = offdc_signal(rng, 4 << window_log2, 400.0, bandwidth=0.15, noise_db=noise_db)
+            for receiver in receivers:
+                passed += _learn(receiver, signal, window_log2=window_log2, threshold=1).status == STATUS_PASS
+        print("noise %3.0f dB: %2d of %d fits pass" % (noise_db, passed, 2 * seeds))
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--tone-sweep", action="store_true")
+    parser.add_argument("--band-sweep", action="store_true")
     arguments = parser.parse_args()
     if arguments.selftest:
         sys.exit(0 if selftest() else 1)
     if arguments.tone_sweep:
         tone_sweep()
+        sys.exit(0)
+    if arguments.band_sweep:
+        band_sweep()
         sys.exit(0)
     parser.print_help()
