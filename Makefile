@@ -24,16 +24,18 @@ content_hash = $(firstword $(shell (echo $(1) $(2); cat $(2)) | sha256sum))
 
 SYNTH_COMMON := $(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) tools/flow.mk
 
-# Cell count summary with and without buffers and inverters
+# Cell count summary with and without buffers and inverters:
+# $(call count_cells,level,count report,summary,count report to subtract,times)
 define count_cells
-	$(call SYNTH_COUNT,$(1),$(2),$(3)) > $(3).log 2>&1
-	awk '/ cells$$/ { cells = $$1 } \
-	     / sg13g2_(buf|inv)_/ { buffers += $$1 } \
-	     / RM_IHPSG13_/ { macros += $$1 } \
-	     / sg13g2_s?df/ { flops += $$1 } \
-	     END { printf "%-10s %8s %8s %8s %8s %10s\n", "level", "cells", "no_buf", "flops", "macros", "buffers"; \
-	           printf "%-10s %8d %8d %8d %8d %10d\n", "$(1)", cells, cells - buffers, flops, macros, buffers }' \
-	     $(3) > $(4)
+	awk -v level=$(1) -v times=$(5) ' \
+	  FNR == 1 { sign = (FILENAME == ARGV[1]) ? 1 : -times } \
+	  / cells$$/ { cells += sign * $$1 } \
+	  / sg13g2_(buf|inv)_/ { buffers += sign * $$1 } \
+	  / RM_IHPSG13_/ { macros += sign * $$1 } \
+	  / sg13g2_s?df/ { flops += sign * $$1 } \
+	  END { printf "%-12s %8s %8s %8s %8s %8s\n", "level", "cells", "no_buf", "buffers", "flops", "macros"; \
+	        printf "%-12s %8d %8d %8d %8d %8d\n", level, cells, cells - buffers, buffers, flops, macros }' \
+	  $(2) $(4) > $(3)
 endef
 
 CHANNEL_SYNTH_INPUTS := $(SYNTH_COMMON) constraints/iqc_channel_func.sdc constraints/iqc_channel_common.sdc
@@ -49,7 +51,8 @@ $(CHANNEL_SYNTH_STAMP):
 	rm -f $(CHANNEL_SYNTH_DIR)/stamp.*
 	$(STAGE_TIME) -o $(CHANNEL_SYNTH_DIR)/synth.time $(call SYNTH_RUN,iqc_channel,constraints/iqc_channel_func.sdc,$(FILE_LIST),$(CHANNEL_SYNTH_DIR)) \
 	  > $(CHANNEL_SYNTH_DIR)/synth.log 2>&1
-	$(call count_cells,iqc_channel,$(CHANNEL_NETLIST),$(CHANNEL_SYNTH_DIR)/cells.rpt,$(CHANNEL_SYNTH_DIR)/counts.rpt)
+	$(call SYNTH_COUNT,iqc_channel,$(CHANNEL_NETLIST),$(CHANNEL_SYNTH_DIR)/cells.rpt) > $(CHANNEL_SYNTH_DIR)/cells.log 2>&1
+	$(call count_cells,iqc_channel,$(CHANNEL_SYNTH_DIR)/cells.rpt,$(CHANNEL_SYNTH_DIR)/counts.rpt)
 	cat $(CHANNEL_SYNTH_DIR)/counts.rpt
 	touch $@
 
@@ -61,13 +64,20 @@ TOP_NETLIST      := $(TOP_SYNTH_DIR)/solano_iqc.v
 
 synth-solano_iqc: $(TOP_SYNTH_STAMP)
 
-$(TOP_SYNTH_STAMP):
+# The top's own cells are the whole design's, counted with the partition's
+# netlist in place of the black box, less four partitions.
+$(TOP_SYNTH_STAMP): $(CHANNEL_SYNTH_STAMP)
 	mkdir -p $(TOP_SYNTH_DIR)
 	rm -f $(TOP_SYNTH_DIR)/stamp.*
 	$(STAGE_TIME) -o $(TOP_SYNTH_DIR)/synth.time $(call SYNTH_RUN,solano_iqc,constraints/solano_iqc_func.sdc,$(FILE_LIST),$(TOP_SYNTH_DIR),iqc_channel) \
 	  > $(TOP_SYNTH_DIR)/synth.log 2>&1
-	$(call count_cells,solano_iqc,$(TOP_NETLIST),$(TOP_SYNTH_DIR)/cells.rpt,$(TOP_SYNTH_DIR)/counts.rpt)
-	cat $(TOP_SYNTH_DIR)/counts.rpt
+	$(call SYNTH_COUNT,solano_iqc,$(TOP_NETLIST) $(CHANNEL_NETLIST),$(TOP_SYNTH_DIR)/cells_all.rpt) \
+	  > $(TOP_SYNTH_DIR)/cells.log 2>&1
+	$(call count_cells,all,$(TOP_SYNTH_DIR)/cells_all.rpt,$(TOP_SYNTH_DIR)/counts_all.rpt)
+	$(call count_cells,solano_iqc,$(TOP_SYNTH_DIR)/cells_all.rpt,$(TOP_SYNTH_DIR)/counts.rpt,$(CHANNEL_SYNTH_DIR)/cells.rpt,4)
+	cat $(CHANNEL_SYNTH_DIR)/counts.rpt
+	tail -1 $(TOP_SYNTH_DIR)/counts.rpt
+	tail -1 $(TOP_SYNTH_DIR)/counts_all.rpt
 	touch $@
 
 # =============================================================================
