@@ -503,13 +503,10 @@ def tone_signal(rng, n, amplitude, frequency, noise_rms):
     return z + noise * noise_rms / math.sqrt(2)
 
 
-def probe_rejection(receiver, a_fixed, h_fixed, frequency=1 / 8, amplitude=1500.0, n=4096):
-    z = amplitude * np.exp(2j * np.pi * frequency * np.arange(n))
-    i, q = receiver.quantize(z)
-    corrector = Corrector()
-    corrector.load(a_fixed, h_fixed)
-    out_i, out_q = corrector.run(i, q)
-    return image_rejection(out_i[TAPS:], out_q[TAPS:], frequency)
+def probe_rejection(receiver, a_fixed, h_fixed, frequency=1 / 8):
+    # Measure the fixed-point set without the output rounding. At 12 bits a
+    # residual image under half an LSB rounds away and would read as perfect.
+    return probe_rejection_float(receiver, a_fixed / 2**14, np.array(h_fixed) / 2**15, frequency)
 
 
 def probe_rejection_float(receiver, a, h, frequency=1 / 8, n=4096):
@@ -610,23 +607,24 @@ def selftest():
     _check(results, "identity set passes Q unchanged", np.array_equal(out_q, q), "")
 
     # vector estimator against the scalar restatement
-    for lanes in (4, 16, 32):
-        n = (64 // lanes + 1) * 1024
+    for lanes, window_log2 in ((4, 10), (16, 10), (32, 11)):
+        n = (64 // lanes + 1) << window_log2
         i = rng.integers(-2048, 2048, n)
         q = rng.integers(-2048, 2048, n)
         gain = np.zeros(n, np.int64)
         for start in sorted(rng.choice(n, 12, replace=False)):
             gain[start:] = rng.integers(0, 4)
         gain[1020:1030] = 7
-        vector = Estimator(lanes, 10)
-        scalar = _ScalarEstimator(lanes, 10)
+        vector = Estimator(lanes, window_log2)
+        scalar = _ScalarEstimator(lanes, window_log2)
         for part in np.array_split(np.arange(n), 5):
             vector.feed(i[part], q[part], gain[part])
         for k in range(n):
             scalar.step(int(i[k]), int(q[k]), int(gain[k]))
         same = np.array_equal(vector.sums, scalar.sums.astype(np.int64)) and \
             np.array_equal(vector.counts, scalar.counts.astype(np.int64))
-        _check(results, "terms and counts, LANES = %d" % lanes, same, "sets ended %s" % vector.set_ends)
+        _check(results, "terms and counts, LANES %d, window_log2 %d" % (lanes, window_log2), same,
+               "sets ended %s" % vector.set_ends)
 
     # halving at a snapshot
     estimator = Estimator(16, 10)
