@@ -648,19 +648,20 @@ model assumes that no block is dropped, so the cases keep every snapshot
 clear of a block end.
 
 The self-test ran with the results below, at the reset window length
-(4 windows of 65,536 samples) and with the image rejection measured on a
-tone at +fs/8 through the receiver and the bit-exact corrector.
+(4 windows of 65,536 samples). The image rejection is measured on a tone at
++fs/8 through the receiver model and the fixed-point set, without the
+output rounding, because at 12 bits an image under half an LSB rounds away.
 
 .. table:: Reference model self-test
 
    ========================================================== ================ ===========
    Check                                                      Floor            Result
    ========================================================== ================ ===========
-   balanced receiver, properness-restoring fit                at least 40 dB   67.2 dB
+   balanced receiver, properness-restoring fit                at least 40 dB   82.3 dB
    balanced receiver, projection of Q onto lagged I           at most 20 dB    13.6 dB
-   imbalanced receiver (5%, 3 degrees, I-to-Q filter), fit    at least 40 dB   64.5 dB
+   imbalanced receiver (5%, 3 degrees, I-to-Q filter), fit    at least 40 dB   87.4 dB
    the same receiver before correction                        \                26.7 dB
-   noisy single tone (SNR 52 dB), fit                         rejected         pivot 2
+   noisy single tone (SNR 52 dB), fit                         rejected         pivot 3
    window count 0 at THRESHOLD 0                              rejected         rejected
    ========================================================== ================ ===========
 

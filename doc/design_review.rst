@@ -1,0 +1,183 @@
+..
+   ===========================================================================
+   design_review.rst : review findings of the plan and their coverage
+   ===========================================================================
+
+============================
+Solano-IQC design review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed once before design work, by readings that had only
+the requirements and the plan and worked concrete cases through it. The
+plan was then fixed as the specification now states. Each finding is listed
+below with its failing case, its severity, the fix and what covers it.
+Testbench runs are named by their ``+test`` argument. Coverage marked
+planned has no run on record yet. The reference model's self-test has run
+and passes, and the testbench cases it generates are in the repository.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A wanted signal off DC (carrier at +fs/8) on a balanced receiver.
+       Projecting Q onto lagged I gave a = 12.8, taps up to 49 and an image
+       rejection falling from 65.7 dB to 3.8 dB.
+     - The fit restores properness, (T + H) c = r (specification,
+       section 4.2).
+     - Model self-test (run): 82.3 dB after the fit against 13.6 dB with
+       the projection, and 87.4 dB on an imbalanced receiver.
+       ``fit_offdc`` with the cases offdc_balanced and offdc_imbalanced
+       (planned).
+   * - R2
+     - serious
+     - Decay off and full-scale input at one gain. R_II(0) wraps after
+       2^13 sets, the pivot test fails and that gain never adapts again.
+     - Saturating flush add, halving forced at 2^26 or 2^46, 28-bit
+       counts, and a fit with a saturated term fails (sections 3.3, 3.4
+       and 4.2).
+     - ``halving`` with an assertion that no bank sum wraps (planned).
+       Model self-test (run) checks the saturating add and the forced
+       halving.
+   * - R3
+     - serious
+     - A gain change at sample 100 of a window. Later blocks straddle
+       window ends and add lag k+4 products into lag k.
+     - Blocks lie on the window's 1,024 grid, and every window end is a
+       block end (section 3.3).
+     - ``window_grid`` with the case window_grid, every term and count
+       compared (planned). Model self-test (run) checks the estimator
+       against a sample-by-sample restatement.
+   * - R4
+     - serious
+     - Core reset, then a gain change at cycle 10 or a host write at
+       cycle 1. The fetch reads words not yet swept, and the sweep
+       overwrites the host write.
+     - The sweeps are part of reset, the corrector resets to the identity
+       set, host accesses answer SLVERR, and each channel fetches its gain
+       at the end of the sweeps (sections 5.3 and 6.3).
+     - ``reset_core``, with a gain change and a host access in the first
+       cycle after reset ends and after the sweeps end (planned).
+   * - R5
+     - serious
+     - ``axi_aresetn`` alone asserted near a clk edge while a host request
+       is pending, so the core captures a half-cleared request. The core
+       reset alone does the same to the acknowledge.
+     - Both synchronizers act on their own clock's edges, the core keeps
+       its own configuration, each side ignores the other's handshake
+       during the other's reset, and a pending request completes with
+       SLVERR (section 6.3).
+     - ``reset_core``, ``reset_axi`` and ``reset_both``: each reset alone,
+       in mid-traffic, in every cycle of a transfer, at the minimum length
+       and from a random start state (planned).
+   * - R6
+     - serious
+     - A noisy single tone at one gain. Every pivot is positive, a is in
+       the hundreds and clips in Q2.14.
+     - A pivot below 2^-20 of its diagonal entry, P not positive or a
+       coefficient out of range fails the fit and the old set stays
+       (section 4.2).
+     - Model self-test (run): the tone is rejected. ``fit_reject`` with the
+       case single_tone (planned). The model's tone sweep shows that tones
+       at 22 to 26 dB signal-to-noise ratio can still pass with a poor set
+       (section 4.5), which no fix addresses.
+   * - R7
+     - serious
+     - A 2x2 bank block in the middle of the partition leaves 460 x 540 um
+       in the west for 17,400 cells, which need 1.7 to 1.9 times that.
+     - The bank block moves to the east end and the lanes lie west of it
+       (section 8.1).
+     - First placement run of iqc_channel: utilization and congestion by
+       region and the layout picture (planned).
+   * - R8
+     - serious
+     - 6,000 scan flops at 69 um2 and 23,000 other cells need about
+       1.42 mm2 at 62%, not 1.15 mm2.
+     - First cut of 2,380 x 595 um, derived again from the first
+       synthesis (section 8.1).
+     - Cell and area report of the first synthesis and the utilization
+       script on the placed partition (planned).
+   * - R9
+     - serious
+     - A top of 2,240 x 2,690 um with 60 um margins gives the top's cells
+       31 to 39% of their area, while the sign-off figure, which counts
+       macros, reads 85%.
+     - 30 um margins, channels without rows, a north band sized at 64%,
+       and utilization measured over row area (section 8.2).
+     - Utilization script on the placed top, and the outline goal at RTL
+       freeze (planned).
+   * - R10
+     - minor
+     - At LANES = 32 a set is 131,072 cycles, but 64 fits at 4,096 cycles
+       take 262,144. Set ends during a busy solver had no rule.
+     - 2,048 cycles per fit, and set ends merge into a pending bit per
+       channel (sections 4.1 and 4.4).
+     - ``workload`` (``FIGURE set_cycles``) and the short windows of
+       ``halving`` (planned).
+   * - R11
+     - minor
+     - The solver rewrites the set in use word by word, so about 8 samples
+       are corrected with a mixed set (about 50 with host writes).
+     - One fetch after the last word of a solver burst, fetches of that set
+       held during it, host writes only through COMMIT (section 5.3).
+     - Testbench assertion that every committed set equals one written as a
+       whole, under solver writes in ``fit_offdc`` and host writes in
+       ``registers`` (planned).
+   * - R12
+     - minor
+     - Host reads of monitor terms through registers that the solver
+       retakes mix gains, and a 48-bit term read as two words can tear.
+     - Atomic per-term reads through TERM_SELECT (interface, section 3.1).
+     - ``registers``, reading terms while accumulation runs and checking
+       each 48-bit value against the model (planned).
+   * - R13
+     - minor
+     - Decay toggled while a snapshot writes back, so R_II(0) is halved
+       and R_II(1) to R_II(7) are not, and the matrix goes indefinite.
+     - Decay is latched at the snapshot's start, the window length at the
+       set's start and the threshold at the fit's start (section 3).
+     - ``latching``, changing these registers during snapshots, windows
+       and fits (planned).
+   * - R14
+     - minor
+     - THRESHOLD 0, or a gain seen only in window 0 while the fit also uses
+       window 1, sends 0/0 to the reciprocal.
+     - Every window count a fit uses is compared with max(THRESHOLD, 1)
+       (section 4.2).
+     - Model self-test (run). ``fit_reject`` with the case window_only at
+       THRESHOLD 0 (planned).
+   * - R15
+     - minor
+     - A point on the partition's north edge over the middle of a north
+       bank is at least 155 um from the nearest cluster of a 200 um grid.
+     - Clusters also lie at most 150 um apart along each bank pair's pin
+       edge (section 8.1).
+     - Spare-cell distance script on the placed partition, over macros
+       included (planned).
+
+2 Derived figures awaiting a run
+================================
+
+Some figures of the specification are derived rather than measured. They
+are listed below with the run that will confirm them.
+
+.. table:: Derived figures
+
+   =================================== ============== ============================
+   Figure                              Derived value  Run or report
+   =================================== ============== ============================
+   gain switch, worst case             32 cycles      ``gain_switch``
+   corrector latency                   7 cycles       ``FIGURE corrector_latency``
+   solver cycles per fit               about 1,625    ``workload``
+   reset lengths (8 clk, 4 axi_aclk)   sufficient     ``reset_both``
+   partition outline                   2,380 x 595 um first synthesis
+   =================================== ============== ============================
