@@ -136,7 +136,7 @@ and answers OKAY.
    Address        Name         Access Fields
    ============== ============ ====== ==========================================
    0x0000         ID           RO     0x5149_4301
-   0x0004         CONTROL      RW     [0] enable, [1] decay, [11:8] window_log2
+   0x0004         CONTROL      RW     [0] enable, [1] decay, [12:8] window_log2
    0x0008         THRESHOLD    RW     [27:0] minimum window count for a fit
    0x000C         COMMAND      WO     [0] clear
    0x0010         COMMIT       WO     [1:0] channel
@@ -377,6 +377,5 @@ A snapshot (``snap_term`` = 0) of gain g answers with these words in order:
 Term (type, lag) belongs to window ``floor(lag * W / 16)``. The values are
 those before any halving. The snapshot halves every sum of gain g
 (arithmetic shift right by one) and every count of gain g (shift right by
-one) when ``snap_decay`` was high at ``snap_req``, or when a count of gain
-g has passed 2^26 or a sum has passed 2^46 in magnitude since that gain was
-last halved.
+one) when ``snap_decay`` was high at ``snap_req``, or when a drain has left a count of gain g at 2^26 or more or a sum at
+2^46 or more in magnitude since that gain was last halved.

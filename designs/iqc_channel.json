@@ -1,0 +1,91 @@
+{
+  "top": "iqc_channel",
+  "files": [
+    "rtl/iqc_clock_gate.sv",
+    "rtl/iqc_sram_256x48.sv",
+    "rtl/iqc_channel_input.sv",
+    "rtl/iqc_lag_line.sv",
+    "rtl/iqc_lane.sv",
+    "rtl/iqc_window_control.sv",
+    "rtl/iqc_bank_control.sv",
+    "rtl/iqc_corrector.sv",
+    "rtl/iqc_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "solano_iqc_tb",
+    "files": [
+      "rtl/iqc_reset_sync.sv",
+      "rtl/iqc_sram_256x32.sv",
+      "rtl/iqc_sram_64x64.sv",
+      "rtl/iqc_fp_lzc.sv",
+      "rtl/iqc_fp_from_int.sv",
+      "rtl/iqc_fp_seed.sv",
+      "rtl/iqc_fp_to_fixed.sv",
+      "rtl/iqc_fma.sv",
+      "rtl/iqc_solver_collect.sv",
+      "rtl/iqc_solver_engine.sv",
+      "rtl/iqc_solver.sv",
+      "rtl/iqc_boundary_regs.sv",
+      "rtl/iqc_axi_regs.sv",
+      "rtl/iqc_core_regs.sv",
+      "rtl/iqc_coef_load.sv",
+      "rtl/iqc_coef_store.sv",
+      "rtl/solano_iqc.sv",
+      "tb/solano_iqc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload",
+      "+test=gain_switch",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=fit_offdc",
+      "+test=fit_reject",
+      "+test=window_grid",
+      "+test=halving",
+      "+test=latching"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/iqc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/iqc_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,70 @@
+# =============================================================================
+# iqc_channel.toml : sign-off configuration of the channel partition
+# =============================================================================
+
+include = "signoff/iqc_channel.limits.toml"
+design  = "designs/iqc_channel.json"
+
+[files]
+synth = "build/synth/iqc_channel/iqc_channel.v"
+def   = "build/iqc_channel/final.def"
+gds   = "build/iqc_channel/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/iqc_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iqc_channel_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, the partition's share of each path
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.1, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 30
+
+[[timing.port]]
+name     = "in_*"
+modes    = ["func"]
+input_ns = [0.1, 1.2]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+output_ns = [0.0, 1.2]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan and test
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset arrives from the top's two-flop synchronizer"
+
+[power]
+mode = "func"

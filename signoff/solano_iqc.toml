@@ -1,0 +1,75 @@
+# =============================================================================
+# solano_iqc.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/solano_iqc.limits.toml"
+design  = "designs/solano_iqc.json"
+patience = 4
+
+# axi_aclk is clk divided by 2 with rising edges aligned
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/synth/solano_iqc/solano_iqc.v"
+def   = "build/solano_iqc/final.def"
+gds   = "build/solano_iqc/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/solano_iqc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/solano_iqc_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros and the hardened partition
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "iqc_channel"
+lef  = "build/iqc_channel/abstract/iqc_channel.lef"
+gds  = "build/iqc_channel/final.gds"
+lib  = { slow = "build/iqc_channel/abstract/iqc_channel_slow.lib", typical = "build/iqc_channel/abstract/iqc_channel_typ.lib", fast = "build/iqc_channel/abstract/iqc_channel_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan, test and resets
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["func"]
+reason = "each reset passes its own clock's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_aresetn"]
+modes  = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the resets are held by the tester"
+
+# -----------------------------------------------------------------------------
+# Power: five TopMetal2 taps per rail at the die edge
+# -----------------------------------------------------------------------------
+
+[power]
+mode = "func"
