@@ -105,6 +105,32 @@ set_io_pin_constraint -pin_names $north_east  -region top:$strip_west-$core_righ
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks
 
 # -----------------------------------------------------------------------------
+# Output stage
+# -----------------------------------------------------------------------------
+
+# The registers that drive out_*, snap_* and sts_* belong in the strip east
+# of the banks, beside their pins and the top's output registers. An
+# inclusive region holds them there and leaves the strip open to other cells.
+set dbu [$block getDbUnitsPerMicron]
+set strip [odb::dbRegion_create $block east_strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [expr {round($strip_west * $dbu)}] [expr {round($core_margin_y * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set strip_group [odb::dbGroup_create $strip east_strip]
+
+set strip_count 0
+foreach port [concat $east_pins [port_names {snap_valid snap_last snap_data[*] sts_ready sts_set_done sts_drop}]] {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] isSequential]} {
+      $strip_group addInst $inst
+      incr strip_count
+    }
+  }
+}
+puts "east strip: $strip_count output registers"
+
+# -----------------------------------------------------------------------------
 # Checkpoint
 # -----------------------------------------------------------------------------
 

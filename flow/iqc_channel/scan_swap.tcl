@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster [dict get $scan_twin $master_name]]
 
   # The twin has two more pins, so the cell is made anew under its own name
+  # and in its own placement group
   set name [$inst getName]
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -60,8 +61,12 @@ foreach inst [$block getInsts] {
       dict set pins [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   dict for {pin net} $pins {
     [$inst findITerm $pin] connect $net
   }

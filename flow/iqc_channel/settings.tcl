@@ -15,9 +15,11 @@ file mkdir $report_dir
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline in um; width on the site grid, core height a whole number of rows
-set die_width          2380.32
-set die_height         597.24
+# Outline in um: 62% of the row area holds the synthesized cells with scan
+# flops (651,600 um2), the banks and halos take 326,300 um2 more, and the
+# core keeps 4:1 with a whole number of rows (155) and sites (4,897).
+set die_width          2355.36
+set die_height         593.46
 set core_margin_x      2.40
 set core_margin_y      3.78
 

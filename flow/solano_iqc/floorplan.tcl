@@ -100,27 +100,36 @@ foreach inst $partitions {
   incr channel
 }
 
-# North-edge pins of the partition, split into its west and east groups
-proc north_pin_span {master side} {
+# North-edge pins of the partition in windows, split wherever they are more
+# than 100 um apart. Windows of eight pins or more carry buses.
+proc north_bus_windows {master} {
   set height [$master getHeight]
-  set half   [expr {[$master getWidth] / 2}]
-  set low  1e12
-  set high -1e12
+  set xs {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
       continue
     }
     set box [$mterm getBBox]
-    if {[$box yMax] < $height - 1000} {
-      continue
+    if {[$box yMax] >= $height - 1000} {
+      lappend xs [um [$box xMin]] [um [$box xMax]]
     }
-    if {($side eq "west") != ([$box xMin] < $half)} {
-      continue
-    }
-    set low  [expr {min($low, [$box xMin])}]
-    set high [expr {max($high, [$box xMax])}]
   }
-  return [list [um $low] [um $high]]
+  set xs [lsort -real $xs]
+  set windows {}
+  set low  [lindex $xs 0]
+  set high $low
+  set count 0
+  foreach x $xs {
+    if {$x - $high > 100.0} {
+      lappend windows [list $low $high [expr {$count / 2}]]
+      set low $x
+      set count 0
+    }
+    set high $x
+    incr count
+  }
+  lappend windows [list $low $high [expr {$count / 2}]]
+  return [lmap window $windows {expr {[lindex $window 2] >= 8 ? $window : [continue]}}]
 }
 
 proc pin_span_y {master pattern} {
@@ -140,11 +149,13 @@ proc pin_span_y {master pattern} {
 # North band: SRAMs along its south edge, pins facing north
 # =============================================================================
 
-# The SRAMs keep clear of the stretches above the partition's north pins,
-# where the configuration, coefficient and snapshot buses come down.
-set pin_clearance 100.0
-set west_pins [north_pin_span $partition_master west]
-set east_pins [north_pin_span $partition_master east]
+# The SRAMs keep clear of the stretches above the partition's north bus
+# pins, where the configuration, coefficient, snapshot and scan buses come
+# down to the channel.
+set pin_clearance 60.0
+set bus_windows [north_bus_windows $partition_master]
+set west_pins [lindex $bus_windows 0]
+set east_pins [lindex $bus_windows end]
 set sram_west [snap_up [expr {$partition_x + [lindex $west_pins 1] + $pin_clearance}] $site_width]
 set sram_east [expr {$partition_x + [lindex $east_pins 0] - $pin_clearance}]
 

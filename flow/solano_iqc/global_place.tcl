@@ -10,6 +10,9 @@ source flow/common/place_setup.tcl
 # The top routes up to TopMetal1.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
+# Synthesis buffers go, so that repair buffers the placed wires afresh.
+remove_buffers
+
 # Wire length alone is enough to order the chains by location; the timed
 # placement follows once they are stitched.
 global_placement -density [place_density] -skip_io

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 set first_chain 32
 set chain_count 4
-set chain_limit 1000
+set chain_limit [setting SCAN_CHAIN_LIMIT 1000]
 
 # =============================================================================
 # Flops by clock domain
@@ -114,7 +114,8 @@ foreach clock $ordered_domains {
 # =============================================================================
 
 # Flops are ordered along a Hilbert curve over the die, so that a run of
-# the order is a compact patch of the layout.
+# the order is a compact patch of the layout. The curve is turned to run
+# from the north-west corner to the north-east one, where the scan pins are.
 proc hilbert_index {x y} {
   set side [expr {1 << 16}]
   set index 0
@@ -139,7 +140,8 @@ proc curve_order {flops} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    lappend keyed [list [hilbert_index [expr {int($x * $scale)}] [expr {int($y * $scale)}]] $inst]
+    set flipped [expr {[$::die yMax] - $y}]
+    lappend keyed [list [hilbert_index [expr {int($x * $scale)}] [expr {int($flipped * $scale)}]] $inst]
   }
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
@@ -231,12 +233,15 @@ dict for {clock chains} $domain_chains {
     set flops [lrange $order $start $end]
     set start [expr {$end + 1}]
 
-    # Chains run from the scan input pin to the scan output pin: start at
-    # the end of the patch nearer the input.
+    # Chains run from the scan input pin to the scan output pin: the patch
+    # is entered at the end that makes both wires shorter.
     lassign [[[$block findBTerm scan_in\[$chain\]] getBBox] ll] in_x in_y
+    lassign [[[$block findBTerm scan_out\[$chain\]] getBBox] ll] out_x out_y
     lassign [[lindex $flops 0] getLocation] head_x head_y
     lassign [[lindex $flops end] getLocation] tail_x tail_y
-    if {abs($tail_x - $in_x) + abs($tail_y - $in_y) < abs($head_x - $in_x) + abs($head_y - $in_y)} {
+    set forward [expr {abs($head_x - $in_x) + abs($head_y - $in_y) + abs($tail_x - $out_x) + abs($tail_y - $out_y)}]
+    set backward [expr {abs($tail_x - $in_x) + abs($tail_y - $in_y) + abs($head_x - $out_x) + abs($head_y - $out_y)}]
+    if {$backward < $forward} {
       set flops [lreverse $flops]
       if {[lindex $flops end] in $first_stages} {
         error "chain $chain would end on a synchronizer's first stage"
