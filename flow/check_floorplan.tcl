@@ -1,0 +1,312 @@
+# =============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# =============================================================================
+
+set level    $::env(LEVEL)
+set database $::env(DATABASE)
+set script   $::env(FLOORPLAN_SCRIPT)
+
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set failures 0
+proc verdict {name ok detail} {
+  if {$ok} {
+    puts [format "pass  %-28s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-28s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# -----------------------------------------------------------------------------
+# Targets by level
+# -----------------------------------------------------------------------------
+
+# Pin sides: each port pattern and the die edge it must lie on
+# Macro rule: which way the SRAMs' pin edges face
+if {$level eq "iqc_channel"} {
+  set utilization_target 62.0
+  set top_signal_layer   Metal5
+  set sram_pattern       RM_IHPSG13_*
+  set sram_halo          10.0
+  set sram_pins_face     band
+  set chain_count        8
+  set pin_sides {
+    in_*      west
+    out_*     east
+    *         north
+  }
+} else {
+  set utilization_target 64.0
+  set top_signal_layer   TopMetal1
+  set sram_pattern       RM_IHPSG13_*
+  set sram_halo          10.0
+  set sram_pins_face     north
+  set chain_count        4
+  set pin_sides {
+    rx*       west
+    bb*       east
+    *         north
+  }
+}
+set max_chain_length 1000
+
+# -----------------------------------------------------------------------------
+# Utilization over row area
+# -----------------------------------------------------------------------------
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+verdict utilization [expr {$utilization <= $utilization_target + 1.0 && $utilization >= $utilization_target - 12.0}] \
+  [format "%.1f%% of %.0f um2 rows, target %.0f%%" $utilization $row_area $utilization_target]
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set wrong_side {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set sigtype [$bterm getSigType]
+  if {$sigtype eq "POWER" || $sigtype eq "GROUND"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side inside
+  }
+  foreach {pattern expected} $pin_sides {
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  if {$side ne $expected} {
+    lappend wrong_side "$name:$side"
+  }
+}
+verdict pin_sides [expr {[llength $wrong_side] == 0}] \
+  "[llength [$block getBTerms]] ports, [llength $wrong_side] off their edge [lrange $wrong_side 0 5]"
+
+# -----------------------------------------------------------------------------
+# Macros: orientation and keep-outs
+# -----------------------------------------------------------------------------
+
+set srams {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    if {[string match $sram_pattern [$master getName]]} {
+      lappend srams $inst
+    }
+  }
+}
+
+# Centre of a macro's signal pins against the centre of the macro
+proc pin_centre_y {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set sigtype [[$iterm getMTerm] getSigType]
+    if {$sigtype eq "POWER" || $sigtype eq "GROUND"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set misfaced {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set pins [pin_centre_y $inst]
+  if {$sram_pins_face eq "band"} {
+    set ok [expr {($pins - $middle) * ($core_middle - $middle) > 0}]
+  } else {
+    set ok [expr {$pins > $middle}]
+  }
+  if {!$ok} {
+    lappend misfaced [$inst getName]
+  }
+}
+verdict macro_orientation [expr {[llength $srams] > 0 && [llength $misfaced] == 0}] \
+  "[llength $srams] SRAMs, pins facing the $sram_pins_face; wrong: $misfaced"
+
+# No standard cell within the halo of an SRAM, nor over any macro
+set halo [expr {round($sram_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [expr {[lsearch -exact $srams $macro] >= 0 ? $halo : 0}]
+    set mbox [$macro getBBox]
+    if {[$box xMax] > [$mbox xMin] - $keep && [$box xMin] < [$mbox xMax] + $keep &&
+        [$box yMax] > [$mbox yMin] - $keep && [$box yMin] < [$mbox yMax] + $keep} {
+      incr intruders
+      break
+    }
+  }
+}
+verdict keep_outs [expr {$intruders == 0}] \
+  "[llength $macros] macros, $intruders cells inside a keep-out of [format %.0f $sram_halo] um around the SRAMs"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The clock port that a clock pin traces back to, through buffers,
+# inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      set name [[$input getMTerm] getName]
+      if {[$input isInputSignal] && ($name eq "A" || $name eq "CLK")} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$next getNet]
+  }
+  return "unknown"
+}
+
+# Follow each chain from its scan_in port through SCD and Q to a scan_out port
+set chains 0
+set chain_faults {}
+set longest 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set roots {}
+  set end ""
+  while {$net ne "NULL" && $length <= $max_chain_length + 1} {
+    set next_flop "NULL"
+    set repeater "NULL"
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        set next_flop [$iterm getInst]
+        break
+      }
+      if {$pin eq "A" && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    # Repair may buffer the scan path
+    if {$next_flop eq "NULL" && $repeater ne "NULL"} {
+      set net [[$repeater findITerm X] getNet]
+      continue
+    }
+    if {$next_flop eq "NULL"} {
+      foreach out [$net getBTerms] {
+        if {[string match scan_out* [$out getName]]} {
+          set end [$out getName]
+        }
+      }
+      if {$end eq ""} {
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+            set end "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+      break
+    }
+    incr length
+    lappend roots [clock_root [$next_flop findITerm CLK]]
+    set net [[$next_flop findITerm Q] getNet]
+  }
+  set roots [lsort -unique $roots]
+  if {$end eq "" || $length > $max_chain_length || [llength $roots] > 1} {
+    lappend chain_faults "[$bterm getName]: $length flops, clocks $roots, end '$end'"
+  }
+  if {$length > 0} {
+    incr chains
+  }
+  set longest [expr {max($longest, $length)}]
+}
+verdict scan_chains [expr {$chains == $chain_count && [llength $chain_faults] == 0}] \
+  "$chains chains of flops (expected $chain_count), longest $longest; faults: [lrange $chain_faults 0 3]"
+
+# Every flop is a scan flop
+set plain_flops 0
+set plain_names {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && [$master isSequential] && [$master findMTerm SCD] eq "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+    incr plain_flops
+    lappend plain_names "[$inst getName] ([$master getName])"
+  }
+}
+verdict scan_flops [expr {$plain_flops == 0}] "$plain_flops registers without a scan input [lrange $plain_names 0 3]"
+
+# -----------------------------------------------------------------------------
+# Routing layers in the flow's settings
+# -----------------------------------------------------------------------------
+
+set text [read [open $script]]
+set layers_ok [regexp -- {set_routing_layers\s+-signal\s+\S+-(\S+)} $text -> signal_top]
+verdict routing_layers [expr {$layers_ok && $signal_top eq $top_signal_layer}] \
+  "signals up to [expr {$layers_ok ? $signal_top : {unset}}], target $top_signal_layer"
+
+puts "floorplan check of $level: $failures failed"
+if {$failures > 0} {
+  exit 1
+}

@@ -1,0 +1,20 @@
+# =============================================================================
+# checks.mk : floorplan and scan targets on the placed levels
+# =============================================================================
+
+.PHONY: check-floorplan-iqc_channel check-floorplan-solano_iqc
+
+# $(call floorplan_check,level,database,floorplan script)
+define floorplan_check
+	mkdir -p build/checks
+	LEVEL=$(1) DATABASE=$(2) FLOORPLAN_SCRIPT=$(3) \
+	  $(call PNR_RUN,flow/check_floorplan.tcl,build/checks/floorplan_$(1).log); \
+	  status=$$?; grep -E '^(pass|FAIL) |floorplan check' build/checks/floorplan_$(1).log \
+	  || tail -20 build/checks/floorplan_$(1).log; exit $$status
+endef
+
+check-floorplan-iqc_channel: place-iqc_channel
+	$(call floorplan_check,iqc_channel,build/iqc_channel/6_placed.odb,flow/iqc_channel/floorplan.tcl)
+
+check-floorplan-solano_iqc: place-solano_iqc
+	$(call floorplan_check,solano_iqc,build/solano_iqc/3_place.odb,flow/solano_iqc/floorplan.tcl)

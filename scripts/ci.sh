@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh : integration checks of every landing
+# =============================================================================
+#
+# Each step runs even when an earlier one failed. A failed step whose key is
+# listed in signoff/pending counts as a known miss; any other failure fails
+# the run.
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+known=0
+failures=()
+
+pending_has() {
+  grep -qE "^$1([[:space:]]|$)" signoff/pending 2>/dev/null
+}
+
+step() {
+  local key=$1
+  shift
+  local log=build/ci/$key.log
+  mkdir -p build/ci
+  echo "=== $key: $*"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "pass  $key ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  elif pending_has "$key"; then
+    echo "miss  $key ($((SECONDS - start)) s), listed in signoff/pending"
+    tail -5 "$log" | sed 's/^/      /'
+    known=$((known + 1))
+  else
+    echo "FAIL  $key ($((SECONDS - start)) s)"
+    tail -30 "$log" | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("$key")
+  fi
+}
+
+# A sign-off run passes on PASS, OPEN or PARTIAL; FAIL and ERROR stop it.
+signoff_step() {
+  signoff run "$@"
+}
+
+# -----------------------------------------------------------------------------
+# Function: lock, design and bench at both levels
+# -----------------------------------------------------------------------------
+
+step signoff-function-iqc_channel \
+  signoff_step signoff/iqc_channel.toml --only lock,design,bench --out build/signoff/ci_function_iqc_channel
+step signoff-function-solano_iqc \
+  signoff_step signoff/solano_iqc.toml --only lock,design,bench --out build/signoff/ci_function_solano_iqc
+
+# -----------------------------------------------------------------------------
+# Flow at full size, as far as it goes
+# -----------------------------------------------------------------------------
+
+step flow-iqc_channel make place-iqc_channel abstract-iqc_channel
+step flow-solano_iqc make place-solano_iqc
+
+# -----------------------------------------------------------------------------
+# Constraints and taps on each placed level
+# -----------------------------------------------------------------------------
+
+step early-iqc_channel \
+  signoff_step signoff/iqc_channel.toml --early build/iqc_channel/6_placed.def --out build/signoff/ci_early_iqc_channel
+step early-solano_iqc \
+  signoff_step signoff/solano_iqc.toml --early build/solano_iqc/3_place.def --out build/signoff/ci_early_solano_iqc
+
+# -----------------------------------------------------------------------------
+# Equivalence of the last netlist of each level with the RTL
+# -----------------------------------------------------------------------------
+
+step equivalence-iqc_channel make equivalence-iqc_channel
+step equivalence-solano_iqc make equivalence-solano_iqc
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+step floorplan-iqc_channel make check-floorplan-iqc_channel
+step floorplan-solano_iqc make check-floorplan-solano_iqc
+
+echo
+if [ $known -gt 0 ]; then
+  echo "known misses: $known (signoff/pending)"
+fi
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
