@@ -18,3 +18,15 @@ check-floorplan-iqc_channel: place-iqc_channel
 
 check-floorplan-solano_iqc: place-solano_iqc
 	$(call floorplan_check,solano_iqc,build/solano_iqc/3_place.odb,flow/solano_iqc/floorplan.tcl)
+
+# =============================================================================
+# Integration run: the README's test command
+# =============================================================================
+
+.PHONY: ci model-check
+
+ci:
+	bash scripts/ci.sh
+
+model-check:
+	python3 model/iqc_model.py --selftest
