@@ -54,6 +54,10 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 # Reset inputs
 # -----------------------------------------------------------------------------
 
+# The reset ports are timed from the pin, against the bound below
+set_input_delay 0.0 {*}$core_outside [get_ports rst_n]
+set_input_delay 0.0 {*}$host_outside [get_ports axi_aresetn]
+
 # The resets arrive with no relation to either clock and pass through a
 # two-flop synchronizer, so they get a bound on their wire and no hold check.
 set_max_delay $reset_port_delay -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
