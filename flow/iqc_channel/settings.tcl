@@ -15,11 +15,12 @@ file mkdir $report_dir
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline in um: 62% of the row area holds the synthesized cells with scan
-# flops (651,600 um2), the banks and halos take 326,300 um2 more, and the
-# core keeps 4:1 with a whole number of rows (155) and sites (4,897).
-set die_width          2355.36
-set die_height         593.46
+# Outline in um: the placed cells (synthesized area with scan flops, 651,600
+# um2, plus 5.5% of repair buffers and spares) fill 62% of the row area with
+# 1% to spare, the banks and halos take 326,300 um2 more, and the core keeps
+# about 4:1 with whole rows (158) and sites (5,039).
+set die_width          2423.52
+set die_height         604.80
 set core_margin_x      2.40
 set core_margin_y      3.78
 
