@@ -137,7 +137,9 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 3.0 -pitch 10.0 -off
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+# The straps that reach the die edge would each become a supply pin; the
+# taps below are the only ones.
+pdngen -dont_add_pins
 
 # =============================================================================
 # Supply taps

@@ -17,14 +17,4 @@ foreach sram $sram_macros {
 read_lef [partition_view iqc_channel*.lef]
 read_def $build_dir/$stage.def
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Rows" visible true
 save_image -resolution 1.5 $image

@@ -20,19 +20,13 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 global_placement -timing_driven -density [place_density] -skip_initial_place -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
-# Long nets to the southern partitions and the margins get buffers every
-# 500 um, so that repair times them as wires rather than as lumped loads.
-repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
-detailed_placement
+repair_design
+repair_timing -setup -skip_pin_swap
 
-# Repair puts new buffers on the straight line of a net, which over a
-# partition has no rows, and legalization then moves them up to a
-# millimetre away. A second round times them where they landed.
-foreach round {1 2} {
-  estimate_parasitics -placement
-  repair_timing -setup
-  detailed_placement
-}
+# Repair puts new buffers on the straight line of a net, and fanout trees
+# put them at the middle of their sinks. Over a partition there are no rows,
+# so legalization moves such buffers up to a millimetre.
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -20,7 +20,7 @@ proc report_to {file args} {
 # Paths by kind
 set partitions [get_cells -filter "ref_name == iqc_channel"]
 set srams      [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
-set fma        [get_cells -quiet {u_solver.u_fma*}]
+set fma        [get_cells -quiet {*u_fma.*}]
 
 set summary [open $report_dir/3_place_timing.rpt w]
 puts $summary [format "%-24s %10.3f ns" "worst setup slack" [sta::worst_slack -max]]
@@ -34,7 +34,7 @@ report_to 3_place_setup_to_srams.rpt report_checks -path_delay max -to $srams -g
 report_to 3_place_setup_from_partitions.rpt report_checks -path_delay max -from $partitions -group_path_count 5 -fields $fields -digits 3
 report_to 3_place_setup_to_partitions.rpt report_checks -path_delay max -to $partitions -group_path_count 5 -fields $fields -digits 3
 if {[llength $fma] > 0} {
-  report_to 3_place_setup_fma.rpt report_checks -path_delay max -through $fma -group_path_count 5 -fields $fields -digits 3
+  report_to 3_place_setup_fma.rpt report_checks -path_delay max -to $fma -path_group clk -group_path_count 5 -fields $fields -digits 3
 }
 report_to 3_place_design.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
 
