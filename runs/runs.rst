@@ -16,4 +16,8 @@ short record of its own beside this file. Slack is at the slow corner with
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
    Run                    Stage reached  WNS (ns) TNS (ns)   Hold (ns) Overflow   DRC   Area (um2)   Commit
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
+   iqc_channel_place_01a  placed         +0.429   0.000      -         -          -     687,948      5096e6b
+   iqc_channel_place_01b  placed         +0.587   0.000      -         -          -     688,510      86c672b
+   iqc_channel_place_01c  placed         +0.414   0.000      -         -          -     687,674      86c672b
+   iqc_channel_place_01d  placed         +0.582   0.000      -         -          -     687,981      3b241f9
    ====================== ============== ======== ========== ========= ========== ===== ============ =======

@@ -13,7 +13,7 @@ read_lef $sram_dir/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 read_def $build_dir/6_placed.def
 
 # Cells and banks only; the grid would hide them
-save_image -width 2400 \
+save_image -width 1600 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} \
   $report_dir/iqc_channel_placed.png

@@ -1,0 +1,128 @@
+..
+   ===========================================================================
+   iqc_channel_place_01.rst : first placements of the partition
+   ===========================================================================
+
+=====================================
+Partition placement: outline and runs
+=====================================
+
+1 Runs
+======
+
+The partition was taken from synthesis to stitched, legal placement with
+``make place-iqc_channel``, four times while the outline and the output
+stage were settled. Run d used the RTL of commit 3fd12e1. Runs a to c used
+the same partition files just before that commit, and their netlist had
+the same cells and area. Run b is the flow of commit 86c672b without the
+output region. Timing is read after
+detailed placement at the slow corner (1.08 V, 125 C) with 5% derates early
+and late on cells and nets, 0.2 ns of setup uncertainty and ideal clocks.
+Before the clock tree the banks' clock pins carry -0.4 ns of latency, the
+early clock that the tree will give them. The placer ran on 8 threads.
+
+The four runs are listed below.
+
+.. table:: Placement runs
+
+   ====== ======================= ================ ======== ======== ============
+   Run    Outline (um)            Output stage     WNS (ns) TNS (ns) Utilization
+   ====== ======================= ================ ======== ======== ============
+   a      2,380.32 x 597.24       free             +0.429   0.000    64.0%
+   b      2,355.36 x 593.46       free             +0.587   0.000    65.5%
+   c      2,355.36 x 593.46       east strip       +0.414   0.000    65.4%
+   d      2,423.52 x 604.80       east strip       +0.582   0.000    61.5%
+   ====== ======================= ================ ======== ======== ============
+
+Utilization is the standard-cell area, spares and repair buffers included,
+over the row area, which leaves out the banks, their halos and the blocked
+channel between the banks of a pair.
+
+2 Outline
+=========
+
+Run a used the plan's first cut. Run b sized the row area so that the
+synthesized cells with scan flops (651,600 um2) fill 62% of it, which put
+the outline at 2,355 x 593 um. Placement then adds 5.5% of area (about
+5,900 buffers and inverters after repair, and 60 spare clusters of 8
+cells), so the placed design read 65.5%, above the 63% that the floorplan
+check allows:
+
+.. code-block:: text
+
+   FAIL  utilization                  65.4% of 1050910 um2 rows, target 62%
+
+Run d sizes the row area from the placed cell area instead (687,980 um2 at
+62%, with 1% to spare). With 326,300 um2 of banks, halos and blocked
+channel, the core is 2,418.72 x 597.24 um (5,039 sites, 158 rows), nearly
+4:1. The floorplan check passes on it in full (utilization 61.5%, pin
+sides, bank orientation, keep-outs, 8 chains of at most 803 flops, scan
+flops, routing layers).
+
+3 Output stage
+==============
+
+In runs a and b the placer drew the partition's output registers (edge 6)
+to the corrector in the west part, 450 to 730 um from the west edge, and
+the out_* and snap_* nets crossed the whole partition to their pins. The
+plan puts the output stage and the snapshot readout in the strip east of
+the banks, beside their pins and the top's output registers in its east
+margin. From run c the 50 registers that drive out_*, snap_* and sts_*
+belong to an inclusive region over that strip, and they now sit 2,263 to
+2,280 um from the west edge. The corrector's last stage now crosses the
+partition instead. The worst corrector path read +0.61 ns in run b, +0.50
+in run c and +0.58 in run d.
+
+4 Paths of run d
+================
+
+The worst setup path of each unit is listed below. Every endpoint meets
+with at least 0.58 ns, so no path of the RTL needs a change.
+
+.. table:: Worst setup slack by unit, run d
+
+   ============================ ============================================ ==========
+   Unit                         Worst endpoint                               Slack (ns)
+   ============================ ============================================ ==========
+   SRAM read                    u_bank_control.read_captured[95]             +0.61
+   SRAM address and data        bank 3 A_REN                                 +2.91
+   lag line fan-out             g_lane[3].u_lane.operand_lagged[8]           +3.43
+   lanes                        g_lane[7].u_lane.accumulator[27]             +0.72
+   corrector                    u_corrector.product[139]                     +0.58
+   window control               u_window_control.count_value[12]             +0.93
+   input stage                  u_input.est_i[7]                             +1.37
+   output ports                 scan_out[7]                                  +1.59
+   ============================ ============================================ ==========
+
+The SRAM read path rests on the -0.4 ns of bank clock latency. Without it
+that path would read about +0.21 ns, so the tree must take the banks'
+clock early as planned. The lag line needs no replication per group of
+four lanes at this placement.
+
+Each stage's wall time on this machine is listed below.
+
+.. table:: Stage times, run d
+
+   ============== ========== ===========
+   Stage          Wall (s)   Peak (MB)
+   ============== ========== ===========
+   synthesis      9.6        219
+   floorplan      1.6        96
+   scan swap      0.3        69
+   power grid     0.5        85
+   placement      8.5        324
+   scan stitch    0.3        71
+   detail place   2.4        205
+   ============== ========== ===========
+
+5 Not checked
+=============
+
+No clock tree was built, so hold (-0.26 ns at ideal clocks) and clock skew
+were not judged, and the banks' early clock is still a constraint, not a
+tree. The design was not routed, so congestion in the band and at the
+banks' pin edges is unknown. The shift mode was timed on this placement
+only by static timing (worst setup +26.9 ns), with no scan simulation.
+Spare-cell distances, IR drop and the early sign-off run were not run on
+this layout. The partition's abstract was written from this placement, so
+its timing views hold ideal clocks.
