@@ -30,8 +30,9 @@ module iqc_fma (
     assign b_mant = b_zero ? 24'd0 : {1'b1, in_b[22:0]};
 
     logic        s1_valid;
-    logic [35:0] s1_partial_low;
-    logic [35:0] s1_partial_high;
+    logic [31:0] s1_partial_low;
+    logic [31:0] s1_partial_middle;
+    logic [31:0] s1_partial_high;
     logic [9:0]  s1_prod_exp;
     logic        s1_prod_zero;
     logic        s1_prod_sign;
@@ -43,8 +44,9 @@ module iqc_fma (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid        <= 1'b0;
-            s1_partial_low  <= '0;
-            s1_partial_high <= '0;
+            s1_partial_low    <= '0;
+            s1_partial_middle <= '0;
+            s1_partial_high   <= '0;
             s1_prod_exp     <= '0;
             s1_prod_zero    <= 1'b1;
             s1_prod_sign    <= 1'b0;
@@ -54,8 +56,9 @@ module iqc_fma (
             s1_c_zero       <= 1'b1;
         end else begin
             s1_valid        <= in_valid;
-            s1_partial_low  <= a_mant * b_mant[11:0];
-            s1_partial_high <= a_mant * b_mant[23:12];
+            s1_partial_low    <= a_mant * b_mant[7:0];
+            s1_partial_middle <= a_mant * b_mant[15:8];
+            s1_partial_high   <= a_mant * b_mant[23:16];
             s1_prod_exp     <= {2'b00, in_a[30:23]} + {2'b00, in_b[30:23]} - 10'd126;
             s1_prod_zero    <= a_zero | b_zero;
             s1_prod_sign    <= in_a[31] ^ in_b[31];
@@ -99,7 +102,7 @@ module iqc_fma (
             s2_exp_diff  <= '0;
         end else begin
             s2_valid     <= s1_valid;
-            s2_prod      <= {12'd0, s1_partial_low} + {s1_partial_high, 12'd0};
+            s2_prod      <= {16'd0, s1_partial_low} + {8'd0, s1_partial_middle, 8'd0} + {s1_partial_high, 16'd0};
             s2_prod_exp  <= s1_prod_exp;
             s2_prod_sign <= s1_prod_sign;
             s2_c_sig     <= {s1_c_mant, 24'd0};

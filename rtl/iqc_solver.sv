@@ -390,10 +390,10 @@ module iqc_solver (
     // Outputs
     // -------------------------------------------------------------------------
 
-    logic [15:0] coef [12];
+    logic [15:0] coef [16];
 
     always_comb begin
-        for (int k = 0; k < 12; k++) begin
+        for (int k = 0; k < 16; k++) begin
             coef[k] = (k < 9) ? coefficients[16*k +: 16] : 16'd0;
         end
     end

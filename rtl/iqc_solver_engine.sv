@@ -529,6 +529,12 @@ module iqc_solver_engine (
     operand_t   age1_operand;
     operand_t   age2_operand;
 
+    // The next operation waits in a register, so the hazard check below
+    // starts from flops and not from the generator.
+    logic       candidate_valid;
+    operand_t   candidate;
+    result_t    candidate_result;
+
     logic       reads_a;
     logic       reads_b;
     logic       reads_c;
@@ -536,12 +542,13 @@ module iqc_solver_engine (
     logic       reg_hazard;
     logic       store_hazard;
     logic       issue;
+    logic       load;
     logic       advance;
 
-    assign reads_a     = !op.a_store;
-    assign reads_b     = (op.b_sel == B_REG);
-    assign reads_c     = (op.c_sel == C_REG) && !op.c_store;
-    assign reads_store = op.a_store | op.c_store;
+    assign reads_a     = !candidate.a_store;
+    assign reads_b     = (candidate.b_sel == B_REG);
+    assign reads_c     = (candidate.c_sel == C_REG) && !candidate.c_store;
+    assign reads_store = candidate.a_store | candidate.c_store;
 
     // A register result is written 10 cycles after issue and read 2 cycles
     // after issue, so readers wait while the writer is 1 to 7 cycles old.
@@ -550,23 +557,38 @@ module iqc_solver_engine (
         store_hazard = reads_store && age_valid[9] && age_result[9].store_second;
         for (int k = 1; k <= 7; k++) begin
             if (age_valid[k] && age_result[k].write_reg) begin
-                if ((reads_a && age_result[k].rd == op.ra) ||
-                    (reads_b && age_result[k].rd == op.rb) ||
-                    (reads_c && age_result[k].rd == op.rc)) begin
+                if ((reads_a && age_result[k].rd == candidate.ra) ||
+                    (reads_b && age_result[k].rd == candidate.rb) ||
+                    (reads_c && age_result[k].rd == candidate.rc)) begin
                     reg_hazard = 1'b1;
                 end
             end
         end
         for (int k = 1; k <= 9; k++) begin
             if (reads_store && age_valid[k] && age_result[k].store_second &&
-                age_result[k].store_address == op.address) begin
+                age_result[k].store_address == candidate.address) begin
                 store_hazard = 1'b1;
             end
         end
     end
 
-    assign issue   = op_valid && !reg_hazard && !store_hazard && !fail_flag;
-    assign advance = issue || (phase_empty && !fail_flag);
+    assign issue   = candidate_valid && !reg_hazard && !store_hazard && !fail_flag;
+    assign load    = (!candidate_valid || issue) && !fail_flag;
+    assign advance = load && (op_valid || phase_empty);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_valid  <= 1'b0;
+            candidate        <= '0;
+            candidate_result <= '0;
+        end else if (phase == PH_IDLE || fail_flag) begin
+            candidate_valid <= 1'b0;
+        end else if (load) begin
+            candidate_valid  <= op_valid;
+            candidate        <= op;
+            candidate_result <= res;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Sequencer
@@ -611,7 +633,7 @@ module iqc_solver_engine (
                     used_windows <= 5'(((9'd14 * {4'd0, windows}) >> 4) + 9'd1);
                 end
             end else if (phase == PH_FINISH || fail_flag) begin
-                if (pipeline_empty && !fixed_busy) begin
+                if (pipeline_empty && !fixed_busy && !candidate_valid) begin
                     phase  <= PH_IDLE;
                     done   <= 1'b1;
                     failed <= fail_flag;
@@ -746,8 +768,8 @@ module iqc_solver_engine (
             age2_operand <= '0;
         end else begin
             age_valid[1]  <= issue;
-            age_result[1] <= res;
-            age1_operand  <= op;
+            age_result[1] <= candidate_result;
+            age1_operand  <= candidate;
             age2_operand  <= age1_operand;
             for (int k = 2; k <= 9; k++) begin
                 age_valid[k]  <= age_valid[k-1];
@@ -767,9 +789,9 @@ module iqc_solver_engine (
     logic        write_now;
 
     assign write_now      = age_valid[9] && age_result[9].store_second;
-    assign mem_enable     = write_now || (reads_store && phase != PH_IDLE);
+    assign mem_enable     = write_now || (reads_store && candidate_valid);
     assign mem_write      = write_now;
-    assign mem_address    = write_now ? age_result[9].store_address : op.address;
+    assign mem_address    = write_now ? age_result[9].store_address : candidate.address;
     assign mem_write_data = {fma_result, pair_low};
 
     // Macro output goes straight into a register: its clock-to-output leaves
