@@ -3,9 +3,9 @@
    solano_iqc_place_standin.rst : first placements of the top
    ===========================================================================
 
-========================================
+==========================================
 Top placement on a stand-in partition view
-========================================
+==========================================
 
 1 Design and inputs
 ===================
