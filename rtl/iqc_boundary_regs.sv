@@ -35,42 +35,84 @@ module iqc_boundary_regs (
     output logic [3:0]   gain_change
 );
 
-    // Input register, edge 0
+    // Local reset copies
+    // The registers of a channel sit in the side margins, up to 2.9 mm from
+    // the reset synchronizer. Each side of each channel takes its reset from a
+    // register of its own beside it, which asserts with the core reset and
+    // releases one cycle after it, so the release is a short timed path.
+    logic [3:0] input_rst_n;
+    logic [3:0] output_rst_n;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid     <= '0;
-            in_i         <= '0;
-            in_q         <= '0;
-            in_gain      <= '0;
-            current_gain <= '0;
-            gain_change  <= '0;
+            input_rst_n  <= '0;
+            output_rst_n <= '0;
         end else begin
-            in_valid <= rx_valid;
-            in_i     <= rx_i;
-            in_q     <= rx_q;
-            in_gain  <= rx_gain;
-            for (int n = 0; n < 4; n++) begin
-                gain_change[n] <= rx_valid[n] && (rx_gain[4*n +: 4] != current_gain[4*n +: 4]);
-                if (rx_valid[n]) begin
-                    current_gain[4*n +: 4] <= rx_gain[4*n +: 4];
-                end
-            end
+            input_rst_n  <= '1;
+            output_rst_n <= '1;
         end
     end
 
-    // Output register, edge 7
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bb_valid <= '0;
-            bb_i     <= '0;
-            bb_q     <= '0;
-            bb_gain  <= '0;
-        end else begin
-            bb_valid <= out_valid;
-            bb_i     <= out_i;
-            bb_q     <= out_q;
-            bb_gain  <= out_gain;
+    for (genvar n = 0; n < 4; n++) begin : g_channel
+
+        logic        input_valid;
+        logic [11:0] input_i;
+        logic [11:0] input_q;
+        logic [3:0]  input_gain;
+        logic [3:0]  last_gain;
+        logic        changed;
+        logic        output_valid;
+        logic [11:0] output_i;
+        logic [11:0] output_q;
+        logic [3:0]  output_gain;
+
+        // Input register, edge 0
+        always_ff @(posedge clk or negedge input_rst_n[n]) begin
+            if (!input_rst_n[n]) begin
+                input_valid <= 1'b0;
+                input_i     <= '0;
+                input_q     <= '0;
+                input_gain  <= '0;
+                last_gain   <= '0;
+                changed     <= 1'b0;
+            end else begin
+                input_valid <= rx_valid[n];
+                input_i     <= rx_i[12*n +: 12];
+                input_q     <= rx_q[12*n +: 12];
+                input_gain  <= rx_gain[4*n +: 4];
+                changed     <= rx_valid[n] && (rx_gain[4*n +: 4] != last_gain);
+                if (rx_valid[n]) begin
+                    last_gain <= rx_gain[4*n +: 4];
+                end
+            end
         end
+
+        // Output register, edge 7
+        always_ff @(posedge clk or negedge output_rst_n[n]) begin
+            if (!output_rst_n[n]) begin
+                output_valid <= 1'b0;
+                output_i     <= '0;
+                output_q     <= '0;
+                output_gain  <= '0;
+            end else begin
+                output_valid <= out_valid[n];
+                output_i     <= out_i[12*n +: 12];
+                output_q     <= out_q[12*n +: 12];
+                output_gain  <= out_gain[4*n +: 4];
+            end
+        end
+
+        assign in_valid[n]            = input_valid;
+        assign in_i[12*n +: 12]       = input_i;
+        assign in_q[12*n +: 12]       = input_q;
+        assign in_gain[4*n +: 4]      = input_gain;
+        assign current_gain[4*n +: 4] = last_gain;
+        assign gain_change[n]         = changed;
+        assign bb_valid[n]            = output_valid;
+        assign bb_i[12*n +: 12]       = output_i;
+        assign bb_q[12*n +: 12]       = output_q;
+        assign bb_gain[4*n +: 4]      = output_gain;
+
     end
 
 endmodule

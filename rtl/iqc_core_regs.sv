@@ -105,7 +105,7 @@ module iqc_core_regs (
     logic [13:0]  term_select;
     logic [47:0]  term_captured;
     logic         clear_busy;
-    logic [1:0]   clear_hold;
+    logic [2:0]   clear_hold;
     logic [11:0]  irq_set;
     logic [11:0]  irq_clear;
     logic [4:0]   window_written;
@@ -323,18 +323,19 @@ module iqc_core_regs (
     end
 
     // Clear sweep status
-    // The partitions drop sts_ready a cycle or two after cfg_clear, so busy is held
-    // for three cycles before it follows sts_ready.
+    // The partitions drop sts_ready a cycle or two after cfg_clear, and the top
+    // registers it once more, so busy is held for six cycles before it follows
+    // sts_ready.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_busy <= 1'b0;
-            clear_hold <= 2'd0;
+            clear_hold <= 3'd0;
         end else begin
             if (cfg_clear) begin
                 clear_busy <= 1'b1;
-                clear_hold <= 2'd3;
-            end else if (clear_hold != 2'd0) begin
-                clear_hold <= clear_hold - 2'd1;
+                clear_hold <= 3'd6;
+            end else if (clear_hold != 3'd0) begin
+                clear_hold <= clear_hold - 3'd1;
             end else begin
                 clear_busy <= !(&sts_ready);
             end

@@ -64,8 +64,8 @@ module solano_iqc (
 
     input  logic         test_mode,
     input  logic         scan_en,
-    input  logic [35:0]  scan_in,
-    output logic [35:0]  scan_out
+    input  logic [36:0]  scan_in,
+    output logic [36:0]  scan_out
 );
 
     // Resets
@@ -323,6 +323,31 @@ module solano_iqc (
     logic [3:0]   snap_last;
     logic [63:0]  snap_data;
 
+    // Partition status, registered at the top
+    logic [3:0]   part_snap_valid;
+    logic [3:0]   part_snap_last;
+    logic [63:0]  part_snap_data;
+    logic [3:0]   part_sts_ready;
+    logic [3:0]   part_sts_set_done;
+    logic [3:0]   part_sts_drop;
+
+    iqc_channel_capture u_capture (
+        .clk               (clk),
+        .rst_n             (core_rst_n),
+        .part_snap_valid   (part_snap_valid),
+        .part_snap_last    (part_snap_last),
+        .part_snap_data    (part_snap_data),
+        .part_sts_ready    (part_sts_ready),
+        .part_sts_set_done (part_sts_set_done),
+        .part_sts_drop     (part_sts_drop),
+        .snap_valid        (snap_valid),
+        .snap_last         (snap_last),
+        .snap_data         (snap_data),
+        .sts_ready         (sts_ready),
+        .sts_set_done      (sts_set_done),
+        .sts_drop          (sts_drop)
+    );
+
     iqc_solver u_solver (
         .clk           (clk),
         .rst_n         (core_rst_n),
@@ -365,7 +390,7 @@ module solano_iqc (
     );
 
     // Own chains, stitched in the layout
-    assign scan_out[35:32] = 4'h0;
+    assign scan_out[36:32] = 5'h0;
 
     iqc_channel u_channel0 (
         .clk             (clk),
@@ -394,12 +419,12 @@ module solano_iqc (
         .snap_gain       (snap_gain[3:0]),
         .snap_index      (snap_index[5:0]),
         .snap_decay      (snap_decay[0]),
-        .snap_valid      (snap_valid[0]),
-        .snap_last       (snap_last[0]),
-        .snap_data       (snap_data[15:0]),
-        .sts_ready       (sts_ready[0]),
-        .sts_set_done    (sts_set_done[0]),
-        .sts_drop        (sts_drop[0]),
+        .snap_valid      (part_snap_valid[0]),
+        .snap_last       (part_snap_last[0]),
+        .snap_data       (part_snap_data[15:0]),
+        .sts_ready       (part_sts_ready[0]),
+        .sts_set_done    (part_sts_set_done[0]),
+        .sts_drop        (part_sts_drop[0]),
         .sts_lanes       (sts_lanes[5:0])
     );
 
@@ -430,12 +455,12 @@ module solano_iqc (
         .snap_gain       (snap_gain[7:4]),
         .snap_index      (snap_index[11:6]),
         .snap_decay      (snap_decay[1]),
-        .snap_valid      (snap_valid[1]),
-        .snap_last       (snap_last[1]),
-        .snap_data       (snap_data[31:16]),
-        .sts_ready       (sts_ready[1]),
-        .sts_set_done    (sts_set_done[1]),
-        .sts_drop        (sts_drop[1]),
+        .snap_valid      (part_snap_valid[1]),
+        .snap_last       (part_snap_last[1]),
+        .snap_data       (part_snap_data[31:16]),
+        .sts_ready       (part_sts_ready[1]),
+        .sts_set_done    (part_sts_set_done[1]),
+        .sts_drop        (part_sts_drop[1]),
         .sts_lanes       (sts_lanes[11:6])
     );
 
@@ -466,12 +491,12 @@ module solano_iqc (
         .snap_gain       (snap_gain[11:8]),
         .snap_index      (snap_index[17:12]),
         .snap_decay      (snap_decay[2]),
-        .snap_valid      (snap_valid[2]),
-        .snap_last       (snap_last[2]),
-        .snap_data       (snap_data[47:32]),
-        .sts_ready       (sts_ready[2]),
-        .sts_set_done    (sts_set_done[2]),
-        .sts_drop        (sts_drop[2]),
+        .snap_valid      (part_snap_valid[2]),
+        .snap_last       (part_snap_last[2]),
+        .snap_data       (part_snap_data[47:32]),
+        .sts_ready       (part_sts_ready[2]),
+        .sts_set_done    (part_sts_set_done[2]),
+        .sts_drop        (part_sts_drop[2]),
         .sts_lanes       (sts_lanes[17:12])
     );
 
@@ -502,12 +527,12 @@ module solano_iqc (
         .snap_gain       (snap_gain[15:12]),
         .snap_index      (snap_index[23:18]),
         .snap_decay      (snap_decay[3]),
-        .snap_valid      (snap_valid[3]),
-        .snap_last       (snap_last[3]),
-        .snap_data       (snap_data[63:48]),
-        .sts_ready       (sts_ready[3]),
-        .sts_set_done    (sts_set_done[3]),
-        .sts_drop        (sts_drop[3]),
+        .snap_valid      (part_snap_valid[3]),
+        .snap_last       (part_snap_last[3]),
+        .snap_data       (part_snap_data[63:48]),
+        .sts_ready       (part_sts_ready[3]),
+        .sts_set_done    (part_sts_set_done[3]),
+        .sts_drop        (part_sts_drop[3]),
         .sts_lanes       (sts_lanes[23:18])
     );
 
