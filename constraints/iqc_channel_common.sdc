@@ -2,16 +2,19 @@
 # iqc_channel_common.sdc : partition ports, derates and budgets
 # =============================================================================
 #
-# Port budgets split each path between the top level and the partition.
+# Port budgets split each path between the top level and the partition. The
+# partition side is what is left of 6.4 ns after the top side and 0.2 ns of
+# uncertainty.
 #
-#   Ports                          Top side  Partition side  Route at the top
-#   in_* (west)                    1.2 ns    5.2 ns          30 um margin, beside the pins
-#   out_* (east)                   1.2 ns    5.2 ns          30 um margin, beside the pins
-#   cfg, coef, snap, sts           3.4 ns    2.8 ns          north band, up to 2.3 mm away
-#   rst_n                          2.4 ns    4.0 ns          reset synchronizer in the north band
-#   scan_in, scan_out (shift)      12.0 ns   28.0 ns         north band, 8.0 ns outside the chip
+#   Ports            Top side  Partition side  Top side needs (estimate)
+#   in_* (west)      3.4 ns    2.8 ns          0.6 ns: register in the 30 um margin
+#   out_* (east)     3.4 ns    2.8 ns          0.7 ns: register in the 30 um margin
+#   north ports      3.4 ns    2.8 ns          up to 3.2 ns: north band, 2.3 mm away
+#   scan (shift)     12.0 ns   27.8 ns         8.0 ns outside the chip, then the band
 #
-# Minimum delays assume the fastest top register beside the pins.
+# The sample ports take the north budget too, as their registers sit at
+# the pins on both sides. Minimum delays assume the fastest top register
+# beside the pins.
 
 # -----------------------------------------------------------------------------
 # Drive, load and derates
@@ -31,8 +34,7 @@ set_timing_derate -late  1.05 -net_delay
 
 set west_inputs   [get_ports {in_valid in_i[*] in_q[*] in_gain[*]}]
 set east_outputs  [get_ports {out_valid out_i[*] out_q[*] out_gain[*]}]
-set reset_input   [get_ports rst_n]
-set north_inputs  [get_ports {cfg_* coef_* snap_req snap_term snap_gain[*] snap_index[*] snap_decay}]
+set north_inputs  [get_ports {rst_n test_mode scan_en cfg_* coef_* snap_req snap_term snap_gain[*] snap_index[*] snap_decay}]
 set north_outputs [get_ports {snap_valid snap_last snap_data[*] sts_*}]
 set scan_inputs   [get_ports {scan_in[*]}]
 set scan_outputs  [get_ports {scan_out[*]}]
@@ -44,13 +46,10 @@ set scan_outputs  [get_ports {scan_out[*]}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 1.2 $west_inputs
+set_input_delay  {*}$outside -max 3.4 $west_inputs
 set_input_delay  {*}$outside -min 0.1 $west_inputs
-set_output_delay {*}$outside -max 1.2 $east_outputs
+set_output_delay {*}$outside -max 3.4 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
-
-set_input_delay  {*}$outside -max 2.4 $reset_input
-set_input_delay  {*}$outside -min 0.1 $reset_input
 
 set_input_delay  {*}$outside -max 3.4 $north_inputs
 set_input_delay  {*}$outside -min 0.1 $north_inputs
