@@ -63,6 +63,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
 
+  # The chain ends on the flop near the east end whose output has the
+  # fewest loads and no buffer, so that scan_out hangs on a quiet net that
+  # a chain trace can follow without turning into functional logic.
+  set tail_index -1
+  set tail_loads 0
+  set first [expr {max(0, [llength $ordered] - 40)}]
+  for {set index $first} {$index < [llength $ordered]} {incr index} {
+    set q_net [[[lindex $ordered $index 0] findITerm Q] getNet]
+    set loads [llength [$q_net getITerms]]
+    foreach iterm [$q_net getITerms] {
+      if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+        incr loads 1000
+      }
+    }
+    if {$tail_index < 0 || $loads < $tail_loads} {
+      set tail_index $index
+      set tail_loads $loads
+    }
+  }
+  set tail [lindex $ordered $tail_index]
+  set ordered [linsert [lreplace $ordered $tail_index $tail_index] end $tail]
+
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach entry $ordered {
     set inst [lindex $entry 0]
