@@ -21,7 +21,9 @@ TopMetal1 by via stacks at every crossing.
 ===============
 
 The first build also ran Metal5 straps over the core, tied to the rails.
-The power grid step stopped on it:
+It was made before the partition's RTL was complete, on a trial netlist
+that had the same ports, banks and first-cut outline, and the power grid
+step stopped on it:
 
 .. code-block:: text
 
