@@ -491,8 +491,19 @@ module iqc_bank_control #(
   // ---------------------------------------------------------------------------
 
   logic [47:0] term_word_source;
+  logic [1:0]  term_word_part;
+  logic [15:0] term_word;
 
   assign term_word_source = read_captured[(state == TERM) ? request_index[5:4] : type_index];
+  assign term_word_part   = (state == TERM) ? 2'(step - 6'd3) : part;
+
+  always_comb begin
+    case (term_word_part)
+      2'd0:    term_word = term_word_source[15:0];
+      2'd1:    term_word = term_word_source[31:16];
+      default: term_word = term_word_source[47:32];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -512,12 +523,12 @@ module iqc_bank_control #(
         end else if (term_phase) begin
           snap_valid <= 1'b1;
           snap_last  <= snap_end;
-          snap_data  <= term_word_source[16 * part +: 16];
+          snap_data  <= term_word;
         end
       end else if (state == TERM && step >= 6'd3) begin
         snap_valid <= 1'b1;
         snap_last  <= snap_end;
-        snap_data  <= term_word_source[16 * (step - 6'd3) +: 16];
+        snap_data  <= term_word;
       end
     end
   end
