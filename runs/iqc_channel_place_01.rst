@@ -14,9 +14,9 @@ The partition was taken from synthesis to stitched, legal placement with
 ``make place-iqc_channel``, five times while the outline, the output stage
 and the port budgets were settled. Run d used the RTL of commit 3fd12e1.
 Runs a to c used the same partition files just before that commit, and
-their netlist had the same cells and area. Run e used that RTL with a
-later, not yet committed change to the snapshot word select of the bank
-control, which synthesized to 31,477 cells (159 more). Run b is the flow
+their netlist had the same cells and area. Run e used the RTL of commit 2a38d20,
+whose new snapshot word select in the bank control synthesized to 31,477
+cells (159 more). Run b is the flow
 of commit 86c672b without the output region. Timing is read after detailed
 placement at the slow corner (1.08 V, 125 C) with 5% derates early and late
 on cells and nets, 0.2 ns of setup uncertainty and ideal clocks.
