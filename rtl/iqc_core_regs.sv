@@ -306,20 +306,18 @@ module iqc_core_regs (
     end
 
     // Build information from partition 0
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lanes   <= '0;
-            windows <= '0;
-        end else begin
-            lanes <= sts_lanes;
-            case (sts_lanes)
-                6'd4:    windows <= 5'd16;
-                6'd8:    windows <= 5'd8;
-                6'd16:   windows <= 5'd4;
-                6'd32:   windows <= 5'd2;
-                default: windows <= 5'd0;
-            endcase
-        end
+    // sts_lanes is a constant of the partition, so it is decoded into the
+    // read data without a register of its own.
+    assign lanes = sts_lanes;
+
+    always_comb begin
+        case (sts_lanes)
+            6'd4:    windows = 5'd16;
+            6'd8:    windows = 5'd8;
+            6'd16:   windows = 5'd4;
+            6'd32:   windows = 5'd2;
+            default: windows = 5'd0;
+        endcase
     end
 
     // Clear sweep status
