@@ -16,8 +16,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: no shift
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan ports carry no data in this mode; they take the sample budget.
-set scan_port_delay  2.6
+# Scan ports carry no data in this mode. The chains through the partitions
+# reach their pins from 2.3 mm away, so they get a nominal 0.5 ns outside.
+set scan_port_delay  0.5
 set reset_port_delay 3.0
 
 source constraints/solano_iqc_common.sdc

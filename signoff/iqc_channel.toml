@@ -23,7 +23,7 @@ name = "shift"
 sdc  = ["constraints/iqc_channel_shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Port budgets, the partition's share of each path
+# Port budgets: 3.4 ns of each 6.2 ns path lies outside the partition
 # -----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -32,16 +32,6 @@ input_ns  = [0.1, 3.4]
 output_ns = [0.0, 3.4]
 driver    = "sg13g2_buf_4"
 load_ff   = 30
-
-[[timing.port]]
-name     = "in_*"
-modes    = ["func"]
-input_ns = [0.1, 1.2]
-
-[[timing.port]]
-name      = "out_*"
-modes     = ["func"]
-output_ns = [0.0, 1.2]
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -27,6 +27,43 @@ name = "shift"
 sdc  = ["constraints/solano_iqc_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets in the modes that the specification leaves open
+# -----------------------------------------------------------------------------
+
+# Scan ports in function mode carry no data
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.1, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# Functional ports in shift keep their functional budgets
+[[timing.port]]
+name     = "rx*"
+modes    = ["shift"]
+input_ns = [0.1, 2.6]
+
+[[timing.port]]
+name      = "bb*"
+modes     = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.1, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 7.0]
+
+# -----------------------------------------------------------------------------
 # Macros and the hardened partition
 # -----------------------------------------------------------------------------
 
