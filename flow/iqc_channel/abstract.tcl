@@ -13,14 +13,114 @@ file mkdir $abstract_dir
 read_db $build_dir/$source_db.odb
 source flow/common/rc.tcl
 
+# -----------------------------------------------------------------------------
+# Constraints without input drivers
+# -----------------------------------------------------------------------------
+
+# The timing model would count the driving cell of every input, clock
+# included, into each arc, so the views are written from a copy of the
+# constraints that leaves set_driving_cell out.
+proc constraints_without_drivers {sdc_path} {
+  set stream [open $sdc_path]
+  set lines {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> included]} {
+      lappend lines [constraints_without_drivers $included]
+    } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
+      lappend lines $line
+    }
+  }
+  close $stream
+  return [join $lines \n]
+}
+
+set view_sdc $abstract_dir/iqc_channel_view_$corner.sdc
+set stream [open $view_sdc w]
+puts $stream [constraints_without_drivers $sdc_file]
+close $stream
+
+# -----------------------------------------------------------------------------
+# Timing view
+# -----------------------------------------------------------------------------
+
 # One corner per session: with several loaded, a fast view would take the
-# slow clock-to-output. The SDC names no library, so each corner reads it.
-read_sdc $sdc_file
-estimate_parasitics -placement
+# slow clock-to-output.
+if {$source_db ne "6_placed"} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+if {$source_db eq "6_placed"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 
 write_timing_model -library_name iqc_channel_$corner $abstract_dir/iqc_channel_$corner.lib
 
+# -----------------------------------------------------------------------------
+# LEF
+# -----------------------------------------------------------------------------
+
+# Metal1 to Metal5 are closed over the whole partition. TopMetal1 is
+# blocked only under the partition's own shapes (the supply straps), so that
+# the top can run its own straps and signals between them.
+proc top_metal_rects {block dbu} {
+  set rects {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        lappend rects [format "     RECT  %g %g %g %g ;" \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        lappend rects [format "     RECT  %g %g %g %g ;" \
+          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+          [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+      }
+    }
+  }
+  return [lsort -unique $rects]
+}
+
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/iqc_channel.lef
+  set block [ord::get_db_block]
+  set closed_lef $abstract_dir/iqc_channel_closed.lef
+  write_abstract_lef -bloat_occupied_layers $closed_lef
+
+  set stream [open $closed_lef]
+  set text [read $stream]
+  close $stream
+  file delete $closed_lef
+
+  set lines {}
+  set in_obstruction 0
+  set layer ""
+  foreach line [split $text \n] {
+    if {[regexp {^  OBS} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^  END} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      lappend lines $line
+      if {$layer eq "TopMetal1"} {
+        lappend lines {*}[top_metal_rects $block [$block getDbUnitsPerMicron]]
+      }
+      continue
+    } elseif {$in_obstruction && $layer eq "TopMetal1"} {
+      continue
+    }
+    lappend lines $line
+  }
+  set stream [open $abstract_dir/iqc_channel.lef w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+
   write_verilog $abstract_dir/iqc_channel.v
 }

@@ -32,9 +32,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+
+# The straps end at the core's edge. Extended to the die, each would also
+# get a short pin at both ends, which the top can take for the whole pin.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width \
-  -pitch $strap_tm1_pitch -offset $strap_tm1_offset -spacing [expr {$strap_tm1_pitch / 2 - $strap_tm1_width}] \
-  -extend_to_boundary
+  -pitch $strap_tm1_pitch -offset $strap_tm1_offset -spacing [expr {$strap_tm1_pitch / 2 - $strap_tm1_width}]
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
