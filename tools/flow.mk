@@ -28,3 +28,4 @@ PNR_RUN        = laypnr -exit $(1) > $(2) 2>&1
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1) > $(2) 2>&1
 
 ALL_SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+include tools/verify.mk
