@@ -16,7 +16,8 @@ STAGE_TIME := /usr/bin/time -f "%e s %M KB"
 # Content hash of a seed and a list of files; a stage reruns when it changes
 content_hash = $(firstword $(shell (echo $(1) $(2); cat $(2)) | sha256sum))
 
-.PHONY: synth-iqc_channel synth-solano_iqc place-iqc_channel abstract-iqc_channel picture-iqc_channel
+.PHONY: synth-iqc_channel synth-solano_iqc place-iqc_channel cts-iqc_channel route-iqc_channel finish-iqc_channel \
+        gds-iqc_channel abstract-iqc_channel picture-iqc_channel picture-routed-iqc_channel
 
 # =============================================================================
 # Synthesis
@@ -85,10 +86,10 @@ $(TOP_SYNTH_STAMP): $(CHANNEL_SYNTH_STAMP)
 # =============================================================================
 
 CHANNEL_DIR     := $(BUILD)/iqc_channel
-CHANNEL_COMMON  := flow/iqc_channel/settings.tcl $(wildcard flow/common/*.tcl) \
+CHANNEL_COMMON  := flow/iqc_channel/settings.tcl flow/iqc_channel/corners.tcl $(wildcard flow/common/*.tcl) \
                    constraints/iqc_channel_func.sdc constraints/iqc_channel_common.sdc \
                    $(wildcard tools/hooks/*.tcl) tools/flow.mk
-CHANNEL_STAGES  := floorplan scan_swap pdn place scan_stitch detail_place
+CHANNEL_STAGES  := floorplan scan_swap pdn place scan_stitch detail_place cts route finish
 
 # One stamp per stage, named by the hash of its inputs and of the stage before
 define channel_stage
@@ -109,23 +110,47 @@ $(eval $(call channel_stage,pdn,$(CHANNEL_scan_swap_STAMP),$(CHANNEL_scan_swap_H
 $(eval $(call channel_stage,place,$(CHANNEL_pdn_STAMP),$(CHANNEL_pdn_HASH)))
 $(eval $(call channel_stage,scan_stitch,$(CHANNEL_place_STAMP),$(CHANNEL_place_HASH)))
 $(eval $(call channel_stage,detail_place,$(CHANNEL_scan_stitch_STAMP),$(CHANNEL_scan_stitch_HASH)))
+$(eval $(call channel_stage,cts,$(CHANNEL_detail_place_STAMP),$(CHANNEL_detail_place_HASH)))
+$(eval $(call channel_stage,route,$(CHANNEL_cts_STAMP),$(CHANNEL_cts_HASH)))
+$(eval $(call channel_stage,finish,$(CHANNEL_route_STAMP),$(CHANNEL_route_HASH)))
 
 place-iqc_channel: $(CHANNEL_detail_place_STAMP)
+cts-iqc_channel:   $(CHANNEL_cts_STAMP)
+route-iqc_channel: $(CHANNEL_route_STAMP)
+finish-iqc_channel: $(CHANNEL_finish_STAMP)
 
-# Picture of the placed partition
+# Pictures of the placed and the routed partition
 picture-iqc_channel: $(CHANNEL_detail_place_STAMP)
 	BUILD_DIR=$(CHANNEL_DIR) $(call PICTURE_RUN,flow/iqc_channel/picture.tcl,$(CHANNEL_DIR)/logs/picture.log)
+
+picture-routed-iqc_channel: $(CHANNEL_finish_STAMP)
+	BUILD_DIR=$(CHANNEL_DIR) PICTURE_STAGE=routed $(call PICTURE_RUN,flow/iqc_channel/picture.tcl,$(CHANNEL_DIR)/logs/picture_routed.log)
+
+# =============================================================================
+# Partition GDS: final DEF with the cells' and banks' layouts
+# =============================================================================
+
+CHANNEL_GDS_HASH  := $(call content_hash,gds $(CHANNEL_finish_HASH),flow/iqc_channel/gds.py)
+CHANNEL_GDS_STAMP := $(CHANNEL_DIR)/gds.stamp.$(CHANNEL_GDS_HASH)
+
+gds-iqc_channel: $(CHANNEL_GDS_STAMP)
+
+$(CHANNEL_GDS_STAMP): $(CHANNEL_finish_STAMP)
+	rm -f $(CHANNEL_DIR)/gds.stamp.*
+	BUILD_DIR=$(CHANNEL_DIR) $(STAGE_TIME) -o $(CHANNEL_DIR)/logs/gds.time \
+	  $(PYTHON_EXE) flow/iqc_channel/gds.py > $(CHANNEL_DIR)/logs/gds.log 2>&1
+	touch $@
 
 # =============================================================================
 # Partition abstract: LEF once, Liberty in one session per corner
 # =============================================================================
 
-CHANNEL_ABSTRACT_HASH  := $(call content_hash,abstract $(CHANNEL_detail_place_HASH),flow/iqc_channel/abstract.tcl $(CHANNEL_COMMON))
+CHANNEL_ABSTRACT_HASH  := $(call content_hash,abstract $(CHANNEL_finish_HASH),flow/iqc_channel/abstract.tcl $(CHANNEL_COMMON))
 CHANNEL_ABSTRACT_STAMP := $(CHANNEL_DIR)/abstract.stamp.$(CHANNEL_ABSTRACT_HASH)
 
 abstract-iqc_channel: $(CHANNEL_ABSTRACT_STAMP)
 
-$(CHANNEL_ABSTRACT_STAMP): $(CHANNEL_detail_place_STAMP)
+$(CHANNEL_ABSTRACT_STAMP): $(CHANNEL_finish_STAMP)
 	mkdir -p $(CHANNEL_DIR)/abstract
 	rm -f $(CHANNEL_DIR)/abstract.stamp.*
 	for corner in slow typ fast; do \

@@ -7,7 +7,8 @@ set read_physical 0
 source flow/common/libraries.tcl
 
 set abstract_dir $build_dir/abstract
-set source_db    [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_placed"}]
+set source_db    [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "9_finish"}]
+set routed       [expr {$source_db in {8_route 9_finish}}]
 file mkdir $abstract_dir
 
 read_db $build_dir/$source_db.odb
@@ -45,15 +46,17 @@ close $stream
 
 # One corner per session: with several loaded, a fast view would take the
 # slow clock-to-output.
-if {$source_db ne "6_placed"} {
+if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $view_sdc
-if {$source_db eq "6_placed"} {
-  estimate_parasitics -placement
-} else {
+if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $abstract_dir/iqc_channel_$corner.spef
+  read_spef $abstract_dir/iqc_channel_$corner.spef
+} else {
+  estimate_parasitics -placement
 }
 
 write_timing_model -library_name iqc_channel_$corner $abstract_dir/iqc_channel_$corner.lib
@@ -63,8 +66,9 @@ write_timing_model -library_name iqc_channel_$corner $abstract_dir/iqc_channel_$
 # -----------------------------------------------------------------------------
 
 # Metal1 to Metal5 are closed over the whole partition. TopMetal1 is
-# blocked only under the partition's own shapes (the supply straps), so that
-# the top can run its own straps and signals between them.
+# blocked only under the partition's own shapes, so that the top can run its
+# own straps and signals between them. Signals stop at Metal5, so those
+# shapes are the supply straps alone.
 proc top_metal_rects {block dbu} {
   set rects {}
   foreach net [$block getNets] {
@@ -74,15 +78,6 @@ proc top_metal_rects {block dbu} {
         lappend rects [format "     RECT  %g %g %g %g ;" \
           [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
           [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-      }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
-        lappend rects [format "     RECT  %g %g %g %g ;" \
-          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
-          [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
       }
     }
   }

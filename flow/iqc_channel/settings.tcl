@@ -77,6 +77,34 @@ set source_patterns {
 }
 
 # -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Times in ns, distance in um
+set cts_cluster_size    8
+set cts_buffer_distance 150.0
+set cts_max_skew        0.15
+set cts_max_slew        0.20
+set bank_clock_lead     0.35
+set setup_margin        0.05
+
+# Hold into the banks needs a tenth of a nanosecond in hand at layout to
+# stay met once the wires are extracted.
+set hold_margin         0.10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_threads           8
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_least_slack       -0.05
+set antenna_diode           sg13g2_antennanp
+set antenna_margin          10
+set decap_cells             {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 
