@@ -18,13 +18,13 @@ space          := $(empty) $(empty)
 # Latest layout stage of each level: final, then routed, then placed. The
 # top's flow writes checkpoints only, so its netlist is written from the
 # checkpoint unless the stage left a Verilog file beside it.
-CHANNEL_LAYOUT_NETLIST ?= $(firstword $(wildcard build/iqc_channel/*_final.v build/iqc_channel/*_route.v) \
+CHANNEL_LAYOUT_NETLIST ?= $(firstword $(wildcard build/iqc_channel/final.v build/iqc_channel/*_route.v) \
                                       build/iqc_channel/6_placed.v)
 CHANNEL_CHAIN_REPORT   ?= build/iqc_channel/reports/scan_chains.rpt
 
-TOP_LAYOUT_DATABASE := $(firstword $(wildcard build/solano_iqc/*_final.odb build/solano_iqc/*_route.odb) \
+TOP_LAYOUT_DATABASE := $(firstword $(wildcard build/solano_iqc/*_finish.odb build/solano_iqc/*_route.odb) \
                                    build/solano_iqc/3_place.odb)
-TOP_STAGE_NETLIST   := $(TOP_LAYOUT_DATABASE:.odb=.v)
+TOP_STAGE_NETLIST   := $(firstword $(wildcard build/solano_iqc/final.v) $(TOP_LAYOUT_DATABASE:.odb=.v))
 TOP_LAYOUT_NETLIST  ?= $(if $(wildcard $(TOP_STAGE_NETLIST)),$(TOP_STAGE_NETLIST), \
                           $(VERIFY_DIR)/netlists/$(notdir $(TOP_STAGE_NETLIST)))
 TOP_CHAIN_REPORT    ?= $(lastword $(wildcard build/solano_iqc/reports/*scan_chains.rpt))
