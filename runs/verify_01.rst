@@ -20,26 +20,32 @@ the results of the last runs.
 
 .. table:: Results
 
-   ========================== =========== ======== =====================================
+   ========================== =========== ======== ==============================================
    Target                     Result      Time (s) Netlist
-   ========================== =========== ======== =====================================
-   equivalence-iqc_channel    pass        24       build/iqc_channel/6_placed.v
-   equivalence-solano_iqc     pass        21       build/solano_iqc/3_place.odb, written out
-   scan-shift-iqc_channel     pass        2.5      build/iqc_channel/6_placed.v
-   scan-shift-solano_iqc      FAIL        4.5      top 3_place.odb with partition 6_placed.v
+   ========================== =========== ======== ==============================================
+   equivalence-iqc_channel    pass        23       build/iqc_channel/final.v (routed)
+   equivalence-solano_iqc     pass        18       build/solano_iqc/3_place.odb, written out
+   scan-shift-iqc_channel     pass        1.7      build/iqc_channel/final.v (routed)
+   scan-shift-solano_iqc      FAIL        4.3      top 3_place.odb with partition final.v
    xcheck-iqc_channel         pass        1.7      RTL and build/synth/iqc_channel
    xcheck-solano_iqc          pass        4.1      RTL and build/synth/solano_iqc
-   ========================== =========== ======== =====================================
+   ========================== =========== ======== ==============================================
 
-Neither level has a routed or final netlist yet, so the placed stage was
-taken. The top's layout flow writes checkpoints only, so its netlist was
-written from the checkpoint into build/verify/netlists. The top's layout
+The targets take the latest layout stage of a level, the final netlist
+before the routed one and the routed one before the placed one. The
+partition's routed and filled netlist (final.v) appeared during these
+checks. Both partition checks passed on the placed netlist (6_placed.v)
+first and on final.v after, and the top's scan check failed the same way
+with either. The top has no routed stage yet, and its layout flow writes
+checkpoints only, so its netlist was written from the placed checkpoint
+into build/verify/netlists. The top's layout
 was rerun several times during these checks. The top results above come
 from one consistent copy (3_place.odb of 07:31:51 with the chain report of
 07:31:26), kept in build/verify/snapshot and passed to the targets with
 ``TOP_LAYOUT_NETLIST`` and ``TOP_CHAIN_REPORT``. The scan target refuses a
 chain report that is newer than the layout it describes, and it did so
-twice while the layout was being rerun.
+twice while the layout was being rerun. A later run on the defaults, with
+the top's layout of 07:36:22, gave the same results.
 
 2 Equivalence
 =============
@@ -69,9 +75,9 @@ after exactly the number of flops that the flow's chain report gives and
 every later bit equals the bit shifted in that many cycles before. The
 offset makes two crossed chains show the wrong length.
 
-At the top the four partitions run as their own placed netlist
-(build/iqc_channel/6_placed.v) linked into the top's netlist, so chains 0
-to 31 run through real partition flops. SRAMs run from the kit's models.
+At the top the four partitions run as their own layout netlist (6_placed.v,
+later final.v) linked into the top's netlist, so chains 0 to 31 run
+through real partition flops. SRAMs run from the kit's models.
 
 The partition's 8 chains of 803 flops passed. At the top, chains 0 to 31,
 32 (111 flops) and 34 (980 flops) passed. Chains 33, 35 and 36 failed:
