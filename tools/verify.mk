@@ -25,14 +25,21 @@ CHANNEL_CHAIN_REPORT   ?= build/iqc_channel/reports/scan_chains.rpt
 TOP_LAYOUT_DATABASE := $(firstword $(wildcard build/solano_iqc/*_finish.odb build/solano_iqc/*_route.odb) \
                                    build/solano_iqc/3_place.odb)
 TOP_STAGE_NETLIST   := $(firstword $(wildcard build/solano_iqc/final.v) $(TOP_LAYOUT_DATABASE:.odb=.v))
-TOP_LAYOUT_NETLIST  ?= $(if $(wildcard $(TOP_STAGE_NETLIST)),$(TOP_STAGE_NETLIST), \
-                          $(VERIFY_DIR)/netlists/$(notdir $(TOP_STAGE_NETLIST)))
+TOP_LAYOUT_NETLIST  ?= $(strip $(if $(wildcard $(TOP_STAGE_NETLIST)),$(TOP_STAGE_NETLIST), \
+                          $(VERIFY_DIR)/netlists/$(notdir $(TOP_STAGE_NETLIST))))
 TOP_CHAIN_REPORT    ?= $(lastword $(wildcard build/solano_iqc/reports/*scan_chains.rpt))
 
-$(VERIFY_DIR)/netlists/%.v: build/solano_iqc/%.odb tests/equivalence/write_netlist.tcl
-	mkdir -p $(@D)
-	DATABASE=$< NETLIST_OUT=$@ $(call PNR_RUN,tests/equivalence/write_netlist.tcl,$(@:.v=.log)) \
-	  || { tail -5 $(@:.v=.log); exit 1; }
+# The netlist is written anew on every call, and the checkpoint is no
+# prerequisite, so that a check never starts a layout run.
+.PHONY: netlist-solano_iqc
+netlist-solano_iqc:
+ifneq ($(filter $(VERIFY_DIR)/netlists/%,$(TOP_LAYOUT_NETLIST)),)
+	test -s $(TOP_LAYOUT_DATABASE) || { echo "FAIL: no layout $(TOP_LAYOUT_DATABASE)"; exit 1; }
+	mkdir -p $(VERIFY_DIR)/netlists
+	DATABASE=$(TOP_LAYOUT_DATABASE) NETLIST_OUT=$(TOP_LAYOUT_NETLIST) \
+	  $(call PNR_RUN,tests/equivalence/write_netlist.tcl,$(TOP_LAYOUT_NETLIST:.v=.log)) \
+	  || { tail -5 $(TOP_LAYOUT_NETLIST:.v=.log); exit 1; }
+endif
 
 # =============================================================================
 # Equivalence: layout netlist against the RTL
@@ -93,7 +100,7 @@ equivalence-iqc_channel: synth-iqc_channel
 	$(call equivalence_run,iqc_channel,$(CHANNEL_LAYOUT_NETLIST),,clk)
 
 # Two clocks, so the control rule is off: glitches and crossings go unchecked.
-equivalence-solano_iqc: synth-solano_iqc $(TOP_LAYOUT_NETLIST)
+equivalence-solano_iqc: synth-solano_iqc netlist-solano_iqc
 	$(call equivalence_run,solano_iqc,$(TOP_LAYOUT_NETLIST),iqc_channel,clk axi_aclk,"control_rule: off")
 
 # =============================================================================
@@ -138,7 +145,7 @@ scan-shift-iqc_channel:
 	  $(CHANNEL_CHAIN_REPORT):$(CHANNEL_LAYOUT_NETLIST))
 
 # The partitions run as their own layout netlist inside the top's.
-scan-shift-solano_iqc: $(TOP_LAYOUT_NETLIST)
+scan-shift-solano_iqc: netlist-solano_iqc
 	$(call scan_run,solano_iqc,$(CHANNEL_LAYOUT_NETLIST) $(TOP_LAYOUT_NETLIST), \
 	  --partition $(CHANNEL_CHAIN_REPORT) --top $(TOP_CHAIN_REPORT),-DTOP_LEVEL, \
 	  $(CHANNEL_CHAIN_REPORT):$(CHANNEL_LAYOUT_NETLIST) $(TOP_CHAIN_REPORT):$(TOP_LAYOUT_DATABASE))
