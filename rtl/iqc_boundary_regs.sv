@@ -5,6 +5,7 @@
 module iqc_boundary_regs (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
 
     // Receive side ports
     input  logic [3:0]   rx_valid,
@@ -42,6 +43,8 @@ module iqc_boundary_regs (
     // releases one cycle after it, so the release is a short timed path.
     logic [3:0] input_rst_n;
     logic [3:0] output_rst_n;
+    logic [3:0] input_clear_n;
+    logic [3:0] output_clear_n;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -52,6 +55,11 @@ module iqc_boundary_regs (
             output_rst_n <= '1;
         end
     end
+
+    // In test mode the copies are scan flops like any other, so the clears
+    // come straight from the reset port, which holds still while shifting.
+    assign input_clear_n  = test_mode ? {4{rst_n}} : input_rst_n;
+    assign output_clear_n = test_mode ? {4{rst_n}} : output_rst_n;
 
     for (genvar n = 0; n < 4; n++) begin : g_channel
 
@@ -67,8 +75,8 @@ module iqc_boundary_regs (
         logic [3:0]  output_gain;
 
         // Input register, edge 0
-        always_ff @(posedge clk or negedge input_rst_n[n]) begin
-            if (!input_rst_n[n]) begin
+        always_ff @(posedge clk or negedge input_clear_n[n]) begin
+            if (!input_clear_n[n]) begin
                 input_valid <= 1'b0;
                 input_i     <= '0;
                 input_q     <= '0;
@@ -88,8 +96,8 @@ module iqc_boundary_regs (
         end
 
         // Output register, edge 7
-        always_ff @(posedge clk or negedge output_rst_n[n]) begin
-            if (!output_rst_n[n]) begin
+        always_ff @(posedge clk or negedge output_clear_n[n]) begin
+            if (!output_clear_n[n]) begin
                 output_valid <= 1'b0;
                 output_i     <= '0;
                 output_q     <= '0;

@@ -119,6 +119,7 @@ module solano_iqc (
     iqc_boundary_regs u_boundary (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .test_mode    (test_mode),
         .rx_valid     (rx_valid),
         .rx_i         (rx_i),
         .rx_q         (rx_q),
