@@ -1,0 +1,749 @@
+// =============================================================================
+// iqc_tb_tests.svh : workload, gain switch, registers, halving and latching
+// =============================================================================
+
+  // ===========================================================================
+  // Shared steps
+  // ===========================================================================
+  longint irq_rise [$];
+  logic   irq_last = 1'b0;
+
+  always @(posedge axi_aclk) begin
+    if (irq === 1'b1 && irq_last !== 1'b1) irq_rise.push_back(cycle);
+    irq_last = irq;
+  end
+
+  task automatic measure_latency();
+    int worst = -1;
+    sources_off();
+    wait_cycles(24);
+    for (int ch = 0; ch < 4; ch++) begin
+      lat_in[ch]  = -1;
+      lat_out[ch] = -1;
+    end
+    lat_probe = 1'b1;
+    for (int ch = 0; ch < 4; ch++) src_mode[ch] = SRC_SINGLE;
+    wait_cycles(40);
+    lat_probe = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      if (lat_in[ch] < 0 || lat_out[ch] < 0)
+        fail($sformatf("channel %0d: the probe sample never came out", ch));
+      else if (int'(lat_out[ch] - lat_in[ch]) > worst)
+        worst = int'(lat_out[ch] - lat_in[ch]);
+    end
+    $display("FIGURE corrector_latency %0d", worst);
+  endtask
+
+  // Read back the set of each channel's current gain and settle the scoreboard
+  task automatic resolve_all();
+    coef_set_t set;
+    for (int ch = 0; ch < 4; ch++) begin
+      read_set(ch, last_gain[ch], set);
+      sb_resolve(ch, set);
+    end
+  endtask
+
+  // Distinct sets for every channel and gain
+  task automatic preload_sets(real spread);
+    for (int ch = 0; ch < 4; ch++)
+      for (int g = 0; g < 16; g++) write_set(ch, g, random_set(spread));
+  endtask
+
+  // All four channels change gain in one cycle, one of them again a few
+  // cycles later while its fetch is under way.
+  task automatic gain_switch_burst(int second_ch, int second_delay, int first_offset);
+    logic [3:0] next [4];
+    for (int ch = 0; ch < 4; ch++) begin
+      next[ch] = 4'((int'(src_gain[ch]) + 1 + rand_range(0, 3)) % 14);
+      if (next[ch] == src_gain[ch]) next[ch] = 4'((int'(next[ch]) + 1) % 14);
+    end
+    wait_cycles(first_offset);
+    for (int ch = 0; ch < 4; ch++) src_gain[ch] = next[ch];
+    if (second_ch >= 0) begin
+      wait_cycles(second_delay);
+      src_gain[second_ch] = 4'((int'(src_gain[second_ch]) + 5) % 14);
+    end
+    wait_cycles(100);
+    for (int ch = 0; ch < 4; ch++)
+      if (gs_armed[ch]) begin
+        fail($sformatf("channel %0d: the new gain's set was never seen in use", ch));
+        gs_armed[ch] = 1'b0;
+      end
+  endtask
+
+  task automatic uniform_sources(int valid_pct);
+    for (int ch = 0; ch < 4; ch++) begin
+      src_mode[ch]      = SRC_UNIFORM;
+      src_valid_pct[ch] = valid_pct;
+      src_q_min[ch]     = 256;
+    end
+  endtask
+
+  // ===========================================================================
+  // workload
+  // ===========================================================================
+  task automatic test_workload();
+    logic [31:0] data;
+    coef_set_t   set;
+    real         expected_a;
+    real         expected_h0;
+    real         a;
+    real         h;
+    longint      first_round;
+    real         power_from;
+    real         power_to;
+    bit          busy_seen;
+
+    reset_all();
+    reg_read(A_INFO, data);
+    $display("FIGURE lanes %0d", data[5:0]);
+
+    measure_latency();
+
+    // Gain switches on preloaded sets
+    for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'(ch);
+    uniform_sources(100);
+    wait_cycles(32);
+    for (int ch = 0; ch < 4; ch++)
+      for (int g = 0; g < 14; g++) write_set(ch, g, random_set(0.3));
+    for (int ch = 0; ch < 4; ch++) commit(ch);
+    gs_on = 1'b1;
+    for (int n = 0; n < 8; n++) gain_switch_burst(n % 4, 1 + n, 3 + n);
+    gs_on = 1'b0;
+    $display("FIGURE gain_switch_cycles %0d", gs_worst);
+
+    // Sustained estimation on imbalanced noise, one gain per channel
+    for (int ch = 0; ch < 4; ch++) begin
+      src_mode[ch]      = SRC_NOISE;
+      src_valid_pct[ch] = 100;
+      src_sigma[ch]     = 350.0;
+      src_q_gain[ch]    = 1.0 + 0.04 * (ch + 1);
+      src_q_skew[ch]    = (2.0 + 1.5 * ch) * 3.141592653589793 / 180.0;
+      sb_unknown_ok[ch] = 1'b1;
+    end
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    set_control(1'b1, 1'b0, 16);
+    first_round = cycle + (longint'(windows) << 16);
+    start_service();
+
+    // Power window: every channel streams and accumulates while the solver runs
+    wait_until_cycle(first_round - 1000);
+    busy_seen = 1'b0;
+    power_from = 0.0;
+    power_to = 0.0;
+    while (cycle < first_round + 200000) begin
+      reg_read(A_STATUS, data);
+      if (data[4] && !busy_seen) begin
+        busy_seen  = 1'b1;
+        power_from = $realtime;
+      end
+      if (data[4]) power_to = $realtime;
+      if (busy_seen && !data[4] && data[3:0] == 0) break;
+      wait_cycles(32);
+    end
+    if (!busy_seen) fail("solver never seen busy after the first set");
+    $display("FIGURE power_from_ns %0.1f", power_from);
+    $display("FIGURE power_to_ns %0.1f", power_to);
+
+    // Two round completions of channel 0 in steady state
+    while (irq_rise.size() < 2 && cycle < first_round + (longint'(windows) << 16) + 300000)
+      wait_cycles(1024);
+    if (irq_rise.size() < 2)
+      fail($sformatf("only %0d round completions of channel 0", irq_rise.size()));
+    else
+      $display("FIGURE set_cycles %0d", irq_rise[1] - irq_rise[0]);
+    stop_service();
+    resolve_all();
+
+    // Fits against the imbalance that was applied
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(A_FIT_FAIL + 16'(4 * ch), data);
+      if (data[15:0] != 0) fail($sformatf("channel %0d: FIT_FAIL 0x%04h", ch, data[15:0]));
+      reg_read(A_ROUNDS + 16'(4 * ch), data);
+      if (data[15:0] < 1) fail($sformatf("channel %0d: no round completed", ch));
+      read_set(ch, last_gain[ch], set);
+      expected_a  = 1.0 / (src_q_gain[ch] * $cos(src_q_skew[ch]));
+      expected_h0 = -$sin(src_q_skew[ch]) / $cos(src_q_skew[ch]);
+      a = real'($signed(set[15:0])) / 16384.0;
+      if (a < expected_a * 0.985 || a > expected_a * 1.015)
+        fail($sformatf("channel %0d: a = %f, expected about %f", ch, a, expected_a));
+      for (int k = 0; k < 8; k++) begin
+        h = real'($signed(set[16 * (k + 1) +: 16])) / 32768.0;
+        if (h < ((k == 0) ? expected_h0 : 0.0) - 0.015 || h > ((k == 0) ? expected_h0 : 0.0) + 0.015)
+          fail($sformatf("channel %0d: h%0d = %f, expected about %f", ch, k, h, (k == 0) ? expected_h0 : 0.0));
+      end
+      $display("channel %0d: set%s", ch, set_text(set));
+    end
+    sources_off();
+    wait_cycles(20);
+  endtask
+
+  // ===========================================================================
+  // gain_switch
+  // ===========================================================================
+  bit host_traffic_on = 1'b0;
+  bit host_traffic_busy = 1'b0;
+
+  // Reads anywhere and writes to the sets of gains 14 and 15, which no
+  // stimulus uses, to load the arbiter's host slot.
+  task automatic host_traffic();
+    logic [31:0] data;
+    int resp;
+    host_traffic_busy = 1'b1;
+    while (host_traffic_on) begin
+      int m  = rand_range(0, 1);
+      int ch = rand_range(0, 3);
+      if (rand_range(0, 1) == 0) begin
+        axi_read(coef_address(m, ch, rand_range(0, 15), rand_range(0, 3)), data, resp);
+      end else begin
+        int g = rand_range(14, 15);
+        int w = rand_range(0, 3);
+        data = 32'(rng_next());
+        axi_write(coef_address(m, ch, g, w), data, 4'hF, resp);
+        if (resp == RESP_OKAY) mem_host_write(m, coef_word_index(ch, g, w), data, 4'hF);
+      end
+    end
+    host_traffic_busy = 1'b0;
+  endtask
+
+  task automatic test_gain_switch();
+    reset_all();
+    for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'(2 * ch);
+    uniform_sources(100);
+    wait_cycles(32);
+    preload_sets(0.3);
+    for (int ch = 0; ch < 4; ch++) commit(ch);
+    wait_cycles(300);
+
+    gs_on = 1'b1;
+    host_traffic_on = 1'b1;
+    fork
+      host_traffic();
+    join_none
+    for (int n = 0; n < 24; n++) begin
+      uniform_sources((n % 3 == 2) ? 70 : 100);
+      gain_switch_burst((n % 2 == 0) ? (n / 2) % 4 : -1, 1 + (n % 11), 5 + n);
+    end
+    host_traffic_on = 1'b0;
+    while (host_traffic_busy) @(posedge clk);
+
+    // Same again with the host idle
+    for (int n = 0; n < 8; n++) gain_switch_burst(n % 4, 2 + n, 7 + n);
+    gs_on = 1'b0;
+    if (gs_measured < 100) fail($sformatf("only %0d gain switches measured", gs_measured));
+    $display("FIGURE gain_switch_cycles %0d", gs_worst);
+    sources_off();
+    wait_cycles(20);
+  endtask
+
+  // ===========================================================================
+  // registers
+  // ===========================================================================
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] earlier;
+    logic [15:0] read_only [20];
+    logic [15:0] outside [12];
+    int          resp;
+    int          rounds [4];
+    int          target [4];
+    int          seen;
+    coef_set_t   set;
+    longint      value;
+    longint      start;
+    bit          found;
+
+    reset_all();
+    axi_jitter = 1'b1;
+
+    // Reset values
+    reg_expect(A_ID, ID_VALUE, "ID");
+    reg_expect(A_CONTROL, 32'h0000_1000, "CONTROL after reset");
+    reg_expect(A_THRESHOLD, 32'd1024, "THRESHOLD after reset");
+    reg_expect(A_STATUS, 32'h0, "STATUS after reset");
+    reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_expect(A_FIT_FAIL + 16'(4 * ch), 32'h0, "FIT_FAIL after reset");
+      reg_expect(A_DROPS + 16'(4 * ch), 32'h0, "DROPS after reset");
+      reg_expect(A_ROUNDS + 16'(4 * ch), 32'h0, "ROUNDS after reset");
+    end
+    reg_expect(A_TERM_SELECT, 32'h0, "TERM_SELECT after reset");
+    reg_expect(A_TERM_LOW, 32'h0, "TERM_LOW after reset");
+    reg_expect(A_TERM_HIGH, 32'h0, "TERM_HIGH after reset");
+    reg_expect(A_INFO, 32'h0000_0410, "INFO");
+    if (irq !== 1'b0) fail("irq high after reset");
+
+    // Read-only registers ignore writes
+    read_only = '{A_ID, A_STATUS, A_FIT_FAIL, A_FIT_FAIL + 4, A_FIT_FAIL + 8, A_FIT_FAIL + 12,
+                  A_DROPS, A_DROPS + 4, A_DROPS + 8, A_DROPS + 12, A_ROUNDS, A_ROUNDS + 4,
+                  A_ROUNDS + 8, A_ROUNDS + 12, A_TERM_LOW, A_TERM_HIGH, A_INFO, A_INFO, A_ID, A_STATUS};
+    foreach (read_only[n]) begin
+      reg_read(read_only[n], earlier);
+      reg_write(read_only[n], 32'hFFFF_FFFF);
+      reg_expect(read_only[n], earlier, "read-only register after a write");
+    end
+
+    // Read-write fields and window_log2 limits
+    reg_write(A_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(A_CONTROL, 32'h0000_1003, "CONTROL all ones");
+    reg_write(A_CONTROL, 32'h0000_0000);
+    reg_expect(A_CONTROL, 32'h0000_0A00, "CONTROL all zeros");
+    for (int w = 0; w < 32; w++) begin
+      reg_write(A_CONTROL, {19'd0, 5'(w), 8'h02});
+      reg_expect(A_CONTROL, {19'd0, 5'((w < 10) ? 10 : (w > 16) ? 16 : w), 8'h02},
+                 $sformatf("CONTROL window_log2 %0d", w));
+    end
+    reg_write(A_THRESHOLD, 32'hFFFF_FFFF);
+    reg_expect(A_THRESHOLD, 32'h0FFF_FFFF, "THRESHOLD all ones");
+    reg_write(A_THRESHOLD, 32'h1234_5678);
+    reg_expect(A_THRESHOLD, 32'h0234_5678, "THRESHOLD pattern");
+    reg_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(A_IRQ_ENABLE, 32'h0000_0FFF, "IRQ_ENABLE all ones");
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    reg_write(A_TERM_SELECT, 32'hFFFF_FFFF);
+    reg_expect(A_TERM_SELECT, 32'h0000_3F3F, "TERM_SELECT all ones");
+    reg_expect(A_TERM_LOW, 32'h0, "TERM_LOW of an empty bank");
+    reg_expect(A_TERM_HIGH, 32'h0, "TERM_HIGH of an empty bank");
+
+    // Byte strobes
+    reg_write(A_THRESHOLD, 32'h0A0B_0C0D);
+    reg_write(A_THRESHOLD, 32'hFFFF_FFFF, RESP_OKAY, 4'b0001);
+    reg_expect(A_THRESHOLD, 32'h0A0B_0CFF, "THRESHOLD byte 0");
+    reg_write(A_THRESHOLD, 32'hFFFF_FFFF, RESP_OKAY, 4'b0100);
+    reg_expect(A_THRESHOLD, 32'h0AFF_0CFF, "THRESHOLD byte 2");
+    reg_write(A_THRESHOLD, 32'hFFFF_FFFF, RESP_OKAY, 4'b1000);
+    reg_expect(A_THRESHOLD, 32'h0FFF_0CFF, "THRESHOLD byte 3");
+    reg_write(A_THRESHOLD, 32'h0000_0000, RESP_OKAY, 4'b0000);
+    reg_expect(A_THRESHOLD, 32'h0FFF_0CFF, "THRESHOLD no strobe");
+    reg_write(A_THRESHOLD, 32'h0000_0000, RESP_OKAY, 4'b0010);
+    reg_expect(A_THRESHOLD, 32'h0FFF_00FF, "THRESHOLD byte 1");
+    reg_write(A_CONTROL, 32'h0000_0A00);
+    reg_write(A_CONTROL, 32'hFFFF_0C02, RESP_OKAY, 4'b0010);
+    reg_expect(A_CONTROL, 32'h0000_0C00, "CONTROL byte 1");
+    reg_write(A_CONTROL, 32'hFFFF_FF02, RESP_OKAY, 4'b0001);
+    reg_expect(A_CONTROL, 32'h0000_0C02, "CONTROL byte 0");
+    reg_write(A_CONTROL, 32'h0000_1000);
+    reg_write(A_THRESHOLD, 32'd1024);
+
+    // Addresses outside the map
+    outside = '{16'h0060, 16'h0064, 16'h00FC, 16'h0100, 16'h0800, 16'h0FFC,
+                16'h1800, 16'h1FFC, 16'h2000, 16'h4004, 16'h8000, 16'hFFFC};
+    foreach (outside[n]) begin
+      axi_read(outside[n], data, resp);
+      if (resp != RESP_DECERR) fail($sformatf("read of 0x%04h answered %s, expected DECERR", outside[n], resp_name(resp)));
+      axi_write(outside[n], 32'h0000_0000, 4'hF, resp);
+      if (resp != RESP_DECERR) fail($sformatf("write to 0x%04h answered %s, expected DECERR", outside[n], resp_name(resp)));
+    end
+    reg_expect(A_CONTROL, 32'h0000_1000, "CONTROL after writes outside the map");
+    reg_expect(A_THRESHOLD, 32'd1024, "THRESHOLD after writes outside the map");
+    reg_expect(A_COEF, 32'h0000_4000, "coefficient word 0 after writes outside the map");
+
+    // Samples flow before the memory changes, so that every gain is settled
+    for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'(2 + ch);
+    uniform_sources(80);
+    wait_cycles(64);
+
+    // Coefficient memory: whole words, then single bytes
+    for (int m = 0; m < 2; m++)
+      for (int address = 0; address < 256; address++) begin
+        data = 32'(rng_next());
+        axi_write(A_COEF + 16'(1024 * m + 4 * address), data, 4'hF, resp);
+        if (resp != RESP_OKAY) fail($sformatf("coefficient write 0x%04h answered %s", A_COEF + 16'(1024 * m + 4 * address), resp_name(resp)));
+        else mem_host_write(m, address, data, 4'hF);
+      end
+    for (int n = 0; n < 64; n++) begin
+      int m = rand_range(0, 1);
+      int address = rand_range(0, 255);
+      logic [3:0] strb = 4'(rand_range(0, 15));
+      data = 32'(rng_next());
+      axi_write(A_COEF + 16'(1024 * m + 4 * address), data, strb, resp);
+      if (resp == RESP_OKAY) mem_host_write(m, address, data, strb);
+    end
+    for (int m = 0; m < 2; m++)
+      for (int address = 0; address < 256; address++)
+        reg_expect(A_COEF + 16'(1024 * m + 4 * address), coef_mem[m][address], "coefficient memory read-back");
+    wait_cycles(200);
+
+    // COMMIT moves a rewritten set into its corrector, and only COMMIT
+    for (int round = 0; round < 2; round++)
+      for (int ch = 0; ch < 4; ch++) begin
+        write_set(ch, 2 + ch, random_set(0.4));
+        wait_cycles(100);
+        commit(ch);
+        wait_cycles(300);
+        if (sb_use[ch] != mem_set(ch, 2 + ch)) fail($sformatf("channel %0d: committed set not in use", ch));
+      end
+    reg_write(A_COMMIT, 32'hFFFF_FFFC);
+    wait_cycles(100);
+
+    // Atomic term reads while every channel accumulates
+    sources_off();
+    wait_cycles(16);
+    reg_write(A_COMMAND, 32'h1);
+    reg_read(A_STATUS, data);
+    if (!data[5]) fail("STATUS.clear_busy low right after COMMAND.clear");
+    wait_cycles(300);
+    reg_expect(A_STATUS, 32'h0, "STATUS after the clear");
+    for (int ch = 0; ch < 4; ch++) est_clear(ch);
+    set_control(1'b1, 1'b0, 10);
+    model_on = 1'b1;
+    wait_cycles(16);
+    for (int ch = 0; ch < 4; ch++) begin
+      src_mode[ch]      = SRC_NOISE;
+      src_valid_pct[ch] = 100;
+      src_sigma[ch]     = 400.0;
+      src_q_gain[ch]    = 1.05;
+      src_q_skew[ch]    = 0.05;
+      sb_unknown_ok[ch] = 1'b1;
+    end
+    start_service();
+    for (int n = 0; n < 48; n++) begin
+      int ch = rand_range(0, 3);
+      int y  = rand_range(0, 3);
+      int k  = rand_range(0, 15);
+      watch_ch = ch;
+      watch_g  = 2 + ch;
+      watch_y  = y;
+      watch_k  = k;
+      watch_values.delete();
+      watch_values.push_back(est_sum[ch][2 + ch][y][k]);
+      watch_on = 1'b1;
+      wait_cycles(64);
+      read_term(ch, 2 + ch, y, k, value, resp);
+      watch_on = 1'b0;
+      found = 1'b0;
+      foreach (watch_values[v]) if (watch_values[v] == value) found = 1'b1;
+      if (resp != RESP_OKAY) fail($sformatf("TERM_SELECT answered %s", resp_name(resp)));
+      else if (!found)
+        fail($sformatf("term ch %0d gain %0d type %0d lag %0d read %0d during accumulation, model held %0d to %0d",
+                       ch, 2 + ch, y, k, value, watch_values[0], watch_values[watch_values.size() - 1]));
+      wait_cycles(rand_range(50, 900));
+    end
+    stop_service();
+
+    // Round bits, enable mask and write-one-to-clear, with estimation quiet
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++) target[ch] = rounds[ch] + 1;
+    wait_rounds(target, 200000);
+    for (int ch = 0; ch < 4; ch++) src_mode[ch] = SRC_OFF;
+    wait_cycles(64);
+    wait_solver_idle(100000);
+    reg_read(A_IRQ_STATUS, data);
+    if (data[3:0] != 4'hF) fail($sformatf("IRQ_STATUS 0x%08h after rounds of every channel", data));
+    if (irq !== 1'b0) fail("irq high with IRQ_ENABLE 0");
+    reg_write(A_IRQ_ENABLE, 32'h2);
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq low with round_done[1] set and enabled");
+    reg_write(A_IRQ_STATUS, 32'h0);
+    reg_expect(A_IRQ_STATUS, 32'hF, "IRQ_STATUS after writing 0", 32'hF);
+    reg_write(A_IRQ_STATUS, 32'h2, RESP_OKAY, 4'b0000);
+    reg_expect(A_IRQ_STATUS, 32'hF, "IRQ_STATUS after a write without strobes", 32'hF);
+    reg_write(A_IRQ_STATUS, 32'h2);
+    reg_expect(A_IRQ_STATUS, 32'hD, "IRQ_STATUS after clearing bit 1", 32'hF);
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("irq high after its only enabled bit was cleared");
+    reg_write(A_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing every bit");
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++)
+      if (rounds[ch] < target[ch]) fail($sformatf("ROUNDS_%0d is %0d, expected at least %0d", ch, rounds[ch], target[ch]));
+
+    // Solver rewrites checked whole: settle the kept outputs, then stop fits
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
+    resolve_all();
+    for (int ch = 0; ch < 4; ch++) begin
+      if (sb_switches[ch] == 0) note($sformatf("channel %0d: no solver update was seen in use", ch));
+      sb_unknown_ok[ch] = 1'b0;
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      src_mode[ch]  = SRC_UNIFORM;
+      src_q_min[ch] = 256;
+    end
+
+    // Host rewrites reach the corrector only through COMMIT
+    for (int round = 0; round < 3; round++)
+      for (int ch = 0; ch < 4; ch++) begin
+        write_set(ch, last_gain[ch], random_set(0.2));
+        wait_cycles(rand_range(10, 200));
+        commit(ch);
+        wait_cycles(300);
+        if (sb_use[ch] != mem_set(ch, last_gain[ch])) fail($sformatf("channel %0d: host set not in use after COMMIT", ch));
+      end
+
+    // Clear zeroes banks
+    sources_off();
+    wait_cycles(16);
+    reg_write(A_COMMAND, 32'h1);
+    for (int ch = 0; ch < 4; ch++) est_clear(ch);
+    wait_cycles(300);
+    for (int ch = 0; ch < 4; ch++) begin
+      check_term(ch, 2 + ch, 0, 0, 0, "after COMMAND.clear");
+      check_term(ch, 2 + ch, 3, 15, 0, "after COMMAND.clear");
+    end
+
+    // Dropped blocks: short gain runs while snapshots hold the flush register
+    model_on = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      src_gain[ch]      = 4'(2 + ch);
+      src_mode[ch]      = SRC_UNIFORM;
+      src_q_min[ch]     = 0;
+      src_valid_pct[ch] = 100;
+      src_hop[ch]       = 17 + ch;
+      src_hop_left[ch]  = 0;
+      src_hop_base[ch]  = 2 + ch;
+      src_hop_span[ch]  = 2;
+    end
+    start = cycle;
+    seen = 0;
+    while (seen == 0 && cycle - start < 120000) begin
+      wait_cycles(2000);
+      reg_read(A_DROPS, data);
+      seen = data[15:0];
+    end
+    sources_off();
+    wait_cycles(64);
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(A_DROPS + 16'(4 * ch), data);
+      if (data[15:0] == 0) fail($sformatf("channel %0d: no dropped block counted", ch));
+      reg_write(A_DROPS + 16'(4 * ch), 32'h0);
+      reg_expect(A_DROPS + 16'(4 * ch), data, "DROPS after a write");
+    end
+    reg_read(A_IRQ_STATUS, data);
+    if (data[11:8] != 4'hF) fail($sformatf("IRQ_STATUS 0x%08h: block_dropped not set for every channel", data));
+    reg_write(A_IRQ_ENABLE, 32'h100);
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq low with block_dropped[0] set and enabled");
+    reg_write(A_IRQ_STATUS, 32'hF00);
+    reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing block_dropped", 32'hF00);
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("irq high after block_dropped was cleared");
+    set_control(1'b0, 1'b0, 16);
+    wait_cycles(20);
+  endtask
+
+  // ===========================================================================
+  // halving
+  // ===========================================================================
+  task automatic check_bank(int ch, int gain, string what);
+    int lags [5] = '{0, 1, 5, 10, 15};
+    for (int y = 0; y < 4; y++)
+      foreach (lags[n]) check_term(ch, gain, y, lags[n], est_sum[ch][gain][y][lags[n]], what);
+  endtask
+
+  // Stream exactly one set on every channel and wait for its round
+  task automatic one_set_round(input int rounds_before [4], output int rounds_after [4]);
+    for (int ch = 0; ch < 4; ch++) begin
+      src_burst[ch] = windows << model_wlog;
+      rounds_after[ch] = rounds_before[ch] + ((src_mode[ch] != SRC_OFF) ? 1 : 0);
+    end
+    wait_cycles((windows << model_wlog) + 16);
+    wait_rounds(rounds_after, 300000);
+    wait_solver_idle(100000);
+  endtask
+
+  task automatic test_halving();
+    logic [11:0] full_i [4] = '{12'h800, 12'h7FF, 12'h800, 12'h7FF};
+    logic [11:0] full_q [4] = '{12'h7FF, 12'h7FF, 12'h800, 12'h800};
+    int          rounds [4] = '{0, 0, 0, 0};
+    int          after  [4];
+    int          most;
+    logic [31:0] data;
+
+    reset_all();
+    for (int ch = 0; ch < 4; ch++) begin
+      src_gain[ch]      = 4'(3 * ch + 1);
+      src_mode[ch]      = SRC_CONST;
+      src_const_i[ch]   = full_i[ch];
+      src_const_q[ch]   = full_q[ch];
+      src_valid_pct[ch] = 100;
+      src_burst[ch]     = 0;
+    end
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
+    model_on = 1'b1;
+
+    // Decay off: running sums
+    set_control(1'b1, 1'b0, 10);
+    for (int r = 0; r < 2; r++) begin
+      one_set_round(rounds, after);
+      rounds = after;
+      for (int ch = 0; ch < 4; ch++) check_bank(ch, 3 * ch + 1, $sformatf("decay off, round %0d", r));
+    end
+
+    // Decay on: every snapshot halves what it read
+    set_control(1'b1, 1'b1, 10);
+    for (int r = 0; r < 5; r++) begin
+      one_set_round(rounds, after);
+      rounds = after;
+      for (int ch = 0; ch < 4; ch++) begin
+        for (int g = 0; g < 16; g++) est_halve(ch, g);
+        check_bank(ch, 3 * ch + 1, $sformatf("decay on, round %0d", r));
+        check_term(ch, (3 * ch + 2) % 16, 0, 0, 0, "unused gain");
+      end
+    end
+
+    // Counts after halving, seen through the threshold: one above the
+    // largest count leaves the gain unseen, the largest count makes it seen
+    // (and its fit fails, since a constant input gives a singular matrix).
+    for (int pass = 0; pass < 2; pass++) begin
+      most = 0;
+      for (int w = 0; w < windows; w++)
+        if (est_count[0][1][w] + (1 << model_wlog) > most) most = est_count[0][1][w] + (1 << model_wlog);
+      reg_write(A_THRESHOLD, 32'((pass == 0) ? most + 1 : most));
+      one_set_round(rounds, after);
+      rounds = after;
+      for (int ch = 0; ch < 4; ch++)
+        for (int g = 0; g < 16; g++) est_halve(ch, g);
+      reg_read(A_FIT_FAIL, data);
+      if (data[1] != pass)
+        fail($sformatf("FIT_FAIL_0 0x%04h with THRESHOLD %0d, expected gain 1 %s", data[15:0],
+                       (pass == 0) ? most + 1 : most, (pass == 0) ? "unseen" : "seen and failed"));
+      check_bank(0, 1, "after the count checks");
+    end
+    sources_off();
+    set_control(1'b0, 1'b0, 16);
+    wait_cycles(20);
+  endtask
+
+  // ===========================================================================
+  // latching
+  // ===========================================================================
+  // Reads a few terms of every gain of channel 0 and tells which gains the
+  // last round halved; a gain must be halved whole or not at all.
+  task automatic classify_halving(output bit halved [16], output bit mixed);
+    int     lags [4] = '{0, 5, 9, 14};
+    longint value;
+    int     resp;
+    int     whole;
+    int     half;
+    mixed = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      whole = 0;
+      half  = 0;
+      for (int y = 0; y < 4; y++)
+        foreach (lags[n]) begin
+          read_term(0, g, y, lags[n], value, resp);
+          if (value == est_sum[0][g][y][lags[n]]) whole++;
+          if (value == (est_sum[0][g][y][lags[n]] >>> 1)) half++;
+        end
+      halved[g] = (half == 16);
+      if (whole != 16 && half != 16) begin
+        mixed = 1'b1;
+        fail($sformatf("gain %0d: %0d terms unchanged and %0d halved by one snapshot", g, whole, half));
+      end
+      if (halved[g]) est_halve(0, g);
+    end
+  endtask
+
+  task automatic test_latching();
+    int          rounds [4] = '{0, 0, 0, 0};
+    int          after  [4];
+    bit          halved [16];
+    bit          mixed;
+    int          first;
+    logic [31:0] data;
+    logic [31:0] word;
+    coef_set_t   earlier [16];
+    coef_set_t   set;
+    int          round_length;
+
+    reset_all();
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
+    for (int ch = 0; ch < 4; ch++) begin
+      src_gain[ch]      = 4'(ch);
+      src_mode[ch]      = SRC_NOISE;
+      src_sigma[ch]     = 500.0;
+      src_q_gain[ch]    = 0.95;
+      src_q_skew[ch]    = -0.04;
+      src_valid_pct[ch] = 100;
+      src_burst[ch]     = 0;
+    end
+    model_on = 1'b1;
+    set_control(1'b1, 1'b0, 10);
+
+    // window_log2 written in the middle of a set applies from the next set
+    for (int ch = 0; ch < 4; ch++) src_burst[ch] = -1;
+    while (!(est_win[0] == 1 && est_pos[0] > 300)) @(posedge clk);
+    set_control(1'b1, 1'b0, 11);
+    while (!(est_sets[0] == 1 && est_win[0] == 2)) @(posedge clk);
+    set_control(1'b1, 1'b0, 10);
+    while (!(est_sets[0] == 2 && est_win[0] == 1 && est_pos[0] > 500)) @(posedge clk);
+    for (int ch = 0; ch < 4; ch++) src_burst[ch] = 0;
+    rounds = '{2, 2, 2, 2};
+    wait_rounds(rounds, 200000);
+    wait_solver_idle(100000);
+    for (int ch = 0; ch < 4; ch++) check_bank(ch, ch, "window length latched per set");
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++)
+      if (rounds[ch] != 2) fail($sformatf("channel %0d: %0d rounds, expected 2", ch, rounds[ch]));
+
+    // Every gain in every window of channel 0
+    reg_write(A_COMMAND, 32'h1);
+    for (int ch = 0; ch < 4; ch++) est_clear(ch);
+    wait_cycles(300);
+    src_gain[0]     = 4'd0;
+    src_hop[0]      = 64;
+    src_hop_left[0] = 64;
+    src_hop_base[0] = 0;
+    src_hop_span[0] = 16;
+    for (int ch = 1; ch < 4; ch++) src_mode[ch] = SRC_OFF;
+    for (int ch = 0; ch < 4; ch++) src_burst[ch] = windows << model_wlog;
+    wait_cycles((windows << model_wlog) + 8);
+    do reg_read(A_STATUS, data); while (!data[4]);
+    round_length = cycle;
+    do reg_read(A_STATUS, data); while (data[4]);
+    round_length = int'(cycle - round_length);
+    note($sformatf("a round of 16 snapshots took %0d cycles", round_length));
+    rounds[0]++;
+    wait_rounds(rounds, 100000);
+
+    // Decay raised, then lowered, in the middle of a round
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int ch = 0; ch < 4; ch++) src_burst[ch] = windows << model_wlog;
+      wait_cycles((windows << model_wlog) + 8);
+      do reg_read(A_STATUS, data); while (!data[4]);
+      wait_cycles(round_length / 3 + rand_range(0, round_length / 4));
+      set_control(1'b1, pass == 0, 10);
+      after = rounds;
+      after[0] = rounds[0] + 1;
+      wait_rounds(after, 300000);
+      rounds = after;
+      wait_solver_idle(100000);
+      classify_halving(halved, mixed);
+      first = 16;
+      for (int g = 15; g >= 0; g--) if (halved[g] == (pass == 0)) first = g;
+      for (int g = first; g < 16; g++)
+        if (halved[g] != (pass == 0))
+          fail($sformatf("decay change mid-round: gain %0d %s though an earlier gain was %s",
+                         g, halved[g] ? "halved" : "kept", halved[g] ? "kept" : "halved"));
+      if (first == 0 || first == 16)
+        fail($sformatf("decay change mid-round took effect for %s gain", (first == 0) ? "every" : "no"));
+    end
+    set_control(1'b1, 1'b0, 10);
+
+    // THRESHOLD lowered after the fit of gain 4 has ended: gains 6 and up
+    // must be fitted with the new value, gain 4 with the old one.
+    for (int g = 0; g < 16; g++) read_set(0, g, earlier[g]);
+    reg_write(A_THRESHOLD, 32'd1);
+    for (int ch = 0; ch < 4; ch++) sb_unknown_ok[ch] = 1'b1;
+    for (int ch = 0; ch < 4; ch++) src_burst[ch] = windows << model_wlog;
+    wait_cycles((windows << model_wlog) + 8);
+    do reg_read(A_STATUS, data); while (!data[4]);
+    do reg_read(coef_address(0, 0, 4, 0), word); while (word == earlier[4][31:0] && cycle < 4000000);
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
+    after = rounds;
+    after[0] = rounds[0] + 1;
+    wait_rounds(after, 400000);
+    rounds = after;
+    wait_solver_idle(100000);
+    for (int g = 0; g < 16; g++) begin
+      read_set(0, g, set);
+      if (g <= 4 && set == earlier[g]) fail($sformatf("gain %0d not fitted under the old THRESHOLD", g));
+      if (g >= 6 && set != earlier[g]) fail($sformatf("gain %0d fitted though THRESHOLD was raised before its fit", g));
+    end
+    resolve_all();
+    sources_off();
+    set_control(1'b0, 1'b0, 16);
+    wait_cycles(20);
+  endtask

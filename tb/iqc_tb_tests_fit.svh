@@ -1,0 +1,322 @@
+// =============================================================================
+// iqc_tb_tests_fit.svh : generated fitting cases and image rejection
+// =============================================================================
+
+  logic [31:0] case_params [0:7];
+  logic [47:0] case_terms  [0:4095];
+  logic [27:0] case_counts [0:1023];
+  logic [15:0] case_coefs  [0:639];
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+  task automatic load_case(input string name, output bit ok);
+    string base = {"tests/cases/", name, "/"};
+    string files [5] = '{"params.hex", "stim.hex", "terms.hex", "counts.hex", "coefs.hex"};
+    int    fd;
+    ok = 1'b1;
+    foreach (files[n]) begin
+      fd = $fopen({base, files[n]}, "r");
+      if (fd == 0) begin
+        fail($sformatf("case file %s%s is missing", base, files[n]));
+        ok = 1'b0;
+      end else begin
+        $fclose(fd);
+      end
+    end
+    if (!ok) return;
+    for (int n = 0; n < 8; n++) case_params[n] = 'x;
+    $readmemh({base, "params.hex"}, case_params);
+    if ($isunknown(case_params[2]) || case_params[2] == 0 || case_params[2] > STIM_MAX) begin
+      fail($sformatf("case %s: %0d stimulus cycles", name, case_params[2]));
+      ok = 1'b0;
+      return;
+    end
+    stim_length = int'(case_params[2]);
+    $readmemh({base, "stim.hex"}, stim, 0, stim_length - 1);
+    $readmemh({base, "terms.hex"}, case_terms);
+    $readmemh({base, "counts.hex"}, case_counts, 0, 64 * windows - 1);
+    $readmemh({base, "coefs.hex"}, case_coefs);
+    note($sformatf("case %s: window_log2 %0d, THRESHOLD %0d, %0d cycles, decay %0d, %0d lanes, %0d sets",
+                   name, case_params[0], case_params[1], case_params[2], case_params[3],
+                   case_params[4], case_params[5]));
+  endtask
+
+  // ===========================================================================
+  // Spectrum
+  // ===========================================================================
+  real spec_re [$];
+  real spec_im [$];
+
+  // Power at frequency f (cycles per sample) of the Hann-windowed complex
+  // sequence spec_re + j spec_im.
+  function automatic real tone_power(int first, int count, real f);
+    real acc_re = 0.0;
+    real acc_im = 0.0;
+    real c      = $cos(2.0 * 3.141592653589793 * f);
+    real s      = -$sin(2.0 * 3.141592653589793 * f);
+    real p_re   = 1.0;
+    real p_im   = 0.0;
+    real t;
+    real w;
+    for (int n = 0; n < count; n++) begin
+      w = 0.5 - 0.5 * $cos(2.0 * 3.141592653589793 * n / count);
+      acc_re += w * (spec_re[first + n] * p_re - spec_im[first + n] * p_im);
+      acc_im += w * (spec_re[first + n] * p_im + spec_im[first + n] * p_re);
+      t    = p_re * c - p_im * s;
+      p_im = p_re * s + p_im * c;
+      p_re = t;
+    end
+    return acc_re * acc_re + acc_im * acc_im;
+  endfunction
+
+  // Strongest frequency, coarse then fine
+  function automatic real find_tone(int first, int count);
+    real best   = -1.0;
+    real best_f = 0.0;
+    real centre;
+    real p;
+    for (int k = -128; k < 128; k++) begin
+      p = tone_power(first, count, k / 256.0);
+      if (p > best) begin
+        best   = p;
+        best_f = k / 256.0;
+      end
+    end
+    centre = best_f;
+    for (int k = -32; k <= 32; k++) begin
+      p = tone_power(first, count, centre + k / 8192.0);
+      if (p > best) begin
+        best   = p;
+        best_f = centre + k / 8192.0;
+      end
+    end
+    return best_f;
+  endfunction
+
+  // ===========================================================================
+  // Case run
+  // ===========================================================================
+  task automatic run_case(string name, bit measure_image, real floor_db);
+    bit          ok;
+    int          wlog;
+    int          threshold;
+    int          n_valid   [4];
+    int          target    [4];
+    int          rounds    [4];
+    bit          any_fail  [4];
+    bit          unchecked [4];
+    bit          all_pass  [4];
+    coef_set_t   preload   [4][16];
+    coef_set_t   set;
+    logic [31:0] line;
+    logic [31:0] fit_fail;
+    logic [31:0] data;
+    longint      value;
+    longint      expected;
+    int          resp;
+    int          index;
+    int          status;
+    int          bad_terms  = 0;
+    int          bad_model  = 0;
+    int          bad_counts = 0;
+
+    load_case(name, ok);
+    if (!ok) return;
+    reset_all();
+    if (int'(case_params[4]) != lanes) begin
+      fail($sformatf("case %s was made for %0d lanes, the design has %0d", name, case_params[4], lanes));
+      return;
+    end
+    wlog      = int'(case_params[0]);
+    threshold = int'(case_params[1]);
+
+    // Distinct sets in use before the fit, so that a kept set is seen
+    for (int ch = 0; ch < 4; ch++)
+      for (int g = 0; g < 16; g++) begin
+        preload[ch][g] = random_set(0.2);
+        write_set(ch, g, preload[ch][g]);
+      end
+    for (int ch = 0; ch < 4; ch++) sb_unknown_ok[ch] = 1'b1;
+
+    // Estimation set up before the first sample
+    reg_write(A_THRESHOLD, 32'(threshold));
+    set_control(1'b1, case_params[3][0], wlog);
+    model_on = 1'b1;
+    wait_cycles(32);
+    for (int ch = 0; ch < 4; ch++) n_valid[ch] = 0;
+    for (int n = 0; n < stim_length; n++)
+      for (int ch = 0; ch < 4; ch++) n_valid[ch] += stim[n][32 * ch + 28];
+    for (int ch = 0; ch < 4; ch++) begin
+      target[ch]   = n_valid[ch] / (windows << model_wlog);
+      src_mode[ch] = SRC_FILE;
+    end
+    stim_index = 0;
+    stim_run   = 1'b1;
+    while (stim_run) @(posedge clk);
+    wait_cycles(32);
+    wait_rounds(target, 400000);
+    wait_solver_idle(200000);
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++)
+      if (rounds[ch] != target[ch])
+        fail($sformatf("case %s: channel %0d completed %0d rounds, expected %0d", name, ch, rounds[ch], target[ch]));
+    resolve_all();
+
+    // Every term against the case and the bench's own reference
+    for (int ch = 0; ch < 4; ch++)
+      for (int g = 0; g < 16; g++)
+        for (int y = 0; y < 4; y++)
+          for (int k = 0; k < 16; k++) begin
+            index = ((ch * 16 + g) * 4 + y) * 16 + k;
+            expected = longint'({{16{case_terms[index][47]}}, case_terms[index]});
+            if (expected != est_sum[ch][g][y][k]) begin
+              if (bad_model < 4)
+                fail($sformatf("case %s: terms.hex gives %0d for ch %0d gain %0d type %0d lag %0d, the bench reference %0d",
+                               name, expected, ch, g, y, k, est_sum[ch][g][y][k]));
+              bad_model++;
+            end
+            read_term(ch, g, y, k, value, resp);
+            if (resp != RESP_OKAY || value != expected) begin
+              if (bad_terms < 8)
+                fail($sformatf("case %s: term ch %0d gain %0d type %0d lag %0d reads %0d (%s), expected %0d",
+                               name, ch, g, y, k, value, resp_name(resp), expected));
+              bad_terms++;
+            end
+          end
+    for (int ch = 0; ch < 4; ch++)
+      for (int g = 0; g < 16; g++)
+        for (int w = 0; w < windows; w++)
+          if (int'(case_counts[(ch * 16 + g) * windows + w]) != est_count[ch][g][w]) begin
+            if (bad_counts < 4)
+              fail($sformatf("case %s: counts.hex gives %0d for ch %0d gain %0d window %0d, the bench reference %0d",
+                             name, case_counts[(ch * 16 + g) * windows + w], ch, g, w, est_count[ch][g][w]));
+            bad_counts++;
+          end
+    note($sformatf("case %s: %0d terms differ from the case, %0d case terms and %0d counts differ from the bench reference",
+                   name, bad_terms, bad_model, bad_counts));
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(A_DROPS + 16'(4 * ch), data);
+      if (data[15:0] != 0) fail($sformatf("case %s: channel %0d dropped %0d blocks", name, ch, data[15:0]));
+    end
+
+    // Verdicts and coefficient sets
+    for (int ch = 0; ch < 4; ch++) begin
+      any_fail[ch]  = 1'b0;
+      unchecked[ch] = 1'b0;
+      all_pass[ch]  = 1'b1;
+      reg_read(A_FIT_FAIL + 16'(4 * ch), fit_fail);
+      for (int g = 0; g < 16; g++) begin
+        index  = (ch * 16 + g) * 10;
+        status = int'(case_coefs[index]);
+        read_set(ch, g, set);
+        if (status == 1) any_fail[ch] = 1'b1;
+        if (status == 3) unchecked[ch] = 1'b1;
+        if (status != 2) all_pass[ch] = 1'b0;
+        if (status == 0 && est_seen(ch, g, threshold))
+          fail($sformatf("case %s: ch %0d gain %0d is seen by the counts but not in coefs.hex", name, ch, g));
+        if (status == 2 && !est_seen(ch, g, threshold))
+          fail($sformatf("case %s: ch %0d gain %0d is fitted in coefs.hex but not seen by the counts", name, ch, g));
+        case (status)
+          0, 1: begin
+            if (fit_fail[g] != (status == 1))
+              fail($sformatf("case %s: ch %0d gain %0d FIT_FAIL %0d, expected %0d", name, ch, g, fit_fail[g], status == 1));
+            if (set != preload[ch][g])
+              fail($sformatf("case %s: ch %0d gain %0d set%s changed from%s", name, ch, g, set_text(set), set_text(preload[ch][g])));
+          end
+          2: begin
+            if (fit_fail[g])
+              fail($sformatf("case %s: ch %0d gain %0d fit failed, expected to succeed", name, ch, g));
+            for (int c = 0; c < 9; c++) begin
+              int got  = int'($signed(set[16 * c +: 16]));
+              int want = int'($signed(case_coefs[index + 1 + c]));
+              if (got - want > 8 || want - got > 8)
+                fail($sformatf("case %s: ch %0d gain %0d coefficient %0d is %0d, expected %0d", name, ch, g, c, got, want));
+            end
+          end
+          3: ;
+          default: fail($sformatf("case %s: status %0d in coefs.hex", name, status));
+        endcase
+      end
+    end
+    reg_read(A_IRQ_STATUS, data);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (data[ch] != (target[ch] > 0))
+        fail($sformatf("case %s: round_done[%0d] is %0d", name, ch, data[ch]));
+      if (!unchecked[ch] && data[4 + ch] != any_fail[ch])
+        fail($sformatf("case %s: fit_failed[%0d] is %0d, expected %0d", name, ch, data[4 + ch], any_fail[ch]));
+    end
+
+    // Replay with estimation off: the sets now stored are the ones in use
+    set_control(1'b0, case_params[3][0], wlog);
+    model_on = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      sb_unknown_ok[ch] = 1'b0;
+      commit(ch);
+      bb_re[ch].delete();
+      bb_im[ch].delete();
+    end
+    wait_cycles(300);
+    bb_capture = 1'b1;
+    stim_index = 0;
+    stim_run   = 1'b1;
+    while (stim_run) @(posedge clk);
+    wait_cycles(16);
+    bb_capture = 1'b0;
+
+    // Image rejection of the corrected output at the tone
+    if (measure_image)
+      for (int ch = 0; ch < 4; ch++) begin
+        int  count = 8192;
+        int  first;
+        real f;
+        real wanted;
+        real image;
+        real earlier;
+        if (bb_re[ch].size() < count) begin
+          note($sformatf("case %s: channel %0d has %0d samples, no image measurement", name, ch, bb_re[ch].size()));
+          continue;
+        end
+        first = bb_re[ch].size() - count;
+        spec_re = bb_re[ch];
+        spec_im = bb_im[ch];
+        f = find_tone(first, count);
+        wanted = tone_power(first, count, f);
+        image  = tone_power(first, count, -f);
+        spec_re.delete();
+        spec_im.delete();
+        for (int n = 0; n < stim_length; n++) begin
+          line = stim[n][32 * ch +: 32];
+          if (line[28]) begin
+            spec_re.push_back(real'($signed(line[23:12])));
+            spec_im.push_back(real'($signed(line[11:0])));
+          end
+        end
+        earlier = 10.0 * $log10(tone_power(spec_re.size() - count, count, f) /
+                               (tone_power(spec_re.size() - count, count, -f) + 1.0e-30));
+        $display("case %s channel %0d: tone at %0.5f fs, image rejection %0.1f dB before and %0.1f dB after correction",
+                 name, ch, f, earlier, 10.0 * $log10(wanted / (image + 1.0e-30)));
+        if (all_pass[ch] && 10.0 * $log10(wanted / (image + 1.0e-30)) < floor_db)
+          fail($sformatf("case %s: channel %0d image rejection %0.1f dB below the floor of %0.1f dB",
+                         name, ch, 10.0 * $log10(wanted / (image + 1.0e-30)), floor_db));
+      end
+    for (int ch = 0; ch < 4; ch++) src_mode[ch] = SRC_OFF;
+    wait_cycles(20);
+  endtask
+
+  // Image-rejection floor of the corrected output, for both off-DC cases
+  localparam real IMAGE_FLOOR_DB = 40.0;
+
+  task automatic test_fit_offdc();
+    run_case("offdc_balanced", 1'b1, IMAGE_FLOOR_DB);
+    run_case("offdc_imbalanced", 1'b1, IMAGE_FLOOR_DB);
+  endtask
+
+  task automatic test_fit_reject();
+    run_case("single_tone", 1'b0, 0.0);
+    run_case("window_only", 1'b0, 0.0);
+  endtask
+
+  task automatic test_window_grid();
+    run_case("window_grid", 1'b0, 0.0);
+  endtask

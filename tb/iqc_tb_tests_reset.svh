@@ -1,0 +1,286 @@
+// =============================================================================
+// iqc_tb_tests_reset.svh : core and register-interface resets
+// =============================================================================
+
+  // ===========================================================================
+  // Random host traffic
+  // ===========================================================================
+  // Writes touch only settings and the sets of gains 14 and 15, which no
+  // stimulus uses, so that every set in use stays known.
+  bit traffic_on   = 1'b0;
+  bit traffic_busy = 1'b0;
+
+  task automatic random_access(bit writes);
+    logic [31:0] data;
+    int          resp;
+    int          choice = rand_range(0, writes ? 11 : 5);
+    int          ch     = rand_range(0, 3);
+    int          m      = rand_range(0, 1);
+    int          g      = rand_range(14, 15);
+    int          w      = rand_range(0, 3);
+    case (choice)
+      0: axi_read(A_ID, data, resp);
+      1: axi_read(A_CONTROL, data, resp);
+      2: axi_read(A_STATUS + 16'(4 * rand_range(0, 11)), data, resp);
+      3: axi_read(coef_address(m, ch, rand_range(0, 15), w), data, resp);
+      4: axi_read(A_TERM_LOW + 16'(4 * m), data, resp);
+      5: axi_write(A_TERM_SELECT, 32'(rng_next()), 4'hF, resp);
+      6: begin
+        axi_write(A_CONTROL, {19'd0, 5'(rand_range(10, 16)), 6'd0, 1'(rand_range(0, 1)), 1'(rand_range(0, 1))}, 4'hF, resp);
+      end
+      7: axi_write(A_IRQ_ENABLE, 32'(rng_next()), 4'hF, resp);
+      8: begin
+        data = 32'(rng_next());
+        axi_write(coef_address(m, ch, g, w), data, 4'hF, resp);
+        if (resp == RESP_OKAY) mem_host_write(m, coef_word_index(ch, g, w), data, 4'hF);
+      end
+      9: commit(ch);
+      10: if (rand_range(0, 7) == 0) axi_write(A_COMMAND, 32'h1, 4'hF, resp);
+      default: axi_write(A_IRQ_STATUS, 32'(rng_next()), 4'hF, resp);
+    endcase
+    if (choice == 0 && resp != RESP_OKAY && resp != RESP_DROPPED)
+      fail($sformatf("ID read answered %s", resp_name(resp)));
+  endtask
+
+  task automatic traffic(bit writes);
+    traffic_busy = 1'b1;
+    while (traffic_on) begin
+      random_access(writes);
+      wait_cycles(rand_range(0, 12));
+    end
+    traffic_busy = 1'b0;
+  endtask
+
+  task automatic start_traffic(bit writes);
+    traffic_on = 1'b1;
+    fork
+      traffic(writes);
+    join_none
+    #0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    while (traffic_busy) @(posedge clk);
+  endtask
+
+  // ===========================================================================
+  // Reset pulses
+  // ===========================================================================
+  task automatic pulse_reset(int which);
+    case (which)
+      RESET_CORE: pulse_core_reset(CORE_RESET_CYCLES);
+      RESET_AXI:  pulse_axi_reset(AXI_RESET_CYCLES);
+      default:    pulse_both_resets();
+    endcase
+  endtask
+
+  // Settings kept by the core
+  typedef struct {
+    logic [31:0] control;
+    logic [31:0] threshold;
+    logic [31:0] irq_enable;
+    logic [31:0] irq_status;
+    logic [31:0] term_select;
+    logic [31:0] counts [12];
+  } core_view_t;
+
+  task automatic read_core_view(output core_view_t view);
+    reg_read(A_CONTROL, view.control);
+    reg_read(A_THRESHOLD, view.threshold);
+    reg_read(A_IRQ_ENABLE, view.irq_enable);
+    reg_read(A_IRQ_STATUS, view.irq_status);
+    reg_read(A_TERM_SELECT, view.term_select);
+    for (int n = 0; n < 12; n++) reg_read(A_FIT_FAIL + 16'(4 * n), view.counts[n]);
+  endtask
+
+  task automatic compare_core_view(core_view_t earlier, string what);
+    core_view_t after;
+    read_core_view(after);
+    if (after.control !== earlier.control)
+      fail($sformatf("%s: CONTROL 0x%08h, was 0x%08h", what, after.control, earlier.control));
+    if (after.threshold !== earlier.threshold)
+      fail($sformatf("%s: THRESHOLD 0x%08h, was 0x%08h", what, after.threshold, earlier.threshold));
+    if (after.irq_enable !== earlier.irq_enable)
+      fail($sformatf("%s: IRQ_ENABLE 0x%08h, was 0x%08h", what, after.irq_enable, earlier.irq_enable));
+    if (after.irq_status !== earlier.irq_status)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h, was 0x%08h", what, after.irq_status, earlier.irq_status));
+    if (after.term_select !== earlier.term_select)
+      fail($sformatf("%s: TERM_SELECT 0x%08h, was 0x%08h", what, after.term_select, earlier.term_select));
+    for (int n = 0; n < 12; n++)
+      if (after.counts[n] !== earlier.counts[n])
+        fail($sformatf("%s: register 0x%04h reads 0x%08h, was 0x%08h", what, A_FIT_FAIL + 16'(4 * n),
+                       after.counts[n], earlier.counts[n]));
+  endtask
+
+  // After a core reset: every access answers SLVERR until the sweeps end,
+  // then OKAY with reset values; samples stay uncorrected throughout.
+  task automatic check_core_recovery(int which, longint rise, bit gain_change);
+    logic [31:0] data;
+    logic [15:0] probe = coef_address(0, 0, 13, 1);
+    int          resp;
+    longint      first = rise + ((which == RESET_AXI || which == RESET_BOTH) ? 4 : 2);
+
+    wait_until_cycle(first);
+    axi_write(probe, 32'hDEAD_BEEF, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("coefficient write right after the reset answered %s, expected SLVERR", resp_name(resp)));
+    axi_read(A_ID, data, resp);
+    if (resp != RESP_OKAY || data != ID_VALUE)
+      fail($sformatf("ID read during the sweeps answered %s 0x%08h", resp_name(resp), data));
+    while (cycle < rise + 200) begin
+      axi_read(A_CONTROL, data, resp);
+      if (resp != RESP_SLVERR)
+        fail($sformatf("CONTROL read %0d cycles after the reset answered %s, expected SLVERR",
+                       axi_issue_cycle - rise, resp_name(resp)));
+    end
+
+    // First cycle after the sweeps: a host access and a gain change
+    wait_until_cycle(rise + SWEEP_CYCLES - 1);
+    if (gain_change)
+      for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'((int'(src_gain[ch]) + 1 + ch) % 14);
+    @(posedge clk);
+    axi_read(A_CONTROL, data, resp);
+    if (resp != RESP_OKAY || data != 32'h0000_1000)
+      fail($sformatf("CONTROL read at the end of the sweeps answered %s 0x%08h", resp_name(resp), data));
+    reg_expect(probe, 32'h0, "coefficient word written during the sweeps");
+    reg_expect(A_THRESHOLD, 32'd1024, "THRESHOLD after the core reset");
+    reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the core reset");
+    reg_expect(A_ROUNDS, 32'h0, "ROUNDS_0 after the core reset");
+    reg_expect(A_COEF, 32'h0000_4000, "coefficient word 0 after the core reset");
+    model_wlog = 16;
+  endtask
+
+  // ===========================================================================
+  // reset_core, reset_axi, reset_both
+  // ===========================================================================
+  task automatic test_reset(int which);
+    core_view_t view;
+    longint     span;
+    longint     start;
+    longint     rise;
+    int         resp;
+    int         kind;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] address;
+    string      name = (which == RESET_CORE) ? "core" : (which == RESET_AXI) ? "register interface" : "both";
+
+    reset_all();
+
+    // Streams on gains 0 to 13, stepping now and then
+    for (int ch = 0; ch < 4; ch++) begin
+      src_gain[ch]      = 4'(rand_range(0, 13));
+      src_mode[ch]      = SRC_UNIFORM;
+      src_valid_pct[ch] = rand_range(60, 100);
+      src_q_min[ch]     = 128;
+      src_hop[ch]       = rand_range(200, 3000);
+      src_hop_left[ch]  = src_hop[ch];
+      src_hop_base[ch]  = 0;
+      src_hop_span[ch]  = 14;
+    end
+    wait_cycles(32);
+    preload_sets(0.3);
+    for (int ch = 0; ch < 4; ch++) commit(ch);
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
+
+    // Random start state
+    span = rand_range(2000, 12000);
+    note($sformatf("random traffic for %0d cycles", span));
+    start = cycle;
+    while (cycle - start < span) begin
+      random_access(1'b1);
+      wait_cycles(rand_range(0, 20));
+    end
+
+    // Reset in mid-traffic
+    if (which == RESET_AXI) begin
+      reg_write(A_CONTROL, 32'h0000_1000);
+      wait_cycles(64);
+      wait_solver_idle(200000);
+      read_core_view(view);
+    end
+    start_traffic(1'b0);
+    wait_cycles(rand_range(50, 400));
+    traffic_on = 1'b0;
+    pulse_reset(which);
+    while (traffic_busy) @(posedge clk);
+    if (which == RESET_AXI) begin
+      rise = axi_rise_edge;
+      wait_until_cycle(rise + 4);
+      axi_read(A_CONTROL, data, resp);
+      if (resp != RESP_OKAY || data != view.control)
+        fail($sformatf("CONTROL read right after the register-interface reset answered %s 0x%08h",
+                       resp_name(resp), data));
+      compare_core_view(view, "after the register-interface reset");
+    end else begin
+      check_core_recovery(which, core_rise_edge, 1'b1);
+    end
+
+    // Identity until a set is committed, then that set
+    wait_cycles(100);
+    for (int ch = 0; ch < 4; ch++) begin
+      src_hop[ch] = 0;
+      write_set(ch, src_gain[ch], random_set(0.3));
+      commit(ch);
+    end
+    wait_cycles(300);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (sb_use[ch] != mem_set(ch, last_gain[ch]))
+        fail($sformatf("channel %0d: committed set not in use after the reset", ch));
+      src_hop[ch]      = rand_range(200, 3000);
+      src_hop_left[ch] = src_hop[ch];
+    end
+
+    // Reset in every cycle of a register transfer
+    reg_write(A_THRESHOLD, 32'h0000_0111);
+    span = axi_done_cycle - axi_issue_cycle;
+    note($sformatf("a register write takes %0d cycles from request to response", span));
+    for (int offset = 0; offset <= span + 3; offset++) begin
+      kind      = offset % 3;
+      address   = (kind == 0) ? A_THRESHOLD : (kind == 1) ? coef_address(offset % 2, 3, 15, 1) : A_CONTROL;
+      reg_read(address, old_value);
+      new_value = (kind == 0) ? 32'h0000_0111 ^ 32'(offset << 4) : 32'(rng_next());
+      if (which == RESET_AXI) reg_read(A_CONTROL, view.control);
+      start = cycle;
+      fork
+        begin
+          if (kind == 2) axi_read(address, data, resp);
+          else axi_write(address, new_value, 4'hF, resp);
+        end
+        begin
+          while (axi_issue_cycle < start) @(posedge clk);
+          wait_until_cycle(axi_issue_cycle + offset);
+          pulse_reset(which);
+        end
+      join
+      case (which)
+        RESET_CORE: begin
+          if (resp != RESP_OKAY && resp != RESP_SLVERR)
+            fail($sformatf("offset %0d: access answered %s across a core reset", offset, resp_name(resp)));
+          check_core_recovery(which, core_rise_edge, offset % 4 == 0);
+        end
+        RESET_AXI: begin
+          wait_until_cycle(axi_rise_edge + 4);
+          reg_read(address, data);
+          if (kind != 2 && data != old_value && data != new_value)
+            fail($sformatf("offset %0d: 0x%04h reads 0x%08h, neither 0x%08h before nor 0x%08h written",
+                           offset, address, data, old_value, new_value));
+          if (kind == 1) coef_mem[offset % 2][coef_word_index(3, 15, 1)] = data;
+          reg_expect(A_CONTROL, view.control, $sformatf("CONTROL after a reset at offset %0d", offset));
+          if (kind == 1)
+            reg_expect(coef_address(offset % 2, 3, 15, 0), coef_mem[offset % 2][coef_word_index(3, 15, 0)],
+                       "neighbouring coefficient word");
+        end
+        default: begin
+          if (resp != RESP_OKAY && resp != RESP_SLVERR && resp != RESP_DROPPED)
+            fail($sformatf("offset %0d: access answered %s", offset, resp_name(resp)));
+          check_core_recovery(which, core_rise_edge, offset % 4 == 0);
+        end
+      endcase
+    end
+    note($sformatf("%s reset swept over %0d offsets", name, span + 4));
+    sources_off();
+    wait_cycles(20);
+  endtask

@@ -1,0 +1,194 @@
+// =============================================================================
+// solano_iqc_tb.sv : self-checking testbench of Solano-IQC
+// =============================================================================
+`timescale 1ns/1ps
+
+module solano_iqc_tb;
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  real    period_ns     = 6.4;
+  real    axi_edge_time = -1.0;
+  logic   clk           = 1'b0;
+  logic   axi_aclk      = 1'b0;
+  longint cycle         = 0;
+  longint axi_cycle     = 0;
+
+  // The register clock toggles on every rising core edge, so its rising edges
+  // fall on every second rising edge of clk in the same time step.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      if (!axi_aclk) axi_edge_time = $realtime;
+      clk      = 1'b1;
+      axi_aclk = ~axi_aclk;
+      #(period_ns / 2.0);
+      clk      = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge axi_aclk) axi_cycle <= axi_cycle + 1;
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+  logic        rst_n       = 1'b0;
+  logic        axi_aresetn = 1'b0;
+
+  logic        rx_valid [4];
+  logic [11:0] rx_i     [4];
+  logic [11:0] rx_q     [4];
+  logic [3:0]  rx_gain  [4];
+  wire         bb_valid [4];
+  wire  [11:0] bb_i     [4];
+  wire  [11:0] bb_q     [4];
+  wire  [3:0]  bb_gain  [4];
+
+  logic [15:0] s_axi_awaddr  = '0;
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata   = '0;
+  logic [3:0]  s_axi_wstrb   = '0;
+  logic        s_axi_wvalid  = 1'b0;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready  = 1'b0;
+  logic [15:0] s_axi_araddr  = '0;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready  = 1'b0;
+  wire         irq;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [35:0] scan_in   = '0;
+  wire  [35:0] scan_out;
+
+  initial begin
+    for (int ch = 0; ch < 4; ch++) begin
+      rx_valid[ch] = 1'b0;
+      rx_i[ch]     = '0;
+      rx_q[ch]     = '0;
+      rx_gain[ch]  = '0;
+    end
+  end
+
+  solano_iqc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_aclk      (axi_aclk),
+    .axi_aresetn   (axi_aresetn),
+    .rx0_valid     (rx_valid[0]),
+    .rx0_i         (rx_i[0]),
+    .rx0_q         (rx_q[0]),
+    .rx0_gain      (rx_gain[0]),
+    .rx1_valid     (rx_valid[1]),
+    .rx1_i         (rx_i[1]),
+    .rx1_q         (rx_q[1]),
+    .rx1_gain      (rx_gain[1]),
+    .rx2_valid     (rx_valid[2]),
+    .rx2_i         (rx_i[2]),
+    .rx2_q         (rx_q[2]),
+    .rx2_gain      (rx_gain[2]),
+    .rx3_valid     (rx_valid[3]),
+    .rx3_i         (rx_i[3]),
+    .rx3_q         (rx_q[3]),
+    .rx3_gain      (rx_gain[3]),
+    .bb0_valid     (bb_valid[0]),
+    .bb0_i         (bb_i[0]),
+    .bb0_q         (bb_q[0]),
+    .bb0_gain      (bb_gain[0]),
+    .bb1_valid     (bb_valid[1]),
+    .bb1_i         (bb_i[1]),
+    .bb1_q         (bb_q[1]),
+    .bb1_gain      (bb_gain[1]),
+    .bb2_valid     (bb_valid[2]),
+    .bb2_i         (bb_i[2]),
+    .bb2_q         (bb_q[2]),
+    .bb2_gain      (bb_gain[2]),
+    .bb3_valid     (bb_valid[3]),
+    .bb3_i         (bb_i[3]),
+    .bb3_q         (bb_q[3]),
+    .bb3_gain      (bb_gain[3]),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .irq           (irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench parts
+  // ===========================================================================
+  `include "iqc_tb_util.svh"
+  `include "iqc_tb_axi.svh"
+  `include "iqc_tb_reference.svh"
+  `include "iqc_tb_source.svh"
+  `include "iqc_tb_scoreboard.svh"
+  `include "iqc_tb_host.svh"
+  `include "iqc_tb_tests.svh"
+  `include "iqc_tb_tests_fit.svh"
+  `include "iqc_tb_tests_reset.svh"
+
+  // ===========================================================================
+  // Test selection and watchdog
+  // ===========================================================================
+  string  test_name     = "workload";
+  longint watchdog_edge = 3_000_000;
+
+  initial begin : main
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) rng_seed(seed);
+    void'($value$plusargs("watchdog=%d", watchdog_edge));
+    $display("TEST %s period %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload":    test_workload();
+      "gain_switch": test_gain_switch();
+      "registers":   test_registers();
+      "reset_core":  test_reset(RESET_CORE);
+      "reset_axi":   test_reset(RESET_AXI);
+      "reset_both":  test_reset(RESET_BOTH);
+      "fit_offdc":   test_fit_offdc();
+      "fit_reject":  test_fit_reject();
+      "window_grid": test_window_grid();
+      "halving":     test_halving();
+      "latching":    test_latching();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_bench();
+  end
+
+  initial begin : watchdog
+    while (cycle < watchdog_edge) @(posedge clk);
+    fail($sformatf("watchdog expired after %0d cycles", cycle));
+    finish_bench();
+  end
+
+endmodule
