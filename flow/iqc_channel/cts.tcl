@@ -36,11 +36,13 @@ source_hook cts
 
 # The read path out of each bank needs its clock early. Each A_CLK is moved
 # up the tree, net by net on the clock's own polarity, until it arrives at
-# least bank_clock_lead ahead of where the tree put it. The leaf buffers
-# left without loads are removed.
+# least bank_clock_lead ahead of the registers' mean at the slow corner. The
+# leaf buffers left without loads are removed.
 estimate_parasitics -placement
 unset_clock_latency [get_pins -hierarchical */A_CLK]
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+set register_arrival [mean_clock_arrival clk slow]
 
 proc rise_arrival {pin_name} {
   with_output_to_variable text { report_arrival -scene slow [get_pins $pin_name] }
@@ -74,7 +76,6 @@ foreach pin [get_pins -hierarchical */A_CLK] {
   set pin_name [get_full_name $pin]
   set clock_pin [$block findITerm $pin_name]
   set leaf_net [$clock_pin getNet]
-  set leaf_arrival [rise_arrival $pin_name]
 
   # Nets above the leaf that carry the clock uninverted
   set candidates {}
@@ -92,7 +93,7 @@ foreach pin [get_pins -hierarchical */A_CLK] {
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
-    set lead [expr {$leaf_arrival - [rise_arrival $pin_name]}]
+    set lead [expr {$register_arrival - [rise_arrival $pin_name]}]
     if {$lead >= $bank_clock_lead} {
       set chosen $net
       break
@@ -112,16 +113,16 @@ foreach pin [get_pins -hierarchical */A_CLK] {
     if {$input_net eq ""} break
     set net $input_net
   }
-  lappend bank_report [list $pin_name [$chosen getName] $leaf_arrival]
+  lappend bank_report [list $pin_name [$chosen getName]]
 }
 
 estimate_parasitics -placement
 set stream [open $report_dir/cts_bank_clock.rpt w]
-puts $stream [format "%-58s %-26s %8s %8s" "bank clock pin" "net" "tree" "lead"]
+puts $stream [format "%-58s %-26s %8s %8s" "bank clock pin" "net" "arrival" "lead"]
 foreach entry $bank_report {
-  lassign $entry pin_name net_name leaf_arrival
+  lassign $entry pin_name net_name
   set arrival [rise_arrival $pin_name]
-  puts $stream [format "%-58s %-26s %8.3f %8.3f" $pin_name $net_name $leaf_arrival [expr {$leaf_arrival - $arrival}]]
+  puts $stream [format "%-58s %-26s %8.3f %8.3f" $pin_name $net_name $arrival [expr {$register_arrival - $arrival}]]
 }
 close $stream
 
@@ -130,7 +131,6 @@ close $stream
 # -----------------------------------------------------------------------------
 
 # Port budgets now count from the registers' mean clock arrival
-set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

@@ -15,6 +15,10 @@ source flow/common/place_setup.tcl
 # Repair
 # -----------------------------------------------------------------------------
 
+# Every port that switches gets its own buffer, so that the top sees one
+# known load and drive at each pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 source_hook detail_place
