@@ -40,6 +40,14 @@ load_ff   = 30
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The bench runs the partition inside the whole chip, whose solver and
+# register file hold these memories.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # -----------------------------------------------------------------------------
 # Scan and test
 # -----------------------------------------------------------------------------
@@ -50,11 +58,27 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's clock gates take scan_en as their test enable, so test_mode is a port of the uniform interface only"
+
+# The partition holds no reset synchronizer: rst_n is timed against clk
+# here, and the top's own run checks the chain that drives it.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset arrives from the top's two-flop synchronizer"
+reason = "the core reset arrives from the top's two-flop synchronizer, released on clk"
+
+# -----------------------------------------------------------------------------
+# Status
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["sts_lanes*"]
+reason = "sts_lanes reports the lane count, a parameter of the RTL"
 
 [power]
 mode = "func"
