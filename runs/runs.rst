@@ -21,6 +21,8 @@ short record of its own beside this file. Slack is at the slow corner with
    iqc_channel_place_01c  placed         +0.414   0.000      -         -          -     687,674      86c672b
    iqc_channel_place_01d  placed         +0.582   0.000      -         -          -     687,981      3b241f9
    iqc_channel_place_01e  placed         +0.299   0.000      -         -          -     693,153      c771c3a
+   iqc_channel_route_01a  routed         +0.481   0.000      +0.081    0          0     721,574      b6ca209
+   iqc_channel_route_01b  routed         +0.437   0.000      +0.095    0          0     717,737      14d0fa8
    solano_iqc_place_01a   placed         -3.502   -207.283   -         -          -     380,730      a74f8ce
    solano_iqc_place_01b   placed         -2.153   -32.486    -         -          -     425,685      a74f8ce
    solano_iqc_place_01c   placed         -4.481   -210.443   -         -          -     431,822      -
