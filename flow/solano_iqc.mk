@@ -5,14 +5,22 @@
 TOP_DIR     := build/solano_iqc
 TOP_SCRIPTS := flow/solano_iqc
 TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl $(wildcard flow/common/*.tcl) \
-               $(wildcard constraints/solano_iqc_*.sdc) tools/flow.mk
+               $(wildcard constraints/solano_iqc_*.sdc) $(wildcard tools/hooks/*.tcl) tools/flow.mk
 
 .PHONY: floorplan-solano_iqc scan_swap-solano_iqc pdn-solano_iqc global_place-solano_iqc \
-        scan_stitch-solano_iqc place-solano_iqc picture-solano_iqc utilization-solano_iqc
+        scan_stitch-solano_iqc place-solano_iqc picture-solano_iqc utilization-solano_iqc \
+        grid-check-solano_iqc
 
-# The synthesized netlist and the partition's abstract are named by the
-# Makefile, which reads this file first.
+# The Makefile reads this file before it names the synthesized netlist and
+# the partition's views, so their stamps are prerequisites by second
+# expansion, and the floorplan's hash takes the content of the inputs
+# themselves: the RTL, the synthesis script and the partition's abstract.
 .SECONDEXPANSION:
+
+top_hash = $(firstword $(shell (echo $(1); cat $(2) 2>/dev/null) | sha256sum))
+
+TOP_RTL_FILES := rtl/files.f $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
+TOP_ABSTRACT  := $(wildcard build/iqc_channel/abstract/iqc_channel.lef build/iqc_channel/abstract/iqc_channel_*.lib)
 
 # $(call top_stage,script,checkpoint)
 define top_stage
@@ -23,44 +31,49 @@ define top_stage
 	test -s $(TOP_DIR)/$(2).odb
 endef
 
+# One stamp per stage, named by the hash of its script, the common files
+# and the stage before: $(call top_stage_rule,stage,checkpoint,previous stamp,previous hash,extra files)
+define top_stage_rule
+TOP_$(1)_HASH  := $$(call top_hash,$(1) $(4),$(TOP_SCRIPTS)/$(1).tcl $(TOP_COMMON) $(5))
+TOP_$(1)_STAMP := $(TOP_DIR)/$(1).stamp.$$(TOP_$(1)_HASH)
+
+$$(TOP_$(1)_STAMP): $(3)
+	rm -f $(TOP_DIR)/$(1).stamp.*
+	$$(call top_stage,$(1),$(2))
+	touch $$@
+endef
+
 # =============================================================================
 # Stages
 # =============================================================================
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $$(TOP_SYNTH_STAMP) $$(CHANNEL_ABSTRACT_STAMP)
-	$(call top_stage,floorplan,1_floorplan)
+$(eval $(call top_stage_rule,floorplan,1_floorplan,$$$$(TOP_SYNTH_STAMP) $$$$(CHANNEL_ABSTRACT_STAMP),synth,$(TOP_RTL_FILES) tools/synth.tcl $(TOP_ABSTRACT)))
+$(eval $(call top_stage_rule,scan_swap,1_2_scan_swap,$(TOP_floorplan_STAMP),$(TOP_floorplan_HASH)))
+$(eval $(call top_stage_rule,pdn,2_pdn,$(TOP_scan_swap_STAMP),$(TOP_scan_swap_HASH)))
+$(eval $(call top_stage_rule,global_place,3_1_global_place,$(TOP_pdn_STAMP),$(TOP_pdn_HASH)))
+$(eval $(call top_stage_rule,scan_stitch,3_2_scan_stitch,$(TOP_global_place_STAMP),$(TOP_global_place_HASH)))
+$(eval $(call top_stage_rule,place,3_place,$(TOP_scan_stitch_STAMP),$(TOP_scan_stitch_HASH),$(TOP_SCRIPTS)/timing.tcl))
 
-$(TOP_DIR)/1_2_scan_swap.odb: $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_DIR)/1_floorplan.odb $(TOP_COMMON)
-	$(call top_stage,scan_swap,1_2_scan_swap)
-
-$(TOP_DIR)/2_pdn.odb: $(TOP_SCRIPTS)/pdn.tcl $(TOP_DIR)/1_2_scan_swap.odb $(TOP_COMMON)
-	$(call top_stage,pdn,2_pdn)
-
-$(TOP_DIR)/3_1_global_place.odb: $(TOP_SCRIPTS)/global_place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_COMMON)
-	$(call top_stage,global_place,3_1_global_place)
-
-$(TOP_DIR)/3_2_scan_stitch.odb: $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_DIR)/3_1_global_place.odb $(TOP_COMMON)
-	$(call top_stage,scan_stitch,3_2_scan_stitch)
-
-$(TOP_DIR)/3_place.odb: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/timing.tcl $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_COMMON)
-	$(call top_stage,place,3_place)
-
-floorplan-solano_iqc:    $(TOP_DIR)/1_floorplan.odb
-scan_swap-solano_iqc:    $(TOP_DIR)/1_2_scan_swap.odb
-pdn-solano_iqc:          $(TOP_DIR)/2_pdn.odb
-global_place-solano_iqc: $(TOP_DIR)/3_1_global_place.odb
-scan_stitch-solano_iqc:  $(TOP_DIR)/3_2_scan_stitch.odb
-place-solano_iqc:        $(TOP_DIR)/3_place.odb utilization-solano_iqc
+floorplan-solano_iqc:    $(TOP_floorplan_STAMP)
+scan_swap-solano_iqc:    $(TOP_scan_swap_STAMP)
+pdn-solano_iqc:          $(TOP_pdn_STAMP)
+global_place-solano_iqc: $(TOP_global_place_STAMP)
+scan_stitch-solano_iqc:  $(TOP_scan_stitch_STAMP)
+place-solano_iqc:        $(TOP_place_STAMP) utilization-solano_iqc grid-check-solano_iqc
 
 # =============================================================================
 # Reports
 # =============================================================================
 
-utilization-solano_iqc: $(TOP_DIR)/3_place.odb $(TOP_SCRIPTS)/utilization.tcl
+utilization-solano_iqc: $(TOP_place_STAMP)
 	TOP_BUILD_DIR=$(TOP_DIR) ABSTRACT_DIR=$(CHANNEL_DIR)/abstract \
 	  $(call PNR_RUN,$(TOP_SCRIPTS)/utilization.tcl,$(TOP_DIR)/logs/utilization.log)
 	cat $(TOP_DIR)/reports/3_place_utilization.rpt
 
-picture-solano_iqc: $(TOP_DIR)/3_place.odb
+picture-solano_iqc: $(TOP_place_STAMP)
 	TOP_BUILD_DIR=$(TOP_DIR) ABSTRACT_DIR=$(CHANNEL_DIR)/abstract PICTURE_STAGE=3_place \
 	  $(call PICTURE_RUN,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture.log)
+
+# TopMetal2 spacing of the grid, measured on the DEF
+grid-check-solano_iqc: $(TOP_pdn_STAMP)
+	tclsh $(TOP_SCRIPTS)/grid_check.tcl $(TOP_DIR)/2_pdn.def

@@ -62,10 +62,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Margin columns run from the south edge up to the band.
-set margin_width [expr {$die_width - $partition_width - 2 * $partition_halo}]
-set margin_rows  [expr {$margin_width * $band_y}]
-
 set sram_keepout 0.0
 set srams_placed [concat [insts_of RM_IHPSG13_1P_256x32*] [insts_of RM_IHPSG13_1P_64x64*]]
 foreach inst $srams_placed {
@@ -75,8 +71,12 @@ foreach inst $srams_placed {
   set sram_keepout [expr {$sram_keepout + $width * $height}]
 }
 
+# The margins hold little beyond the boundary registers and the regions of
+# the band keep other cells out of their rows, so the band alone is sized
+# for every cell at the target. Counting the margins' rows left the band at
+# 73% and the placer spilled cells over partition 0.
 set rows_needed [expr {$cell_area * $repair_allowance / $target_utilization}]
-set band_depth  [expr {($rows_needed - $margin_rows + $sram_keepout) / $die_width}]
+set band_depth  [expr {($rows_needed + $sram_keepout) / $die_width}]
 set band_depth  [snap_up [expr {max($band_depth, 250.0)}] $row_height]
 set die_height  [expr {$band_y + $band_depth}]
 
@@ -86,6 +86,9 @@ initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
 source flow/common/tracks.tcl
+
+# The top routes up to TopMetal1, over the partitions between their straps.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # =============================================================================
 # Partitions, north to south
@@ -101,7 +104,7 @@ foreach inst $partitions {
 }
 
 # North-edge pins of the partition in windows, split wherever they are more
-# than 100 um apart. Windows of eight pins or more carry buses.
+# than 200 um apart. Windows of eight pins or more carry buses.
 proc north_bus_windows {master} {
   set height [$master getHeight]
   set xs {}
@@ -120,7 +123,7 @@ proc north_bus_windows {master} {
   set high $low
   set count 0
   foreach x $xs {
-    if {$x - $high > 100.0} {
+    if {$x - $high > 200.0} {
       lappend windows [list $low $high [expr {$count / 2}]]
       set low $x
       set count 0
@@ -330,16 +333,23 @@ proc boundary_side {inst} {
   return {}
 }
 
+# The regions cover the margin only around the sample pins, because other
+# cells may not stand in a region: with regions the height of a partition,
+# the repeaters of the partition nets and resets on the margin were pushed
+# out to the channels. At 80 um either side they are about 60% full.
+set boundary_reach 80.0
 set regions {}
 dict for {channel y} $partition_y {
   foreach side {west east} {
     set region [odb::dbRegion_create $block boundary_${side}_$channel]
     $region setRegionType INCLUSIVE
+    set span [expr {$side eq "west" ? $in_span : $out_span}]
+    set low  [dbu [expr {$y + [lindex $span 0] - $boundary_reach}]]
+    set high [dbu [expr {$y + [lindex $span 1] + $boundary_reach}]]
     if {$side eq "west"} {
-      odb::dbBox_create $region 0 [dbu $y] [dbu [expr {$partition_x - $partition_halo}]] [dbu [expr {$y + $partition_height}]]
+      odb::dbBox_create $region 0 $low [dbu [expr {$partition_x - $partition_halo}]] $high
     } else {
-      odb::dbBox_create $region [dbu [expr {$partition_x + $partition_width + $partition_halo}]] [dbu $y] \
-        [dbu $die_width] [dbu [expr {$y + $partition_height}]]
+      odb::dbBox_create $region [dbu [expr {$partition_x + $partition_width + $partition_halo}]] $low [dbu $die_width] $high
     }
     dict set regions $side$channel [odb::dbGroup_create $region boundary_${side}_$channel]
   }
@@ -355,6 +365,243 @@ foreach inst [$block getInsts] {
     [dict get $regions [join $side ""]] addInst $inst
     incr boundary_count
   }
+}
+
+# A local reset register goes with the boundary registers whose reset pins
+# it drives, through the test-mode bypass, so that its release is a short
+# path. The bypass goes with it.
+proc reset_loads {net depth} {
+  set loads {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend loads $inst
+    } elseif {$depth > 0 && [[$inst getMaster] isCore] && ![is_flop $inst]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lassign [reset_loads [$output getNet] [expr {$depth - 1}]] more more_gates
+        lappend loads {*}$more
+        lappend gates $inst {*}$more_gates
+      }
+    }
+  }
+  return [list $loads $gates]
+}
+
+set reset_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || ![is_flop $inst] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [reset_loads $net 2] loads gates
+  set groups {}
+  foreach load $loads {
+    if {[$load getGroup] ne "NULL"} {
+      dict incr groups [[$load getGroup] getName]
+    }
+  }
+  if {[dict size $groups] == 1} {
+    set group [$block findGroup [lindex [dict keys $groups] 0]]
+    foreach member [concat [list $inst] $gates] {
+      if {[$member getGroup] eq "NULL"} {
+        $group addInst $member
+      }
+    }
+    incr reset_count
+  }
+}
+
+# =============================================================================
+# Partition buses at the band's ends
+# =============================================================================
+
+# Registers that drive or take a partition's north pins go to the end of
+# the band above the margin on the side of those pins, so that the buses
+# run straight down the margin and their repeaters land on rows. The clock,
+# reset and test pins in the middle of the edge are left to the trees.
+set partition_middle [expr {$partition_width / 2}]
+proc bus_side {inst} {
+  set anchors [concat \
+    [trace_anchors [[$inst findITerm D] getNet] 0 2] \
+    [trace_anchors [[$inst findITerm Q] getNet] 1 2]]
+  foreach anchor $anchors {
+    if {![regexp {^pin:u_channel\d/(.*)$} $anchor -> pin]} {
+      continue
+    }
+    if {![regexp {^(cfg|coef|snap|sts)_} $pin]} {
+      continue
+    }
+    set box [[$::partition_master findMTerm $pin] getBBox]
+    return [expr {[um [$box xMin]] < $::partition_middle ? "west" : "east"}]
+  }
+  return ""
+}
+
+set bus_flops {west {} east {}}
+set bus_region {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || ![is_flop $inst] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set side [bus_side $inst]
+  if {$side ne ""} {
+    dict lappend bus_flops $side $inst
+  }
+}
+
+# Each end region is as wide as the band is clear of SRAMs there, up to
+# bus_end_width, and as deep as its flops need at bus_end_fill.
+set bus_end_width 240.0
+set bus_end_fill  0.45
+set sram_west_x 1e12
+set sram_east_x 0.0
+foreach inst [concat $coef_srams $working_store] {
+  set box [$inst getBBox]
+  set sram_west_x [expr {min($sram_west_x, [um [$box xMin]] - $sram_halo)}]
+  set sram_east_x [expr {max($sram_east_x, [um [$box xMax]] + $sram_halo)}]
+}
+set core_box [$block getCoreArea]
+set core_west [um [$core_box xMin]]
+set core_east [um [$core_box xMax]]
+dict set bus_span west [list $core_west [expr {min($core_west + $bus_end_width, $sram_west_x)}]]
+dict set bus_span east [list [expr {max($core_east - $bus_end_width, $sram_east_x)}] $core_east]
+
+foreach side {west east} {
+  set flops [dict get $bus_flops $side]
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set area 0.0
+  foreach inst $flops {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+      set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  lassign [dict get $bus_span $side] x0 x1
+  set depth [snap_up [expr {$area / $bus_end_fill / ($x1 - $x0)}] $row_height]
+  set region [odb::dbRegion_create $block bus_end_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $band_y] [dbu $x1] [dbu [expr {$band_y + $depth}]]
+  set group [odb::dbGroup_create $region bus_end_$side]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  dict set bus_region $side [format "%.0f-%.0f x %.0f-%.0f um" $x0 $x1 $band_y [expr {$band_y + $depth}]]
+}
+
+# =============================================================================
+# SRAM read registers at the pin edge
+# =============================================================================
+
+# The SRAMs' clock-to-output leaves about a nanosecond of the period, so
+# the register that takes each data output stands in a strip along the
+# macro's pin edge, above its pin halo.
+set read_fill 0.45
+set read_count 0
+foreach sram [concat $coef_srams $working_store] {
+  set readers {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [is_flop $inst] && [$inst getGroup] eq "NULL" && $inst ni $readers} {
+        lappend readers $inst
+      }
+    }
+  }
+  if {[llength $readers] == 0} {
+    continue
+  }
+  set area 0.0
+  foreach inst $readers {
+    set master [$db findMaster [dict get $scan_twins [[$inst getMaster] getName]]]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set box [$sram getBBox]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [expr {[um [$box yMax]] + $sram_pin_halo}]
+  set depth [snap_up [expr {max(4 * $row_height, $area / $read_fill / ($x1 - $x0))}] $row_height]
+  set name read_[string map {. _ [ _ ] _ \\ {}} [$sram getName]]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu [expr {$y0 + $depth}]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $readers {
+    $group addInst $inst
+  }
+  incr read_count [llength $readers]
+}
+
+# =============================================================================
+# Core reset synchronizer under its port
+# =============================================================================
+
+# The synchronizer and its test bypass drive the band's reset tree and the
+# branches down to the partitions and the margins. Left free, the placer
+# pulled them into the channel beside partition 3's reset pin, where there
+# are no rows.
+set core_reset_net [[[$block findInst [[lindex $partitions 0] getName]] findITerm rst_n] getNet]
+set reset_cells [list [[$core_reset_net getFirstOutput] getInst]]
+set frontier $reset_cells
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [is_flop [$driver getInst]] && [$driver getInst] ni $reset_cells} {
+        lappend reset_cells [$driver getInst]
+        lappend next [$driver getInst]
+      }
+    }
+  }
+  set frontier $next
+}
+
+# The buffers and inverters that synthesis put on the reset port, ahead of
+# the synchronizer and the margins' bypasses, go with it.
+set frontier [list [[$block findBTerm rst_n] getNet]]
+for {set level 0} {$level < 3} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master] && $inst ni $reset_cells} {
+        lappend reset_cells $inst
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
+set reset_port_x [um [[[$block findBTerm rst_n] getBBox] xCenter]]
+set reset_half_width 60.0
+set reset_depth      [expr {16 * $row_height}]
+set core_north [um [$core_box yMax]]
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {$reset_port_x - $reset_half_width}]] [dbu [expr {$core_north - $reset_depth}]] \
+  [dbu [expr {$reset_port_x + $reset_half_width}]] [dbu $core_north]
+set group [odb::dbGroup_create $region core_reset]
+foreach inst $reset_cells {
+  $group addInst $inst
 }
 
 # =============================================================================
@@ -378,6 +625,14 @@ puts $report [format "%-28s %10d" "flops" $flop_count]
 puts $report [format "%-28s %10.0f um2" "row area" $rows_area]
 puts $report [format "%-28s %10.1f %%" "utilization before repair" [expr {100 * $cell_area / $rows_area}]]
 puts $report [format "%-28s %10d" "boundary registers" $boundary_count]
+puts $report [format "%-28s %10d" "local reset registers" $reset_count]
+puts $report [format "%-28s %10d" "SRAM read registers" $read_count]
+puts $report [format "%-28s %10s   x %.0f um" "core reset synchronizer" [join [lmap inst $reset_cells {$inst getName}] " "] $reset_port_x]
+foreach side {west east} {
+  if {[dict exists $bus_region $side]} {
+    puts $report [format "%-28s %10d   %s" "bus registers $side" [llength [dict get $bus_flops $side]] [dict get $bus_region $side]]
+  }
+}
 foreach inst [concat $partitions $coef_srams $working_store] {
   set box [$inst getBBox]
   puts $report [format "%-28s %10.2f %10.2f %s" [$inst getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]

@@ -130,3 +130,36 @@ proc place_density {} {
   puts [format "place density %.2f (band rows %.0f um2, cells outside the margins %.0f um2)" $density $band_rows $band_cells]
   return $density
 }
+
+# Long partition nets on TopMetal1
+# Nets to and from the partitions' north bus pins, and the reset branch to
+# the partitions and the margins, run on TopMetal1 over the partitions
+# between their straps. The rows lie only in the margins and the band, so
+# buffers on these nets would have nowhere to stand on the way.
+proc partition_net_layers {} {
+  set nets {}
+  foreach inst [insts_of iqc_channel] {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [regexp {^(cfg|coef|snap|sts|scan_in|scan_out)} $name]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set reset_branch [[[[ord::get_db_block] findInst u_channel0] findITerm rst_n] getNet]
+  if {[string match reset_partitions* [$reset_branch getName]]} {
+    lappend nets [$reset_branch getName]
+  }
+  set nets [lsort -unique $nets]
+  set_net_routing -layers TopMetal1 [get_nets $nets]
+  puts "[llength $nets] partition nets routed on TopMetal1"
+
+  # The reset branches down the margins take Metal4 and Metal5, whose wires
+  # have a third of the resistance of the lower layers.
+  set margin_nets [get_nets -quiet {reset_west* reset_east* reset_port*_west* reset_port*_east*}]
+  if {[llength $margin_nets] > 0} {
+    set_net_routing -layers Metal4-Metal5 $margin_nets
+  }
+  puts "[llength $margin_nets] reset branches routed on Metal4 and Metal5"
+}
