@@ -27,4 +27,10 @@ short record of its own beside this file. Slack is at the slow corner with
    solano_iqc_place_01b   placed         -2.153   -32.486    -         -          -     425,685      a74f8ce
    solano_iqc_place_01c   placed         -4.481   -210.443   -         -          -     431,822      -
    solano_iqc_place_01d   placed         -1.973   -35.054    -         -          -     428,122      59e4969
+   solano_iqc_place_02a   placed         -1.751   -2.508     -         -          -     445,286      -
+   solano_iqc_place_02b   placed         -1.530   -7.000     -         -          -     438,822      -
+   solano_iqc_place_02c   placed         -0.216   -0.216     -         -          -     436,320      -
+   solano_iqc_place_02d   placed         +0.244   0.000      -         -          -     -            -
+   solano_iqc_place_02f   placed         -0.571   -2.647     -         -          -     -            -
+   solano_iqc_place_02h   placed         -0.705   -3.935     -         -          -     443,588      50e8c32
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
