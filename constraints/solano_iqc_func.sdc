@@ -19,6 +19,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan ports carry no data in this mode. The chains through the partitions
 # reach their pins from 2.3 mm away, so they get a nominal 0.5 ns outside.
 set scan_port_delay  0.5
-set reset_port_delay 3.0
+# The reset ports reach the synchronizers in the band and, through the test
+# bypasses, the boundary registers up to 3.4 mm away; one core period bounds
+# every branch of the reset wire.
+set reset_port_delay 6.0
 
 source constraints/solano_iqc_common.sdc

@@ -48,7 +48,7 @@ if {$level eq "iqc_channel"} {
   set sram_pattern       RM_IHPSG13_*
   set sram_halo          10.0
   set sram_pins_face     north
-  set chain_count        4
+  set chain_count        5
   set pin_sides {
     rx*       west
     bb*       east
@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-verdict utilization [expr {$utilization <= $utilization_target + 1.0 && $utilization >= $utilization_target - 12.0}] \
+verdict utilization [expr {$utilization <= $utilization_target + 1.0 && $utilization >= $utilization_target - 5.0}] \
   [format "%.1f%% of %.0f um2 rows, target %.0f%%" $utilization $row_area $utilization_target]
 
 # -----------------------------------------------------------------------------
@@ -224,6 +224,39 @@ proc clock_root {iterm} {
   return "unknown"
 }
 
+# The scan loads of a net: SCD pins and scan_out ports, reached directly or
+# through buffers that repair put on the net
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {$pin eq "A" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend loads [list block "[$inst getName]/$pin"]
+      }
+    }
+  }
+  return $loads
+}
+
 # Follow each chain from its scan_in port through SCD and Q to a scan_out port
 set chains 0
 set chain_faults {}
@@ -236,44 +269,26 @@ foreach bterm [$block getBTerms] {
   set length 0
   set roots {}
   set end ""
-  while {$net ne "NULL" && $length <= $max_chain_length + 1} {
-    set next_flop "NULL"
-    set repeater "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} {
-        set next_flop [$iterm getInst]
-        break
-      }
-      if {$pin eq "A" && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-        set repeater [$iterm getInst]
-      }
+  while {$length <= $max_chain_length + 1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set end [expr {[llength $loads] == 0 ? "" : "fork: $loads"}]
+      break
     }
-    # Repair may buffer the scan path
-    if {$next_flop eq "NULL" && $repeater ne "NULL"} {
-      set net [[$repeater findITerm X] getNet]
-      continue
-    }
-    if {$next_flop eq "NULL"} {
-      foreach out [$net getBTerms] {
-        if {[string match scan_out* [$out getName]]} {
-          set end [$out getName]
-        }
-      }
-      if {$end eq ""} {
-        foreach iterm [$net getITerms] {
-          if {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
-            set end "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          }
-        }
-      }
+    lassign [lindex $loads 0] kind object
+    if {$kind ne "flop"} {
+      set end $object
       break
     }
     incr length
-    lappend roots [clock_root [$next_flop findITerm CLK]]
-    set net [[$next_flop findITerm Q] getNet]
+    lappend roots [clock_root [$object findITerm CLK]]
+    set net [[$object findITerm Q] getNet]
   }
-  set roots [lsort -unique $roots]
+  if {[string match fork* $end]} {
+    lappend chain_faults "[$bterm getName]: $end"
+    set end ""
+  }
+set roots [lsort -unique $roots]
   if {$end eq "" || $length > $max_chain_length || [llength $roots] > 1} {
     lappend chain_faults "[$bterm getName]: $length flops, clocks $roots, end '$end'"
   }
