@@ -32,8 +32,8 @@ set sram_halo          20.0
 set sram_pin_halo      10.0
 set target_utilization 0.64
 
-# Repair buffers and the scan_en tree come on top of the netlist's cells,
-# and the band is sized for the placed area.
+# Repair buffers, the scan_en tree, the clock tree and hold buffers come on
+# top of the netlist's cells (6.3% at placement in the last runs).
 set repair_allowance   1.10
 
 set partitions [insts_of iqc_channel]
@@ -71,13 +71,15 @@ foreach inst $srams_placed {
   set sram_keepout [expr {$sram_keepout + $width * $height}]
 }
 
-# The margins hold little beyond the boundary registers and the regions of
-# the band keep other cells out of their rows, so the band alone is sized
-# for every cell at the target. Counting the margins' rows left the band at
-# 73% and the placer spilled cells over partition 0.
-set rows_needed [expr {$cell_area * $repair_allowance / $target_utilization}]
-set band_depth  [expr {($rows_needed + $sram_keepout) / $die_width}]
-set band_depth  [snap_up [expr {max($band_depth, 250.0)}] $row_height]
+# Rows for every cell at the target, with the allowance, less the side
+# margins' rows, which run from the core's south edge up to the band. A band
+# sized for all cells alone left the top at 53%.
+set rows_needed  [expr {$cell_area * $repair_allowance / $target_utilization}]
+set margin_width [expr {$partition_x - $partition_halo - $core_inset_x}]
+set margin_rows  [expr {2 * $margin_width * ($band_y - $core_inset_y)}]
+set band_rows    [expr {$rows_needed - $margin_rows}]
+set band_depth   [expr {($band_rows + $sram_keepout) / $die_width}]
+set band_depth   [snap_up [expr {max($band_depth, 250.0)}] $row_height]
 set die_height  [expr {$band_y + $band_depth}]
 
 # The core stays one row inside the die, so that the rails and their vias
@@ -622,6 +624,9 @@ puts $report [format "%-28s %10.2f um" "band bottom" $band_y]
 puts $report [format "%-28s %10.2f um" "band depth" $band_depth]
 puts $report [format "%-28s %10.0f um2" "cell area with scan" $cell_area]
 puts $report [format "%-28s %10d" "flops" $flop_count]
+puts $report [format "%-28s %10.0f um2" "rows needed" $rows_needed]
+puts $report [format "%-28s %10.0f um2" "margin rows" $margin_rows]
+puts $report [format "%-28s %10.0f um2" "SRAM keep-out" $sram_keepout]
 puts $report [format "%-28s %10.0f um2" "row area" $rows_area]
 puts $report [format "%-28s %10.1f %%" "utilization before repair" [expr {100 * $cell_area / $rows_area}]]
 puts $report [format "%-28s %10d" "boundary registers" $boundary_count]

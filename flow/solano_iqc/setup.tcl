@@ -163,3 +163,41 @@ proc partition_net_layers {} {
   }
   puts "[llength $margin_nets] reset branches routed on Metal4 and Metal5"
 }
+
+# Three corners from the clock tree on
+# Each corner takes the cells', the SRAMs' and the partition's view of its
+# own. Setup is repaired at the slow corner, hold at the fast one.
+proc read_corners {} {
+  array set cell_corner {
+    slow sg13g2_stdcell_slow_1p08V_125C
+    typ  sg13g2_stdcell_typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C
+  }
+  array set sram_corner {
+    slow slow_1p08V_125C
+    typ  typ_1p20V_25C
+    fast fast_1p32V_m55C
+  }
+  set ::corners {slow typ fast}
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/$cell_corner($corner).lib
+    foreach macro $::sram_macros {
+      read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_$sram_corner($corner).lib
+    }
+    read_liberty -corner $corner [partition_view iqc_channel_$corner.lib]
+  }
+}
+
+# A stage behind the tree: propagated clocks and the budgets counted from
+# the registers' mean arrival. Scan enable is left free, so that repair
+# sees the shift paths and pads their hold. Sign-off holds it in each mode.
+proc read_routed_stage {name} {
+  read_corners
+  read_db $::build_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  source flow/common/rc.tcl
+}
