@@ -1,0 +1,386 @@
+# =============================================================================
+# cts.tcl : spare cells, clock tree, early SRAM clock and repair
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/rows.tcl
+
+read_corners
+read_db $build_dir/3_place.odb
+read_sdc $sdc_file
+source flow/common/rc.tcl
+source flow/common/place_setup.tcl
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+partition_net_layers
+
+# Scan enable is left free in the layout, so that repairs see the shift
+# paths and pad their hold. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# About 1% of the top's instances stand in clusters of eight: a grid over
+# the band above the SRAMs and one cluster at each end of every partition
+# in both margins. One tie-low cell holds every input of its cluster. The
+# spare flop hangs on the core clock, so that timing sees no unclocked
+# register, and is held in reset.
+set spare_cells  {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_inv_4 sg13g2_buf_4 sg13g2_sdfrbpq_1}
+set spare_share  0.01
+
+set sram_top 0
+set band_bottom 1e12
+foreach inst [insts_of RM_IHPSG13_*] {
+  set box [$inst getBBox]
+  set sram_top    [expr {max($sram_top, [um [$box yMax]])}]
+  set band_bottom [expr {min($band_bottom, [um [$box yMin]])}]
+}
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+set instance_count [llength [$block getInsts]]
+set cluster_count  [expr {int(ceil($spare_share * $instance_count / ([llength $spare_cells] + 1)))}]
+
+set sites {}
+foreach partition [insts_of iqc_channel] {
+  set box [$partition getBBox]
+  foreach y [list [expr {[um [$box yMin]] + 20}] [expr {[um [$box yMax]] - 20}]] {
+    lappend sites [list [expr {$core_x0 + 2}] $y] [list [expr {$core_x1 - 22}] $y]
+  }
+}
+set band_clusters [expr {max(2, $cluster_count - [llength $sites])}]
+set band_columns  [expr {int(ceil($band_clusters / 2.0))}]
+set band_step     [expr {($core_x1 - $core_x0) / $band_columns}]
+foreach fraction {0.3 0.75} {
+  set y [expr {$sram_top + $fraction * ($core_y1 - $sram_top)}]
+  for {set column 0} {$column < $band_columns} {incr column} {
+    lappend sites [list [expr {$core_x0 + ($column + 0.5) * $band_step}] $y]
+  }
+}
+
+set tie_master [$db findMaster sg13g2_tielo]
+set clock_net  [[$block findBTerm clk] getNet]
+set spare_count 0
+foreach site $sites {
+  lassign $site x y
+  set cluster "spare_$spare_count"
+  set tie [odb::dbInst_create $block $tie_master ${cluster}_tie]
+  set tie_net [odb::dbNet_create $block ${cluster}_low]
+  [$tie findITerm L_LO] connect $tie_net
+  set members [list $tie]
+  foreach cell $spare_cells {
+    set inst [odb::dbInst_create $block [$db findMaster $cell] ${cluster}_[string range $cell 7 end]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        $iterm connect $clock_net
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend members $inst
+  }
+
+  # Members go two rows high, so that a cluster fits the margins
+  set offset 0.0
+  set row 0
+  foreach inst $members {
+    set width [um [[$inst getMaster] getWidth]]
+    if {$offset + $width > 22.0} {
+      set offset 0.0
+      incr row
+    }
+    $inst setLocation [dbu [expr {$x + $offset}]] [dbu [expr {$y + $row * 3.78}]]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + $width}]
+    if {![string match "*sdfrbpq*" [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  incr spare_count
+}
+puts "spares: $spare_count clusters of [expr {[llength $spare_cells] + 1}] cells, $instance_count instances before"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Leaf clusters hold at most 8 sinks, since the cells' fanout limit of 8
+# binds the tree too. The partitions' clock pins are balanced by the
+# insertion delay that their views give (max_clock_tree_path), so that
+# their registers are clocked with the top's. The clock gates stay as
+# placed, uncloned.
+# The boundary registers lie down both margins, up to 3.5 mm of wire from
+# the port. Balanced to them within 0.15 ns, the tree was 54 levels deep
+# and 4.7 to 5.1 ns late everywhere, so the margins may run later than the
+# band, and repair takes up the difference.
+set cts_cluster_size    8
+set cts_max_skew        0.60
+set cts_max_slew        0.18
+
+# The partitions' clock pins sit on their north edges, over rows of
+# nothing, and the tree balanced them by their own insertion delay (about
+# 2 ns) with chains of buffers in the margins: clk came out 2.5 to 5.0 ns
+# late. They are taken off the tree and get a buffer of their own at the
+# port after it.
+set partition_clock_pins {}
+foreach partition [insts_of iqc_channel] {
+  set iterm [$partition findITerm clk]
+  lappend partition_clock_pins $iterm
+  $iterm disconnect
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -sink_clustering_size      $cts_cluster_size \
+  -max_skew                  $cts_max_skew \
+  -max_slew                  $cts_max_slew \
+  -no_gate_clones
+source_hook cts
+
+# =============================================================================
+# Partition clock
+# =============================================================================
+
+# One strong buffer beside the clock port drives the four partition pins
+# over a TopMetal1 trunk. The partitions' own trees then bring their
+# registers' clock close to the top's.
+set clock_port     [$block findBTerm clk]
+set clock_port_net [$clock_port getNet]
+set port_x [[$clock_port getBBox] xCenter]
+set partition_clock_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] partition_clock_buffer]
+$partition_clock_buffer setLocation $port_x [expr {[$core yMax] - [dbu [expr {8 * 3.78}]]}]
+$partition_clock_buffer setPlacementStatus PLACED
+[$partition_clock_buffer findITerm A] connect $clock_port_net
+set partition_clock_net [odb::dbNet_create $block partition_clock]
+$partition_clock_net setSigType CLOCK
+[$partition_clock_buffer findITerm X] connect $partition_clock_net
+foreach iterm $partition_clock_pins {
+  $iterm connect $partition_clock_net
+}
+global_connect
+set_net_routing -layers TopMetal1 [get_nets partition_clock]
+set_dont_touch [get_cells partition_clock_buffer]
+set_dont_touch [get_nets partition_clock]
+
+# =============================================================================
+# Top tree behind the partitions' own
+# =============================================================================
+
+# A partition's registers are clocked its own tree's delay after its pin
+# (1.6 to 2.2 ns at the slow corner, from the view's clock tree paths),
+# while the top's tree is about 1.1 ns deep. Delay cells go between the
+# port and the top's tree until the top's registers' mean is within a
+# tenth of a nanosecond of the partitions' registers.
+proc partition_tree_delay {corner} {
+  set stream [open [partition_view iqc_channel_$corner.lib]]
+  set text [read $stream]
+  close $stream
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[0-9.\]+)" $text -> value
+    lappend delays $value
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+proc partition_register_arrival {corner} {
+  with_output_to_variable text { report_arrival -scene $corner [get_pins u_channel0/clk] }
+  regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2 + [partition_tree_delay $corner]}]
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+set root_delays 0
+while {[set root_gap [expr {[partition_register_arrival slow] - [mean_clock_arrival clk slow]}]] > 0.1} {
+  set delay_cell [expr {$root_gap > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set tree_pins {}
+  foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm getInst] ne $partition_clock_buffer} {
+      lappend tree_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins $tree_pins \
+    -location [list [um $port_x] [expr {[um [$core yMax]] - 12}]] \
+    -buffer_name clk_delay_$root_delays -net_name clk_root_$root_delays
+  incr root_delays
+  estimate_parasitics -placement
+  if {$root_delays > 20} {
+    error "clk's tree still $root_gap ns ahead of the partitions' after $root_delays delay cells"
+  }
+}
+puts [format "clk: %d delay cells ahead of the top's tree, %.3f ns from the partitions' registers" $root_delays $root_gap]
+
+# =============================================================================
+# Register interface clock
+# =============================================================================
+
+# axi_aclk is clk divided by 2, and paths cross both ways, but its tree of
+# 111 registers came out 4 ns earlier than clk's. Delay cells go at its
+# root until the two registers' means are within a tenth of a nanosecond.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+set aclk_port_net [[$block findBTerm axi_aclk] getNet]
+lassign [[[$block findBTerm axi_aclk] getBBox] ll] aclk_x aclk_y
+set aclk_delays 0
+while {[set aclk_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_aclk slow]}]] > 0.1} {
+  set delay_cell [expr {$aclk_gap > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  insert_buffer -buffer_cell $delay_cell -net [get_nets [$aclk_port_net getName]] \
+    -location [list [um $aclk_x] [expr {[um [$core yMax]] - 10}]] \
+    -buffer_name aclk_delay_$aclk_delays -net_name aclk_root_$aclk_delays
+  set aclk_port_net [[$block findBTerm axi_aclk] getNet]
+  incr aclk_delays
+  estimate_parasitics -placement
+  if {$aclk_delays > 40} {
+    error "axi_aclk still $aclk_gap ns ahead of clk after $aclk_delays delay cells"
+  }
+}
+puts [format "axi_aclk: %d delay cells at the root, %.3f ns from clk" $aclk_delays $aclk_gap]
+
+# =============================================================================
+# Early SRAM clock
+# =============================================================================
+
+# The read path out of each SRAM needs its clock early. Each A_CLK is moved
+# up the tree, net by net on the clock's own polarity, until it arrives at
+# least sram_clock_lead ahead of the registers' mean at the slow corner.
+# The leaf buffers left without loads are removed.
+set sram_clock_lead 0.35
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+set register_arrival [mean_clock_arrival clk slow]
+
+proc rise_arrival {pin_name} {
+  with_output_to_variable text { report_arrival -scene slow [get_pins $pin_name] }
+  if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+set sram_report {}
+foreach pin [get_pins -hierarchical */A_CLK] {
+  set pin_name [get_full_name $pin]
+  set clock_pin [$block findITerm $pin_name]
+  set leaf_net [$clock_pin getNet]
+  set leaf_arrival [rise_arrival $pin_name]
+
+  set candidates {}
+  set net $leaf_net
+  while {[set driver [net_driver $net]] ne ""} {
+    set net [driver_input_net [$driver getInst]]
+    if {$net eq "" || [set upper [net_driver $net]] eq ""} break
+    if {[rise_arrival "[[$upper getInst] getName]/[[$upper getMTerm] getName]"] ne ""} {
+      lappend candidates $net
+    }
+  }
+
+  set chosen ""
+  if {$register_arrival - $leaf_arrival >= $sram_clock_lead} {
+    set chosen $leaf_net
+  }
+  foreach net $candidates {
+    if {$chosen ne ""} break
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    if {$register_arrival - [rise_arrival $pin_name] >= $sram_clock_lead} {
+      set chosen $net
+    }
+  }
+  if {$chosen eq ""} {
+    error "no net on the tree $sram_clock_lead ns ahead of $pin_name"
+  }
+
+  set net $leaf_net
+  while {$net ne $chosen && [llength [$net getITerms]] == 1 && [set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set input_net [driver_input_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input_net eq ""} break
+    set net $input_net
+  }
+  lappend sram_report [list $pin_name [$chosen getName] $leaf_arrival]
+}
+
+estimate_parasitics -placement
+set stream [open $report_dir/4_cts_sram_clock.rpt w]
+puts $stream [format "%-48s %-28s %8s %8s %8s" "SRAM clock pin" "net" "leaf" "arrival" "lead"]
+foreach entry $sram_report {
+  lassign $entry pin_name net_name leaf_arrival
+  set arrival [rise_arrival $pin_name]
+  puts $stream [format "%-48s %-28s %8.3f %8.3f %8.3f" $pin_name $net_name $leaf_arrival $arrival \
+    [expr {$register_arrival - $arrival}]]
+}
+close $stream
+
+# =============================================================================
+# Constraints behind the tree
+# =============================================================================
+
+# Port budgets now count from the registers' mean clock arrival
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Hold into the SRAMs needs a tenth of a nanosecond in hand at layout to
+# stay met once the wires are extracted.
+set setup_margin 0.05
+set hold_margin  0.10
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+source_hook cts_repair
+
+pull_onto_rows "after repair behind the tree"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage 4_cts
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+source [file dirname [info script]]/stage_timing.tcl
+report_stage_timing 4_cts
