@@ -51,13 +51,16 @@
   bit     axi_jitter      = 1'b0;
   longint axi_issue_cycle = 0;
   longint axi_done_cycle  = 0;
-  event   axi_issue;
 
-  task automatic axi_acquire();
-    while (axi_lock || axi_hold) @(posedge axi_aclk);
-    axi_lock = 1'b1;
-    align_axi();
-  endtask
+  // One process drives the bus. Callers post a request and wait, which
+  // keeps the simulator from copying the bus sequence into every caller.
+  bit          req_pending = 1'b0;
+  bit          req_write   = 1'b0;
+  logic [15:0] req_addr    = '0;
+  logic [31:0] req_data    = '0;
+  logic [3:0]  req_strb    = '0;
+  logic [31:0] rsp_data    = '0;
+  int          rsp_resp    = 0;
 
   task automatic axi_drop_all();
     s_axi_awvalid <= 1'b0;
@@ -67,84 +70,93 @@
     s_axi_rready  <= 1'b0;
   endtask
 
+  task automatic axi_transfer(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                              input logic [3:0] strb, output logic [31:0] read_data, output int resp);
+    while (axi_lock || axi_hold) @(posedge axi_aclk);
+    axi_lock    = 1'b1;
+    req_write   = write;
+    req_addr    = addr;
+    req_data    = data;
+    req_strb    = strb;
+    req_pending = 1'b1;
+    while (req_pending) @(posedge clk);
+    read_data = rsp_data;
+    resp      = rsp_resp;
+    axi_lock  = 1'b0;
+  endtask
+
   task automatic axi_write(input logic [15:0] addr, input logic [31:0] data,
                            input logic [3:0] strb, output int resp);
-    bit aw_done = 1'b0;
-    bit w_done  = 1'b0;
-    int count   = 0;
-    int w_delay = axi_jitter ? rand_range(0, 2) : 0;
-    int b_delay = axi_jitter ? rand_range(0, 3) : 0;
-    axi_acquire();
-    resp = RESP_DROPPED;
-    s_axi_awaddr  <= addr;
-    s_axi_awvalid <= 1'b1;
-    s_axi_wdata   <= data;
-    s_axi_wstrb   <= strb;
-    s_axi_wvalid  <= (w_delay == 0);
-    s_axi_bready  <= (b_delay == 0);
-    axi_issue_cycle = cycle;
-    -> axi_issue;
-    forever begin
-      @(posedge axi_aclk);
-      count++;
-      if (axi_hold) break;
-      if (s_axi_awvalid && s_axi_awready) begin
-        aw_done = 1'b1;
-        s_axi_awvalid <= 1'b0;
-      end
-      if (s_axi_wvalid && s_axi_wready) begin
-        w_done = 1'b1;
-        s_axi_wvalid <= 1'b0;
-      end
-      if (s_axi_bvalid && s_axi_bready) begin
-        resp = s_axi_bresp;
-        s_axi_bready <= 1'b0;
-        break;
-      end
-      if (!w_done && !s_axi_wvalid && count >= w_delay) s_axi_wvalid <= 1'b1;
-      if (!s_axi_bready && count >= b_delay) s_axi_bready <= 1'b1;
-      if (count > AXI_TIMEOUT) begin
-        fail($sformatf("write to 0x%04h got no response", addr));
-        axi_drop_all();
-        break;
-      end
-    end
-    axi_done_cycle = cycle;
-    axi_lock = 1'b0;
+    logic [31:0] unused;
+    axi_transfer(1'b1, addr, data, strb, unused, resp);
   endtask
 
   task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output int resp);
-    int count   = 0;
-    int r_delay = axi_jitter ? rand_range(0, 3) : 0;
-    axi_acquire();
-    resp = RESP_DROPPED;
-    data = 'x;
-    s_axi_araddr  <= addr;
-    s_axi_arvalid <= 1'b1;
-    s_axi_rready  <= (r_delay == 0);
-    axi_issue_cycle = cycle;
-    -> axi_issue;
+    axi_transfer(1'b0, addr, 32'h0, 4'h0, data, resp);
+  endtask
+
+  initial begin : axi_server
+    bit w_done;
+    int count;
+    int w_delay;
+    int b_delay;
     forever begin
       @(posedge axi_aclk);
-      count++;
-      if (axi_hold) break;
-      if (s_axi_arvalid && s_axi_arready) s_axi_arvalid <= 1'b0;
-      if (s_axi_rvalid && s_axi_rready) begin
-        resp = s_axi_rresp;
-        data = s_axi_rdata;
-        s_axi_rready <= 1'b0;
-        break;
-      end
-      if (!s_axi_rready && count >= r_delay) s_axi_rready <= 1'b1;
-      if (count > AXI_TIMEOUT) begin
-        fail($sformatf("read of 0x%04h got no response", addr));
-        axi_drop_all();
-        break;
+      if (req_pending && !axi_hold) begin
+        w_done   = 1'b0;
+        count    = 0;
+        w_delay  = axi_jitter ? rand_range(0, 2) : 0;
+        b_delay  = axi_jitter ? rand_range(0, 3) : 0;
+        rsp_resp = RESP_DROPPED;
+        rsp_data = 'x;
+        axi_issue_cycle = cycle;
+        if (req_write) begin
+          s_axi_awaddr  <= req_addr;
+          s_axi_awvalid <= 1'b1;
+          s_axi_wdata   <= req_data;
+          s_axi_wstrb   <= req_strb;
+          s_axi_wvalid  <= (w_delay == 0);
+          s_axi_bready  <= (b_delay == 0);
+        end else begin
+          s_axi_araddr  <= req_addr;
+          s_axi_arvalid <= 1'b1;
+          s_axi_rready  <= (b_delay == 0);
+        end
+        forever begin
+          @(posedge axi_aclk);
+          count++;
+          if (axi_hold) break;
+          if (s_axi_awvalid && s_axi_awready) s_axi_awvalid <= 1'b0;
+          if (s_axi_arvalid && s_axi_arready) s_axi_arvalid <= 1'b0;
+          if (s_axi_wvalid && s_axi_wready) begin
+            w_done = 1'b1;
+            s_axi_wvalid <= 1'b0;
+          end
+          if (req_write && s_axi_bvalid && s_axi_bready) begin
+            rsp_resp = s_axi_bresp;
+            s_axi_bready <= 1'b0;
+            break;
+          end
+          if (!req_write && s_axi_rvalid && s_axi_rready) begin
+            rsp_resp = s_axi_rresp;
+            rsp_data = s_axi_rdata;
+            s_axi_rready <= 1'b0;
+            break;
+          end
+          if (req_write && !w_done && !s_axi_wvalid && count >= w_delay) s_axi_wvalid <= 1'b1;
+          if (req_write && !s_axi_bready && count >= b_delay) s_axi_bready <= 1'b1;
+          if (!req_write && !s_axi_rready && count >= b_delay) s_axi_rready <= 1'b1;
+          if (count > AXI_TIMEOUT) begin
+            fail($sformatf("%s 0x%04h got no response", req_write ? "write to" : "read of", req_addr));
+            axi_drop_all();
+            break;
+          end
+        end
+        axi_done_cycle = cycle;
+        req_pending = 1'b0;
       end
     end
-    axi_done_cycle = cycle;
-    axi_lock = 1'b0;
-  endtask
+  end
 
   // ===========================================================================
   // Checked accesses

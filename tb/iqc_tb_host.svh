@@ -58,7 +58,9 @@
   // Power-up reset and wait for the core
   task automatic reset_all();
     mem_identity();
-    for (int ch = 0; ch < 4; ch++) est_reset(ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      est_reset(ch);
+    end
     model_wlog = 16;
     axi_hold = 1'b1;
     align_axi();
@@ -79,7 +81,7 @@
     logic [31:0] data;
     int resp;
     wait_until_cycle(core_rise_edge + SWEEP_CYCLES);
-    for (int tries = 0; tries < 200; tries++) begin
+    for (int tries = 0; tries < 200; tries++) begin /*verilator unroll_disable*/
       axi_read(A_CONTROL, data, resp);
       if (resp == RESP_OKAY) break;
       if (tries == 199) fail("core never answered OKAY after reset");
@@ -104,9 +106,28 @@
     model_wlog = (wlog < 10) ? 10 : (wlog > 16) ? 16 : wlog;
   endtask
 
+  // A set starts at a clear, which latches the window length in every
+  // channel and restarts the hold-off.
+  task automatic start_estimation(bit decay, int wlog);
+    logic [31:0] data;
+    set_control(1'b0, decay, wlog);
+    reg_write(A_COMMAND, 32'h1);
+    for (int tries = 0; tries < 100; tries++) begin /*verilator unroll_disable*/
+      reg_read(A_STATUS, data);
+      if (!data[5]) break;
+      if (tries == 99) fail("STATUS.clear_busy never fell");
+    end
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      est_clear(ch);
+    end
+    model_on = 1'b1;
+    set_control(1'b1, decay, wlog);
+    wait_cycles(16);
+  endtask
+
   task automatic read_rounds(output int rounds [4]);
     logic [31:0] data;
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       reg_read(A_ROUNDS + 16'(4 * ch), data);
       rounds[ch] = data[15:0];
     end
@@ -134,8 +155,9 @@
     forever begin
       read_rounds(rounds);
       done = 1'b1;
-      for (int ch = 0; ch < 4; ch++)
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
         if (rounds[ch] < target[ch]) done = 1'b0;
+      end
       if (done) break;
       if (cycle - start > timeout) begin
         fail($sformatf("rounds %0d %0d %0d %0d after %0d cycles, expected %0d %0d %0d %0d",
@@ -154,9 +176,10 @@
   task automatic write_set(int ch, int gain, coef_set_t set, input int expected = RESP_OKAY);
     logic [31:0] data;
     int resp;
-    for (int word = 0; word < 3; word++)
+    for (int word = 0; word < 3; word++) begin /*verilator unroll_disable*/
       for (int m = 0; m < 2; m++) begin
         int low  = 4 * word + 2 * m;
+        /*verilator unroll_disable*/
         data[15:0]  = (low < 9)     ? set[16 * low +: 16]       : 16'(rng_next());
         data[31:16] = (low + 1 < 9) ? set[16 * (low + 1) +: 16] : 16'(rng_next());
         axi_write(coef_address(m, ch, gain, word), data, 4'hF, resp);
@@ -165,25 +188,29 @@
           fail($sformatf("coefficient write %0d/%0d word %0d macro %0d answered %s",
                          ch, gain, word, m, resp_name(resp)));
       end
+    end
   endtask
 
   task automatic read_set(int ch, int gain, output coef_set_t set);
     logic [31:0] data;
-    for (int word = 0; word < 3; word++)
+    for (int word = 0; word < 3; word++) begin /*verilator unroll_disable*/
       for (int m = 0; m < 2; m++) begin
         int low = 4 * word + 2 * m;
+        /*verilator unroll_disable*/
         reg_read(coef_address(m, ch, gain, word), data);
         if (low < 9)     set[16 * low +: 16]       = data[15:0];
         if (low + 1 < 9) set[16 * (low + 1) +: 16] = data[31:16];
         coef_mem[m][coef_word_index(ch, gain, word)] = data;
       end
+    end
   endtask
 
   function automatic coef_set_t random_set(real spread);
     coef_set_t set;
     set[15:0] = 16'($rtoi(16384.0 * (1.0 + spread * (2.0 * rand_unit() - 1.0))));
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin /*verilator unroll_disable*/
       set[16 * (k + 1) +: 16] = 16'($rtoi(32768.0 * 0.25 * spread * (2.0 * rand_unit() - 1.0)));
+    end
     return set;
   endfunction
 
@@ -237,13 +264,14 @@
       reg_read(A_IRQ_STATUS, status);
       if (status[3:0] != 0) begin
         reg_write(A_IRQ_STATUS, {28'd0, status[3:0]});
-        for (int ch = 0; ch < 4; ch++)
+        for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
           if (status[ch]) begin
             service_seen[ch]++;
             if (service_first[ch] < 0) service_first[ch] = cycle;
             read_set(ch, last_gain[ch], set);
             sb_resolve(ch, set);
           end
+        end
       end
       wait_cycles(128);
     end
@@ -251,7 +279,7 @@
   endtask
 
   task automatic start_service();
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       service_seen[ch]  = 0;
       service_first[ch] = -1;
     end

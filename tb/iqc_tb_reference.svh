@@ -112,15 +112,16 @@
     est_pos[ch]     = 0;
     est_win[ch]     = 0;
     est_started[ch] = 1'b0;
+    est_wlog[ch]    = model_wlog;
   endfunction
 
   function automatic void est_reset(int ch);
+    model_wlog = 16;
     est_clear(ch);
     for (int k = 0; k < 16; k++) begin
       est_lag_i[ch][k] = 0;
       est_lag_q[ch][k] = 0;
     end
-    est_wlog[ch]    = 16;
     est_hold[ch]    = 0;
     est_prev_g[ch]  = 0;
     est_sets[ch]    = 0;
@@ -162,9 +163,6 @@
     int rq = round10(q);
     int w;
 
-    // Set start latches the window length
-    if (est_pos[ch] == 0 && est_win[ch] == 0) est_wlog[ch] = model_wlog;
-
     // Gain change ends the block and starts the hold-off
     if (!est_started[ch]) begin
       est_hold[ch]    = 15;
@@ -205,7 +203,8 @@
       est_pos[ch] = 0;
       est_win[ch]++;
       if (est_win[ch] == windows) begin
-        est_win[ch] = 0;
+        est_win[ch]  = 0;
+        est_wlog[ch] = model_wlog;
         est_sets[ch]++;
       end
     end

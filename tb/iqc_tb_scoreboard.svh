@@ -4,7 +4,7 @@
 
   localparam int LATENCY  = 7;
   localparam int RING     = 32;
-  localparam int PEND_MAX = 16384;
+  localparam int PEND_MAX = 65536;
   localparam int CAND_MAX = 8;
 
   // ===========================================================================
@@ -206,6 +206,8 @@
   // The solver's set, as read back from the memory, explains what was kept
   function automatic void sb_resolve(int ch, coef_set_t set);
     int bad = 0;
+    sb_fetch[ch]  = set;
+    sb_settle[ch] = cycle + 64;
     if (pend_n[ch] == 0) begin
       if (set != sb_use[ch]) sb_add_cand(ch, set);
       return;

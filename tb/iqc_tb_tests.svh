@@ -17,15 +17,17 @@
     int worst = -1;
     sources_off();
     wait_cycles(24);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       lat_in[ch]  = -1;
       lat_out[ch] = -1;
     end
     lat_probe = 1'b1;
-    for (int ch = 0; ch < 4; ch++) src_mode[ch] = SRC_SINGLE;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_mode[ch] = SRC_SINGLE;
+    end
     wait_cycles(40);
     lat_probe = 1'b0;
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       if (lat_in[ch] < 0 || lat_out[ch] < 0)
         fail($sformatf("channel %0d: the probe sample never came out", ch));
       else if (int'(lat_out[ch] - lat_in[ch]) > worst)
@@ -37,7 +39,7 @@
   // Read back the set of each channel's current gain and settle the scoreboard
   task automatic resolve_all();
     coef_set_t set;
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       read_set(ch, last_gain[ch], set);
       sb_resolve(ch, set);
     end
@@ -45,34 +47,40 @@
 
   // Distinct sets for every channel and gain
   task automatic preload_sets(real spread);
-    for (int ch = 0; ch < 4; ch++)
-      for (int g = 0; g < 16; g++) write_set(ch, g, random_set(spread));
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+        write_set(ch, g, random_set(spread));
+      end
+    end
   endtask
 
   // All four channels change gain in one cycle, one of them again a few
   // cycles later while its fetch is under way.
   task automatic gain_switch_burst(int second_ch, int second_delay, int first_offset);
     logic [3:0] next [4];
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       next[ch] = 4'((int'(src_gain[ch]) + 1 + rand_range(0, 3)) % 14);
       if (next[ch] == src_gain[ch]) next[ch] = 4'((int'(next[ch]) + 1) % 14);
     end
     wait_cycles(first_offset);
-    for (int ch = 0; ch < 4; ch++) src_gain[ch] = next[ch];
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_gain[ch] = next[ch];
+    end
     if (second_ch >= 0) begin
       wait_cycles(second_delay);
       src_gain[second_ch] = 4'((int'(src_gain[second_ch]) + 5) % 14);
     end
     wait_cycles(100);
-    for (int ch = 0; ch < 4; ch++)
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       if (gs_armed[ch]) begin
         fail($sformatf("channel %0d: the new gain's set was never seen in use", ch));
         gs_armed[ch] = 1'b0;
       end
+    end
   endtask
 
   task automatic uniform_sources(int valid_pct);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_mode[ch]      = SRC_UNIFORM;
       src_valid_pct[ch] = valid_pct;
       src_q_min[ch]     = 256;
@@ -101,19 +109,28 @@
     measure_latency();
 
     // Gain switches on preloaded sets
-    for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'(ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_gain[ch] = 4'(ch);
+    end
     uniform_sources(100);
     wait_cycles(32);
-    for (int ch = 0; ch < 4; ch++)
-      for (int g = 0; g < 14; g++) write_set(ch, g, random_set(0.3));
-    for (int ch = 0; ch < 4; ch++) commit(ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      for (int g = 0; g < 14; g++) begin /*verilator unroll_disable*/
+        write_set(ch, g, random_set(0.3));
+      end
+    end
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      commit(ch);
+    end
     gs_on = 1'b1;
-    for (int n = 0; n < 8; n++) gain_switch_burst(n % 4, 1 + n, 3 + n);
+    for (int n = 0; n < 8; n++) begin /*verilator unroll_disable*/
+      gain_switch_burst(n % 4, 1 + n, 3 + n);
+    end
     gs_on = 1'b0;
     $display("FIGURE gain_switch_cycles %0d", gs_worst);
 
     // Sustained estimation on imbalanced noise, one gain per channel
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_mode[ch]      = SRC_NOISE;
       src_valid_pct[ch] = 100;
       src_sigma[ch]     = 350.0;
@@ -156,7 +173,7 @@
     resolve_all();
 
     // Fits against the imbalance that was applied
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       reg_read(A_FIT_FAIL + 16'(4 * ch), data);
       if (data[15:0] != 0) fail($sformatf("channel %0d: FIT_FAIL 0x%04h", ch, data[15:0]));
       reg_read(A_ROUNDS + 16'(4 * ch), data);
@@ -167,7 +184,7 @@
       a = real'($signed(set[15:0])) / 16384.0;
       if (a < expected_a * 0.985 || a > expected_a * 1.015)
         fail($sformatf("channel %0d: a = %f, expected about %f", ch, a, expected_a));
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 8; k++) begin /*verilator unroll_disable*/
         h = real'($signed(set[16 * (k + 1) +: 16])) / 32768.0;
         if (h < ((k == 0) ? expected_h0 : 0.0) - 0.015 || h > ((k == 0) ? expected_h0 : 0.0) + 0.015)
           fail($sformatf("channel %0d: h%0d = %f, expected about %f", ch, k, h, (k == 0) ? expected_h0 : 0.0));
@@ -208,11 +225,15 @@
 
   task automatic test_gain_switch();
     reset_all();
-    for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'(2 * ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_gain[ch] = 4'(2 * ch);
+    end
     uniform_sources(100);
     wait_cycles(32);
     preload_sets(0.3);
-    for (int ch = 0; ch < 4; ch++) commit(ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      commit(ch);
+    end
     wait_cycles(300);
 
     gs_on = 1'b1;
@@ -220,7 +241,7 @@
     fork
       host_traffic();
     join_none
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 24; n++) begin /*verilator unroll_disable*/
       uniform_sources((n % 3 == 2) ? 70 : 100);
       gain_switch_burst((n % 2 == 0) ? (n / 2) % 4 : -1, 1 + (n % 11), 5 + n);
     end
@@ -228,7 +249,9 @@
     while (host_traffic_busy) @(posedge clk);
 
     // Same again with the host idle
-    for (int n = 0; n < 8; n++) gain_switch_burst(n % 4, 2 + n, 7 + n);
+    for (int n = 0; n < 8; n++) begin /*verilator unroll_disable*/
+      gain_switch_burst(n % 4, 2 + n, 7 + n);
+    end
     gs_on = 1'b0;
     if (gs_measured < 100) fail($sformatf("only %0d gain switches measured", gs_measured));
     $display("FIGURE gain_switch_cycles %0d", gs_worst);
@@ -263,7 +286,7 @@
     reg_expect(A_STATUS, 32'h0, "STATUS after reset");
     reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
     reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       reg_expect(A_FIT_FAIL + 16'(4 * ch), 32'h0, "FIT_FAIL after reset");
       reg_expect(A_DROPS + 16'(4 * ch), 32'h0, "DROPS after reset");
       reg_expect(A_ROUNDS + 16'(4 * ch), 32'h0, "ROUNDS after reset");
@@ -278,7 +301,7 @@
     read_only = '{A_ID, A_STATUS, A_FIT_FAIL, A_FIT_FAIL + 4, A_FIT_FAIL + 8, A_FIT_FAIL + 12,
                   A_DROPS, A_DROPS + 4, A_DROPS + 8, A_DROPS + 12, A_ROUNDS, A_ROUNDS + 4,
                   A_ROUNDS + 8, A_ROUNDS + 12, A_TERM_LOW, A_TERM_HIGH, A_INFO, A_INFO, A_ID, A_STATUS};
-    foreach (read_only[n]) begin
+    foreach (read_only[n]) begin /*verilator unroll_disable*/
       reg_read(read_only[n], earlier);
       reg_write(read_only[n], 32'hFFFF_FFFF);
       reg_expect(read_only[n], earlier, "read-only register after a write");
@@ -289,7 +312,7 @@
     reg_expect(A_CONTROL, 32'h0000_1003, "CONTROL all ones");
     reg_write(A_CONTROL, 32'h0000_0000);
     reg_expect(A_CONTROL, 32'h0000_0A00, "CONTROL all zeros");
-    for (int w = 0; w < 32; w++) begin
+    for (int w = 0; w < 32; w++) begin /*verilator unroll_disable*/
       reg_write(A_CONTROL, {19'd0, 5'(w), 8'h02});
       reg_expect(A_CONTROL, {19'd0, 5'((w < 10) ? 10 : (w > 16) ? 16 : w), 8'h02},
                  $sformatf("CONTROL window_log2 %0d", w));
@@ -329,7 +352,7 @@
     // Addresses outside the map
     outside = '{16'h0060, 16'h0064, 16'h00FC, 16'h0100, 16'h0800, 16'h0FFC,
                 16'h1800, 16'h1FFC, 16'h2000, 16'h4004, 16'h8000, 16'hFFFC};
-    foreach (outside[n]) begin
+    foreach (outside[n]) begin /*verilator unroll_disable*/
       axi_read(outside[n], data, resp);
       if (resp != RESP_DECERR) fail($sformatf("read of 0x%04h answered %s, expected DECERR", outside[n], resp_name(resp)));
       axi_write(outside[n], 32'h0000_0000, 4'hF, resp);
@@ -340,56 +363,61 @@
     reg_expect(A_COEF, 32'h0000_4000, "coefficient word 0 after writes outside the map");
 
     // Samples flow before the memory changes, so that every gain is settled
-    for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'(2 + ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_gain[ch] = 4'(2 + ch);
+    end
     uniform_sources(80);
     wait_cycles(64);
 
     // Coefficient memory: whole words, then single bytes
-    for (int m = 0; m < 2; m++)
-      for (int address = 0; address < 256; address++) begin
+    for (int m = 0; m < 2; m++) begin /*verilator unroll_disable*/
+      for (int address = 0; address < 256; address++) begin /*verilator unroll_disable*/
         data = 32'(rng_next());
         axi_write(A_COEF + 16'(1024 * m + 4 * address), data, 4'hF, resp);
         if (resp != RESP_OKAY) fail($sformatf("coefficient write 0x%04h answered %s", A_COEF + 16'(1024 * m + 4 * address), resp_name(resp)));
         else mem_host_write(m, address, data, 4'hF);
       end
+    end
     for (int n = 0; n < 64; n++) begin
       int m = rand_range(0, 1);
       int address = rand_range(0, 255);
       logic [3:0] strb = 4'(rand_range(0, 15));
+      /*verilator unroll_disable*/
       data = 32'(rng_next());
       axi_write(A_COEF + 16'(1024 * m + 4 * address), data, strb, resp);
       if (resp == RESP_OKAY) mem_host_write(m, address, data, strb);
     end
-    for (int m = 0; m < 2; m++)
-      for (int address = 0; address < 256; address++)
+    for (int m = 0; m < 2; m++) begin /*verilator unroll_disable*/
+      for (int address = 0; address < 256; address++) begin /*verilator unroll_disable*/
         reg_expect(A_COEF + 16'(1024 * m + 4 * address), coef_mem[m][address], "coefficient memory read-back");
+      end
+    end
     wait_cycles(200);
 
     // COMMIT moves a rewritten set into its corrector, and only COMMIT
-    for (int round = 0; round < 2; round++)
-      for (int ch = 0; ch < 4; ch++) begin
+    for (int round = 0; round < 2; round++) begin /*verilator unroll_disable*/
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
         write_set(ch, 2 + ch, random_set(0.4));
         wait_cycles(100);
         commit(ch);
         wait_cycles(300);
         if (sb_use[ch] != mem_set(ch, 2 + ch)) fail($sformatf("channel %0d: committed set not in use", ch));
       end
+    end
     reg_write(A_COMMIT, 32'hFFFF_FFFC);
     wait_cycles(100);
 
     // Atomic term reads while every channel accumulates
     sources_off();
     wait_cycles(16);
+    reg_write(A_CONTROL, 32'h0000_0A00);
     reg_write(A_COMMAND, 32'h1);
     reg_read(A_STATUS, data);
     if (!data[5]) fail("STATUS.clear_busy low right after COMMAND.clear");
     wait_cycles(300);
     reg_expect(A_STATUS, 32'h0, "STATUS after the clear");
-    for (int ch = 0; ch < 4; ch++) est_clear(ch);
-    set_control(1'b1, 1'b0, 10);
-    model_on = 1'b1;
-    wait_cycles(16);
-    for (int ch = 0; ch < 4; ch++) begin
+    start_estimation(1'b0, 10);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_mode[ch]      = SRC_NOISE;
       src_valid_pct[ch] = 100;
       src_sigma[ch]     = 400.0;
@@ -402,6 +430,7 @@
       int ch = rand_range(0, 3);
       int y  = rand_range(0, 3);
       int k  = rand_range(0, 15);
+      /*verilator unroll_disable*/
       watch_ch = ch;
       watch_g  = 2 + ch;
       watch_y  = y;
@@ -413,20 +442,41 @@
       read_term(ch, 2 + ch, y, k, value, resp);
       watch_on = 1'b0;
       found = 1'b0;
-      foreach (watch_values[v]) if (watch_values[v] == value) found = 1'b1;
+      foreach (watch_values[v]) begin /*verilator unroll_disable*/
+        if (watch_values[v] == value) found = 1'b1;
+      end
       if (resp != RESP_OKAY) fail($sformatf("TERM_SELECT answered %s", resp_name(resp)));
       else if (!found)
         fail($sformatf("term ch %0d gain %0d type %0d lag %0d read %0d during accumulation, model held %0d to %0d",
                        ch, 2 + ch, y, k, value, watch_values[0], watch_values[watch_values.size() - 1]));
       wait_cycles(rand_range(50, 900));
     end
+    // Settle the solver's rewrites, then stop fits
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_mode[ch] = SRC_OFF;
+    end
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
+    wait_cycles(64);
+    wait_solver_idle(200000);
     stop_service();
+    resolve_all();
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      if (sb_switches[ch] == 0) note($sformatf("channel %0d: no solver update was seen in use", ch));
+      sb_unknown_ok[ch] = 1'b0;
+      src_mode[ch]      = SRC_UNIFORM;
+      src_q_min[ch]     = 256;
+    end
 
     // Round bits, enable mask and write-one-to-clear, with estimation quiet
+    reg_write(A_IRQ_STATUS, 32'hFFF);
     read_rounds(rounds);
-    for (int ch = 0; ch < 4; ch++) target[ch] = rounds[ch] + 1;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      target[ch] = rounds[ch] + 1;
+    end
     wait_rounds(target, 200000);
-    for (int ch = 0; ch < 4; ch++) src_mode[ch] = SRC_OFF;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_mode[ch] = SRC_OFF;
+    end
     wait_cycles(64);
     wait_solver_idle(100000);
     reg_read(A_IRQ_STATUS, data);
@@ -447,45 +497,38 @@
     reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing every bit");
     reg_write(A_IRQ_ENABLE, 32'h0);
     read_rounds(rounds);
-    for (int ch = 0; ch < 4; ch++)
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       if (rounds[ch] < target[ch]) fail($sformatf("ROUNDS_%0d is %0d, expected at least %0d", ch, rounds[ch], target[ch]));
-
-    // Solver rewrites checked whole: settle the kept outputs, then stop fits
-    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
-    resolve_all();
-    for (int ch = 0; ch < 4; ch++) begin
-      if (sb_switches[ch] == 0) note($sformatf("channel %0d: no solver update was seen in use", ch));
-      sb_unknown_ok[ch] = 1'b0;
     end
-    for (int ch = 0; ch < 4; ch++) begin
+
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_mode[ch]  = SRC_UNIFORM;
       src_q_min[ch] = 256;
     end
 
     // Host rewrites reach the corrector only through COMMIT
-    for (int round = 0; round < 3; round++)
-      for (int ch = 0; ch < 4; ch++) begin
+    for (int round = 0; round < 3; round++) begin /*verilator unroll_disable*/
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
         write_set(ch, last_gain[ch], random_set(0.2));
         wait_cycles(rand_range(10, 200));
         commit(ch);
         wait_cycles(300);
         if (sb_use[ch] != mem_set(ch, last_gain[ch])) fail($sformatf("channel %0d: host set not in use after COMMIT", ch));
       end
+    end
 
     // Clear zeroes banks
     sources_off();
     wait_cycles(16);
-    reg_write(A_COMMAND, 32'h1);
-    for (int ch = 0; ch < 4; ch++) est_clear(ch);
-    wait_cycles(300);
-    for (int ch = 0; ch < 4; ch++) begin
+    start_estimation(1'b0, 10);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       check_term(ch, 2 + ch, 0, 0, 0, "after COMMAND.clear");
       check_term(ch, 2 + ch, 3, 15, 0, "after COMMAND.clear");
     end
 
     // Dropped blocks: short gain runs while snapshots hold the flush register
     model_on = 1'b0;
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_gain[ch]      = 4'(2 + ch);
       src_mode[ch]      = SRC_UNIFORM;
       src_q_min[ch]     = 0;
@@ -504,7 +547,7 @@
     end
     sources_off();
     wait_cycles(64);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       reg_read(A_DROPS + 16'(4 * ch), data);
       if (data[15:0] == 0) fail($sformatf("channel %0d: no dropped block counted", ch));
       reg_write(A_DROPS + 16'(4 * ch), 32'h0);
@@ -528,13 +571,16 @@
   // ===========================================================================
   task automatic check_bank(int ch, int gain, string what);
     int lags [5] = '{0, 1, 5, 10, 15};
-    for (int y = 0; y < 4; y++)
-      foreach (lags[n]) check_term(ch, gain, y, lags[n], est_sum[ch][gain][y][lags[n]], what);
+    for (int y = 0; y < 4; y++) begin /*verilator unroll_disable*/
+      foreach (lags[n]) begin /*verilator unroll_disable*/
+        check_term(ch, gain, y, lags[n], est_sum[ch][gain][y][lags[n]], what);
+      end
+    end
   endtask
 
   // Stream exactly one set on every channel and wait for its round
   task automatic one_set_round(input int rounds_before [4], output int rounds_after [4]);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_burst[ch] = windows << model_wlog;
       rounds_after[ch] = rounds_before[ch] + ((src_mode[ch] != SRC_OFF) ? 1 : 0);
     end
@@ -552,7 +598,7 @@
     logic [31:0] data;
 
     reset_all();
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_gain[ch]      = 4'(3 * ch + 1);
       src_mode[ch]      = SRC_CONST;
       src_const_i[ch]   = full_i[ch];
@@ -561,23 +607,26 @@
       src_burst[ch]     = 0;
     end
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
-    model_on = 1'b1;
 
     // Decay off: running sums
-    set_control(1'b1, 1'b0, 10);
-    for (int r = 0; r < 2; r++) begin
+    start_estimation(1'b0, 10);
+    for (int r = 0; r < 2; r++) begin /*verilator unroll_disable*/
       one_set_round(rounds, after);
       rounds = after;
-      for (int ch = 0; ch < 4; ch++) check_bank(ch, 3 * ch + 1, $sformatf("decay off, round %0d", r));
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+        check_bank(ch, 3 * ch + 1, $sformatf("decay off, round %0d", r));
+      end
     end
 
     // Decay on: every snapshot halves what it read
     set_control(1'b1, 1'b1, 10);
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < 5; r++) begin /*verilator unroll_disable*/
       one_set_round(rounds, after);
       rounds = after;
-      for (int ch = 0; ch < 4; ch++) begin
-        for (int g = 0; g < 16; g++) est_halve(ch, g);
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+        for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+          est_halve(ch, g);
+        end
         check_bank(ch, 3 * ch + 1, $sformatf("decay on, round %0d", r));
         check_term(ch, (3 * ch + 2) % 16, 0, 0, 0, "unused gain");
       end
@@ -586,15 +635,19 @@
     // Counts after halving, seen through the threshold: one above the
     // largest count leaves the gain unseen, the largest count makes it seen
     // (and its fit fails, since a constant input gives a singular matrix).
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 2; pass++) begin /*verilator unroll_disable*/
       most = 0;
-      for (int w = 0; w < windows; w++)
+      for (int w = 0; w < windows; w++) begin /*verilator unroll_disable*/
         if (est_count[0][1][w] + (1 << model_wlog) > most) most = est_count[0][1][w] + (1 << model_wlog);
+      end
       reg_write(A_THRESHOLD, 32'((pass == 0) ? most + 1 : most));
       one_set_round(rounds, after);
       rounds = after;
-      for (int ch = 0; ch < 4; ch++)
-        for (int g = 0; g < 16; g++) est_halve(ch, g);
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+        for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+          est_halve(ch, g);
+        end
+      end
       reg_read(A_FIT_FAIL, data);
       if (data[1] != pass)
         fail($sformatf("FIT_FAIL_0 0x%04h with THRESHOLD %0d, expected gain 1 %s", data[15:0],
@@ -618,15 +671,16 @@
     int     whole;
     int     half;
     mixed = 1'b0;
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
       whole = 0;
       half  = 0;
-      for (int y = 0; y < 4; y++)
-        foreach (lags[n]) begin
+      for (int y = 0; y < 4; y++) begin /*verilator unroll_disable*/
+        foreach (lags[n]) begin /*verilator unroll_disable*/
           read_term(0, g, y, lags[n], value, resp);
           if (value == est_sum[0][g][y][lags[n]]) whole++;
           if (value == (est_sum[0][g][y][lags[n]] >>> 1)) half++;
         end
+      end
       halved[g] = (half == 16);
       if (whole != 16 && half != 16) begin
         mixed = 1'b1;
@@ -650,7 +704,7 @@
 
     reset_all();
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_gain[ch]      = 4'(ch);
       src_mode[ch]      = SRC_NOISE;
       src_sigma[ch]     = 500.0;
@@ -659,36 +713,44 @@
       src_valid_pct[ch] = 100;
       src_burst[ch]     = 0;
     end
-    model_on = 1'b1;
-    set_control(1'b1, 1'b0, 10);
+    start_estimation(1'b0, 10);
 
     // window_log2 written in the middle of a set applies from the next set
-    for (int ch = 0; ch < 4; ch++) src_burst[ch] = -1;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_burst[ch] = -1;
+    end
     while (!(est_win[0] == 1 && est_pos[0] > 300)) @(posedge clk);
     set_control(1'b1, 1'b0, 11);
     while (!(est_sets[0] == 1 && est_win[0] == 2)) @(posedge clk);
     set_control(1'b1, 1'b0, 10);
     while (!(est_sets[0] == 2 && est_win[0] == 1 && est_pos[0] > 500)) @(posedge clk);
-    for (int ch = 0; ch < 4; ch++) src_burst[ch] = 0;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_burst[ch] = 0;
+    end
     rounds = '{2, 2, 2, 2};
     wait_rounds(rounds, 200000);
     wait_solver_idle(100000);
-    for (int ch = 0; ch < 4; ch++) check_bank(ch, ch, "window length latched per set");
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      check_bank(ch, ch, "window length latched per set");
+    end
     read_rounds(rounds);
-    for (int ch = 0; ch < 4; ch++)
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       if (rounds[ch] != 2) fail($sformatf("channel %0d: %0d rounds, expected 2", ch, rounds[ch]));
+    end
 
     // Every gain in every window of channel 0
-    reg_write(A_COMMAND, 32'h1);
-    for (int ch = 0; ch < 4; ch++) est_clear(ch);
-    wait_cycles(300);
+    start_estimation(1'b0, 10);
     src_gain[0]     = 4'd0;
     src_hop[0]      = 64;
     src_hop_left[0] = 64;
     src_hop_base[0] = 0;
     src_hop_span[0] = 16;
-    for (int ch = 1; ch < 4; ch++) src_mode[ch] = SRC_OFF;
-    for (int ch = 0; ch < 4; ch++) src_burst[ch] = windows << model_wlog;
+    for (int ch = 1; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_mode[ch] = SRC_OFF;
+    end
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_burst[ch] = windows << model_wlog;
+    end
     wait_cycles((windows << model_wlog) + 8);
     do reg_read(A_STATUS, data); while (!data[4]);
     round_length = cycle;
@@ -699,8 +761,10 @@
     wait_rounds(rounds, 100000);
 
     // Decay raised, then lowered, in the middle of a round
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int ch = 0; ch < 4; ch++) src_burst[ch] = windows << model_wlog;
+    for (int pass = 0; pass < 2; pass++) begin /*verilator unroll_disable*/
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+        src_burst[ch] = windows << model_wlog;
+      end
       wait_cycles((windows << model_wlog) + 8);
       do reg_read(A_STATUS, data); while (!data[4]);
       wait_cycles(round_length / 3 + rand_range(0, round_length / 4));
@@ -712,11 +776,14 @@
       wait_solver_idle(100000);
       classify_halving(halved, mixed);
       first = 16;
-      for (int g = 15; g >= 0; g--) if (halved[g] == (pass == 0)) first = g;
-      for (int g = first; g < 16; g++)
+      for (int g = 15; g >= 0; g--) begin /*verilator unroll_disable*/
+        if (halved[g] == (pass == 0)) first = g;
+      end
+      for (int g = first; g < 16; g++) begin /*verilator unroll_disable*/
         if (halved[g] != (pass == 0))
           fail($sformatf("decay change mid-round: gain %0d %s though an earlier gain was %s",
                          g, halved[g] ? "halved" : "kept", halved[g] ? "kept" : "halved"));
+      end
       if (first == 0 || first == 16)
         fail($sformatf("decay change mid-round took effect for %s gain", (first == 0) ? "every" : "no"));
     end
@@ -724,10 +791,16 @@
 
     // THRESHOLD lowered after the fit of gain 4 has ended: gains 6 and up
     // must be fitted with the new value, gain 4 with the old one.
-    for (int g = 0; g < 16; g++) read_set(0, g, earlier[g]);
+    for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+      read_set(0, g, earlier[g]);
+    end
     reg_write(A_THRESHOLD, 32'd1);
-    for (int ch = 0; ch < 4; ch++) sb_unknown_ok[ch] = 1'b1;
-    for (int ch = 0; ch < 4; ch++) src_burst[ch] = windows << model_wlog;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      sb_unknown_ok[ch] = 1'b1;
+    end
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_burst[ch] = windows << model_wlog;
+    end
     wait_cycles((windows << model_wlog) + 8);
     do reg_read(A_STATUS, data); while (!data[4]);
     do reg_read(coef_address(0, 0, 4, 0), word); while (word == earlier[4][31:0] && cycle < 4000000);
@@ -737,7 +810,7 @@
     wait_rounds(after, 400000);
     rounds = after;
     wait_solver_idle(100000);
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
       read_set(0, g, set);
       if (g <= 4 && set == earlier[g]) fail($sformatf("gain %0d not fitted under the old THRESHOLD", g));
       if (g >= 6 && set != earlier[g]) fail($sformatf("gain %0d fitted though THRESHOLD was raised before its fit", g));

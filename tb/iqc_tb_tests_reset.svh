@@ -91,7 +91,9 @@
     reg_read(A_IRQ_ENABLE, view.irq_enable);
     reg_read(A_IRQ_STATUS, view.irq_status);
     reg_read(A_TERM_SELECT, view.term_select);
-    for (int n = 0; n < 12; n++) reg_read(A_FIT_FAIL + 16'(4 * n), view.counts[n]);
+    for (int n = 0; n < 12; n++) begin /*verilator unroll_disable*/
+      reg_read(A_FIT_FAIL + 16'(4 * n), view.counts[n]);
+    end
   endtask
 
   task automatic compare_core_view(core_view_t earlier, string what);
@@ -107,10 +109,11 @@
       fail($sformatf("%s: IRQ_STATUS 0x%08h, was 0x%08h", what, after.irq_status, earlier.irq_status));
     if (after.term_select !== earlier.term_select)
       fail($sformatf("%s: TERM_SELECT 0x%08h, was 0x%08h", what, after.term_select, earlier.term_select));
-    for (int n = 0; n < 12; n++)
+    for (int n = 0; n < 12; n++) begin /*verilator unroll_disable*/
       if (after.counts[n] !== earlier.counts[n])
         fail($sformatf("%s: register 0x%04h reads 0x%08h, was 0x%08h", what, A_FIT_FAIL + 16'(4 * n),
                        after.counts[n], earlier.counts[n]));
+    end
   endtask
 
   // After a core reset: every access answers SLVERR until the sweeps end,
@@ -138,7 +141,9 @@
     // First cycle after the sweeps: a host access and a gain change
     wait_until_cycle(rise + SWEEP_CYCLES - 1);
     if (gain_change)
-      for (int ch = 0; ch < 4; ch++) src_gain[ch] = 4'((int'(src_gain[ch]) + 1 + ch) % 14);
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+        src_gain[ch] = 4'((int'(src_gain[ch]) + 1 + ch) % 14);
+      end
     @(posedge clk);
     axi_read(A_CONTROL, data, resp);
     if (resp != RESP_OKAY || data != 32'h0000_1000)
@@ -170,7 +175,7 @@
     reset_all();
 
     // Streams on gains 0 to 13, stepping now and then
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_gain[ch]      = 4'(rand_range(0, 13));
       src_mode[ch]      = SRC_UNIFORM;
       src_valid_pct[ch] = rand_range(60, 100);
@@ -182,7 +187,9 @@
     end
     wait_cycles(32);
     preload_sets(0.3);
-    for (int ch = 0; ch < 4; ch++) commit(ch);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      commit(ch);
+    end
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
 
     // Random start state
@@ -220,13 +227,13 @@
 
     // Identity until a set is committed, then that set
     wait_cycles(100);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_hop[ch] = 0;
       write_set(ch, src_gain[ch], random_set(0.3));
       commit(ch);
     end
     wait_cycles(300);
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       if (sb_use[ch] != mem_set(ch, last_gain[ch]))
         fail($sformatf("channel %0d: committed set not in use after the reset", ch));
       src_hop[ch]      = rand_range(200, 3000);
@@ -237,7 +244,7 @@
     reg_write(A_THRESHOLD, 32'h0000_0111);
     span = axi_done_cycle - axi_issue_cycle;
     note($sformatf("a register write takes %0d cycles from request to response", span));
-    for (int offset = 0; offset <= span + 3; offset++) begin
+    for (int offset = 0; offset <= span + 3; offset++) begin /*verilator unroll_disable*/
       kind      = offset % 3;
       address   = (kind == 0) ? A_THRESHOLD : (kind == 1) ? coef_address(offset % 2, 3, 15, 1) : A_CONTROL;
       reg_read(address, old_value);

@@ -159,30 +159,46 @@ module solano_iqc_tb;
   // ===========================================================================
   string  test_name     = "workload";
   longint watchdog_edge = 3_000_000;
+  bit     test_known    = 1'b0;
 
-  initial begin : main
+  initial begin : setup
     int seed;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) rng_seed(seed);
     void'($value$plusargs("watchdog=%d", watchdog_edge));
     $display("TEST %s period %0.3f ns", test_name, period_ns);
+  end
 
-    case (test_name)
-      "workload":    test_workload();
-      "gain_switch": test_gain_switch();
-      "registers":   test_registers();
-      "reset_core":  test_reset(RESET_CORE);
-      "reset_axi":   test_reset(RESET_AXI);
-      "reset_both":  test_reset(RESET_BOTH);
-      "fit_offdc":   test_fit_offdc();
-      "fit_reject":  test_fit_reject();
-      "window_grid": test_window_grid();
-      "halving":     test_halving();
-      "latching":    test_latching();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+  // Each test is a process of its own, which keeps the simulator's
+  // generated code for every process small enough to compile quickly.
+  `define IQC_TEST(NAME, BODY) \
+    initial begin : run_``NAME \
+      #1; \
+      if (test_name == `"NAME`") begin \
+        test_known = 1'b1; \
+        BODY; \
+        finish_bench(); \
+      end \
+    end
 
-    finish_bench();
+  `IQC_TEST(workload,    test_workload())
+  `IQC_TEST(gain_switch, test_gain_switch())
+  `IQC_TEST(registers,   test_registers())
+  `IQC_TEST(reset_core,  test_reset(RESET_CORE))
+  `IQC_TEST(reset_axi,   test_reset(RESET_AXI))
+  `IQC_TEST(reset_both,  test_reset(RESET_BOTH))
+  `IQC_TEST(fit_offdc,   test_fit_offdc())
+  `IQC_TEST(fit_reject,  test_fit_reject())
+  `IQC_TEST(window_grid, test_window_grid())
+  `IQC_TEST(halving,     test_halving())
+  `IQC_TEST(latching,    test_latching())
+
+  initial begin : unknown_test
+    #2;
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
   end
 
   initial begin : watchdog
