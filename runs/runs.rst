@@ -33,4 +33,11 @@ short record of its own beside this file. Slack is at the slow corner with
    solano_iqc_place_02d   placed         +0.244   0.000      -         -          -     -            -
    solano_iqc_place_02f   placed         -0.571   -2.647     -         -          -     -            -
    solano_iqc_place_02h   placed         -0.705   -3.935     -         -          -     443,588      50e8c32
+   solano_iqc_place_03a   placed         -4.197   -344.899   -         -          -     447,192      -
+   solano_iqc_place_03b   placed         -1.246   -45.006    -         -          -     448,384      -
+   solano_iqc_place_03c   placed         +0.425   0.000      -         -          -     437,241      8aa4297
+   solano_iqc_cts_01a     clock tree     -        -          -3.734    -          -     -            -
+   solano_iqc_cts_01b     clock tree     -        -          -2.054    -          -     -            -
+   solano_iqc_cts_01c     clock tree     +0.101   0.000      -0.848    -          -     -            890a8b2
+   solano_iqc_route_01a   global route   -0.007   -          +0.100    241 edges  -     -            890a8b2
    ====================== ============== ======== ========== ========= ========== ===== ============ =======

@@ -42,6 +42,8 @@ puts "global route: [string trim $summary]"
 set setup_margin 0.05
 set hold_margin  0.10
 
+# The incremental route stops the stage on overflow (GRT-0232), so detailed
+# routing starts only from a route without it.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
