@@ -13,7 +13,7 @@
   task automatic random_access(bit writes);
     logic [31:0] data;
     int          resp;
-    int          choice = rand_range(0, writes ? 11 : 5);
+    int          choice = rand_range(0, writes ? 11 : 4);
     int          ch     = rand_range(0, 3);
     int          m      = rand_range(0, 1);
     int          g      = rand_range(14, 15);
