@@ -5,6 +5,7 @@
 module iqc_boundary_regs (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         rst_early_n,
     input  logic         test_mode,
 
     // Receive side ports
@@ -39,21 +40,19 @@ module iqc_boundary_regs (
     // Local reset copies
     // The registers of a channel sit in the side margins, up to 2.9 mm from
     // the reset synchronizer. Each side of each channel takes its reset from a
-    // register of its own beside it, which asserts with the core reset and
-    // releases one cycle after it, so the release is a short timed path.
+    // register of its own beside it, so the release is a short timed path.
+    // The copies are second synchronizer stages fed from the first stage, so
+    // they assert and release at the same edge as the core reset. They carry
+    // no clear of their own, because a clear from the core reset would still
+    // hold them at the edge where it releases and add a cycle.
     logic [3:0] input_rst_n;
     logic [3:0] output_rst_n;
     logic [3:0] input_clear_n;
     logic [3:0] output_clear_n;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            input_rst_n  <= '0;
-            output_rst_n <= '0;
-        end else begin
-            input_rst_n  <= '1;
-            output_rst_n <= '1;
-        end
+    always_ff @(posedge clk) begin
+        input_rst_n  <= {4{rst_early_n}};
+        output_rst_n <= {4{rst_early_n}};
     end
 
     // In test mode the copies are scan flops like any other, so the clears
