@@ -4,8 +4,7 @@
 
 module iqc_boundary_regs (
     input  logic         clk,
-    input  logic         rst_n,
-    input  logic         rst_early_n,
+    input  logic         rst_port_n,
     input  logic         test_mode,
 
     // Receive side ports
@@ -37,28 +36,31 @@ module iqc_boundary_regs (
     output logic [3:0]   gain_change
 );
 
-    // Local reset copies
+    // Local reset synchronizers
     // The registers of a channel sit in the side margins, up to 2.9 mm from
-    // the reset synchronizer. Each side of each channel takes its reset from a
-    // register of its own beside it, so the release is a short timed path.
-    // The copies are second synchronizer stages fed from the first stage, so
-    // they assert and release at the same edge as the core reset. They carry
-    // no clear of their own, because a clear from the core reset would still
-    // hold them at the edge where it releases and add a cycle.
-    logic [3:0] input_rst_n;
-    logic [3:0] output_rst_n;
+    // the core's reset synchronizer. Each side of each channel synchronizes
+    // the reset port again beside its registers, so both edges of its reset
+    // fall two cycles after the port's, as in the core, on a short path.
     logic [3:0] input_clear_n;
     logic [3:0] output_clear_n;
 
-    always_ff @(posedge clk) begin
-        input_rst_n  <= {4{rst_early_n}};
-        output_rst_n <= {4{rst_early_n}};
-    end
+    for (genvar n = 0; n < 4; n++) begin : g_reset
 
-    // In test mode the copies are scan flops like any other, so the clears
-    // come straight from the reset port, which holds still while shifting.
-    assign input_clear_n  = test_mode ? {4{rst_n}} : input_rst_n;
-    assign output_clear_n = test_mode ? {4{rst_n}} : output_rst_n;
+        iqc_reset_sync u_input_reset (
+            .clk         (clk),
+            .test_mode   (test_mode),
+            .reset_in_n  (rst_port_n),
+            .reset_out_n (input_clear_n[n])
+        );
+
+        iqc_reset_sync u_output_reset (
+            .clk         (clk),
+            .test_mode   (test_mode),
+            .reset_in_n  (rst_port_n),
+            .reset_out_n (output_clear_n[n])
+        );
+
+    end
 
     for (genvar n = 0; n < 4; n++) begin : g_channel
 

@@ -6,8 +6,7 @@ module iqc_reset_sync (
     input  logic clk,
     input  logic test_mode,
     input  logic reset_in_n,
-    output logic reset_out_n,
-    output logic reset_early_n
+    output logic reset_out_n
 );
 
     logic stage1;
@@ -21,8 +20,5 @@ module iqc_reset_sync (
     end
 
     assign reset_out_n = test_mode ? reset_in_n : stage2;
-
-    // First stage for far second stages, which then release with stage2
-    assign reset_early_n = stage1;
 
 endmodule

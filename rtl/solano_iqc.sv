@@ -70,23 +70,20 @@ module solano_iqc (
 
     // Resets
     logic         core_rst_n;
-    logic         core_rst_early_n;
     logic         axi_rst_n;
 
     iqc_reset_sync u_reset_core (
         .clk         (clk),
         .test_mode   (test_mode),
         .reset_in_n    (rst_n),
-        .reset_out_n   (core_rst_n),
-        .reset_early_n (core_rst_early_n)
+        .reset_out_n   (core_rst_n)
     );
 
     iqc_reset_sync u_reset_axi (
         .clk         (axi_aclk),
         .test_mode   (test_mode),
         .reset_in_n    (axi_aresetn),
-        .reset_out_n   (axi_rst_n),
-        .reset_early_n ()
+        .reset_out_n   (axi_rst_n)
     );
 
     // Sample streams, channel N in slice N
@@ -121,8 +118,7 @@ module solano_iqc (
 
     iqc_boundary_regs u_boundary (
         .clk          (clk),
-        .rst_n        (core_rst_n),
-        .rst_early_n  (core_rst_early_n),
+        .rst_port_n   (rst_n),
         .test_mode    (test_mode),
         .rx_valid     (rx_valid),
         .rx_i         (rx_i),
