@@ -30,3 +30,33 @@ ci:
 
 model-check:
 	python3 model/iqc_model.py --selftest
+
+# =============================================================================
+# Routed levels: router markers, unrouted nets, supplies, macros, slack
+# =============================================================================
+
+.PHONY: check-routed-iqc_channel check-routed-solano_iqc
+
+# $(call routed_check,level,database,report folder)
+define routed_check
+	mkdir -p build/checks
+	LEVEL=$(1) DATABASE=$(2) DRC_REPORT=$(3)/route_drc.rpt SUMMARY_REPORT=$(3)/final_summary.rpt \
+	  $(call PNR_RUN,flow/check_routed.tcl,build/checks/routed_$(1).log); \
+	  status=$$?; grep -E '^(pass|FAIL) |routed check' build/checks/routed_$(1).log \
+	  || tail -20 build/checks/routed_$(1).log; exit $$status
+endef
+
+check-routed-iqc_channel: finish-iqc_channel
+	$(call routed_check,iqc_channel,build/iqc_channel/9_finish.odb,build/iqc_channel/reports)
+
+check-routed-solano_iqc: finish-solano_iqc
+	$(call routed_check,solano_iqc,build/solano_iqc/9_finish.odb,build/solano_iqc/reports)
+
+# =============================================================================
+# Full rebuild and sign-off of every level
+# =============================================================================
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff.sh

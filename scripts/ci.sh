@@ -65,8 +65,11 @@ step signoff-function-solano_iqc \
 # Flow at full size, as far as it goes
 # -----------------------------------------------------------------------------
 
-step flow-iqc_channel make place-iqc_channel abstract-iqc_channel
+step flow-iqc_channel make gds-iqc_channel abstract-iqc_channel
+step routed-iqc_channel make check-routed-iqc_channel
 step flow-solano_iqc make place-solano_iqc
+step route-solano_iqc make finish-solano_iqc
+step routed-solano_iqc make check-routed-solano_iqc
 
 # -----------------------------------------------------------------------------
 # Constraints and taps on each placed level
