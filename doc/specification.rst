@@ -436,7 +436,13 @@ both reset synchronizers are bypassed and every chain shifts at 25 MHz.
 
 ``rst_n`` and ``axi_aresetn`` each pass through a two-flop synchronizer of
 their own clock, which asserts and releases the reset on an edge of that
-clock, so both clocks must run during reset. The effect of each reset alone
+clock, so both clocks must run during reset. The boundary registers of each
+channel lie in the side margins, up to 2.9 mm from the band, so each side
+of each channel synchronizes ``rst_n`` again with a two-flop synchronizer
+beside its registers. Its reset asserts and releases on the same edges as
+the core's, short of a cycle's difference when the port changes close to a
+clock edge, and no first stage drives a long wire. In test mode every
+synchronizer is bypassed. The effect of each reset alone
 is summarized below, and the Solano-IQC interface, section 2.2, gives the
 complete rules.
 
