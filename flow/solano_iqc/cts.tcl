@@ -124,7 +124,7 @@ check_placement -verbose
 # band, and repair takes up the difference.
 set cts_cluster_size    8
 set cts_max_skew        0.60
-set cts_max_slew        0.18
+set cts_max_slew        0.15
 
 # The partitions' clock pins sit on their north edges, over rows of
 # nothing, and the tree balanced them by their own insertion delay (about
@@ -150,26 +150,35 @@ source_hook cts
 # Partition clock
 # =============================================================================
 
-# One strong buffer beside the clock port drives the four partition pins
-# over a TopMetal1 trunk. The partitions' own trees then bring their
-# registers' clock close to the top's.
+# A strong buffer beside the clock port drives each partition's pin over
+# a TopMetal1 trunk of its own. The partitions' own trees then bring their
+# registers' clock close to the top's. With one buffer for all four pins,
+# the south pins' slew was 0.159 ns at the typical corner, over the clock
+# pins' 0.150 ns.
 set clock_port     [$block findBTerm clk]
 set clock_port_net [$clock_port getNet]
 set port_x [[$clock_port getBBox] xCenter]
-set partition_clock_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] partition_clock_buffer]
-$partition_clock_buffer setLocation $port_x [expr {[$core yMax] - [dbu [expr {8 * 3.78}]]}]
-$partition_clock_buffer setPlacementStatus PLACED
-[$partition_clock_buffer findITerm A] connect $clock_port_net
-set partition_clock_net [odb::dbNet_create $block partition_clock]
-$partition_clock_net setSigType CLOCK
-[$partition_clock_buffer findITerm X] connect $partition_clock_net
+set partition_clock_buffers {}
+set partition_clock_nets {}
+set channel 0
 foreach iterm $partition_clock_pins {
-  $iterm connect $partition_clock_net
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] partition_clock_buffer_$channel]
+  $buffer setLocation [expr {$port_x + [dbu [expr {($channel - 2) * 16.0}]]}] [expr {[$core yMax] - [dbu [expr {8 * 3.78}]]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $clock_port_net
+  set net [odb::dbNet_create $block partition_clock_$channel]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  lappend partition_clock_buffers $buffer
+  lappend partition_clock_nets partition_clock_$channel
+  incr channel
 }
 global_connect
-set_net_routing -layers TopMetal1 [get_nets partition_clock]
-set_dont_touch [get_cells partition_clock_buffer]
-set_dont_touch [get_nets partition_clock]
+detailed_placement
+set_net_routing -layers TopMetal1 [get_nets $partition_clock_nets]
+set_dont_touch [get_cells partition_clock_buffer_*]
+set_dont_touch [get_nets $partition_clock_nets]
 
 # =============================================================================
 # Top tree behind the partitions' own
@@ -179,7 +188,10 @@ set_dont_touch [get_nets partition_clock]
 # (1.6 to 2.2 ns at the slow corner, from the view's clock tree paths),
 # while the top's tree is about 1.1 ns deep. Delay cells go between the
 # port and the top's tree until the top's registers' mean is within a
-# tenth of a nanosecond of the partitions' registers.
+# tenth of a nanosecond of the partitions' registers. A delay gate
+# (about 0.7 ns) at a gap of 0.45 ns left the top 0.38 ns late, which the
+# reset into the partitions missed by as much, so buffers take gaps under
+# 0.8 ns.
 proc partition_tree_delay {corner} {
   set stream [open [partition_view iqc_channel_$corner.lib]]
   set text [read $stream]
@@ -203,10 +215,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 set root_delays 0
 while {[set root_gap [expr {[partition_register_arrival slow] - [mean_clock_arrival clk slow]}]] > 0.1} {
-  set delay_cell [expr {$root_gap > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set delay_cell [expr {$root_gap > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
   set tree_pins {}
   foreach iterm [$clock_port_net getITerms] {
-    if {[$iterm getInst] ne $partition_clock_buffer} {
+    if {[$iterm getInst] ni $partition_clock_buffers} {
       lappend tree_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
@@ -255,10 +267,26 @@ puts [format "axi_aclk: %d delay cells at the root, %.3f ns from clk" $aclk_dela
 # The read path out of each SRAM needs its clock early. Each A_CLK is moved
 # up the tree, net by net on the clock's own polarity, until it arrives at
 # least sram_clock_lead ahead of the registers' mean at the slow corner.
-# The leaf buffers left without loads are removed.
-set sram_clock_lead 0.35
+# The leaf buffers left without loads are removed. A tree level is worth
+# 0.2 to 0.3 ns, so a pin that comes out more than sram_clock_most ahead
+# gets buffers of its own until it is back in the window. Repair behind
+# the tree took 0.03 to 0.06 ns off the leads, so they are set in the upper
+# half of the 0.3 to 0.5 ns window.
+set sram_clock_lead 0.40
+set sram_clock_most 0.50
+set sram_clock_aim  0.45
 
-estimate_parasitics -placement
+# The leads are taken on global routes: on placed wires they came out
+# 0.15 to 0.2 ns larger than on the routes.
+proc route_estimate {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+routing_adjustments
+global_route -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 set register_arrival [mean_clock_arrival clk slow]
@@ -292,8 +320,19 @@ proc driver_input_net {inst} {
 set sram_report {}
 foreach pin [get_pins -hierarchical */A_CLK] {
   set pin_name [get_full_name $pin]
-  set clock_pin [$block findITerm $pin_name]
+
+  # A buffer at the pin is what moves up the tree. Hung straight on an
+  # upper net, A_CLK saw 0.298 ns of slew at the typical corner.
+  set macro_pin [$block findITerm $pin_name]
+  set pin_box [$macro_pin getBBox]
+  set name [string map {. _ [ _ ] _ \\ {} / _} $pin_name]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin_name] \
+    -location [list [um [$pin_box xCenter]] [expr {[um [$pin_box yMax]] + 12}]] \
+    -buffer_name ${name}_driver -net_name ${name}_driven
+  set pin_driver [[[$macro_pin getNet] getFirstOutput] getInst]
+  set clock_pin [$pin_driver findITerm A]
   set leaf_net [$clock_pin getNet]
+  route_estimate
   set leaf_arrival [rise_arrival $pin_name]
 
   set candidates {}
@@ -314,7 +353,7 @@ foreach pin [get_pins -hierarchical */A_CLK] {
     if {$chosen ne ""} break
     $clock_pin disconnect
     $clock_pin connect $net
-    estimate_parasitics -placement
+    route_estimate
     if {$register_arrival - [rise_arrival $pin_name] >= $sram_clock_lead} {
       set chosen $net
     }
@@ -332,10 +371,25 @@ foreach pin [get_pins -hierarchical */A_CLK] {
     if {$input_net eq ""} break
     set net $input_net
   }
+
+  set lead [expr {$register_arrival - [rise_arrival $pin_name]}]
+  set delays 0
+  while {$lead > $sram_clock_most} {
+    set delay_cell [expr {$lead - $sram_clock_aim > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_1"}]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$pin_driver getName]/A] \
+      -location [list [um [$pin_box xCenter]] [expr {[um [$pin_box yMax]] + 16}]] \
+      -buffer_name ${name}_delay_$delays -net_name ${name}_delay_$delays
+    incr delays
+    route_estimate
+    set lead [expr {$register_arrival - [rise_arrival $pin_name]}]
+    if {$delays > 8} {
+      error "$pin_name still $lead ns ahead after $delays delay cells"
+    }
+  }
   lappend sram_report [list $pin_name [$chosen getName] $leaf_arrival]
 }
 
-estimate_parasitics -placement
+route_estimate
 set stream [open $report_dir/4_cts_sram_clock.rpt w]
 puts $stream [format "%-48s %-28s %8s %8s %8s" "SRAM clock pin" "net" "leaf" "arrival" "lead"]
 foreach entry $sram_report {
@@ -345,6 +399,7 @@ foreach entry $sram_report {
     [expr {$register_arrival - $arrival}]]
 }
 close $stream
+global_route -end_incremental
 
 # =============================================================================
 # Constraints behind the tree
@@ -364,13 +419,25 @@ set_propagated_clock [all_clocks]
 set setup_margin 0.05
 set hold_margin  0.10
 
+# Design and setup repair on placed wires
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+pull_onto_rows "after setup repair behind the tree"
+detailed_placement
+
+# Hold is repaired on a first global route. Placed wires take the
+# partitions' clock trunk at the lower layers' values, so that the south
+# partitions' clock came 0.6 ns late and hold repair put 2,700 buffers on
+# crossings that met once the trunk was on TopMetal1. The fast corner
+# binds hold.
+routing_adjustments
+global_route -allow_congestion
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 source_hook cts_repair
 
-pull_onto_rows "after repair behind the tree"
+pull_onto_rows "after hold repair behind the tree"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -381,6 +448,7 @@ write_stage 4_cts
 # Reports
 # =============================================================================
 
-estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
 source [file dirname [info script]]/stage_timing.tcl
 report_stage_timing 4_cts

@@ -24,7 +24,9 @@ set site_width         0.48
 set row_height         3.78
 set core_inset_x       [expr {2 * $site_width}]
 set core_inset_y       $row_height
-set side_margin        30.0
+set west_margin        56.0
+set east_margin        62.0
+set margin_row_width   25.0
 set south_margin       30.0
 set channel_space      40.0
 set partition_halo     4.0
@@ -41,8 +43,14 @@ set partition_master [$db findMaster iqc_channel]
 set partition_width  [um [$partition_master getWidth]]
 set partition_height [um [$partition_master getHeight]]
 
-set partition_x     [snap_up $side_margin $site_width]
-set die_width       [snap_up [expr {2 * $partition_x + $partition_width}] $site_width]
+# Each side margin holds rows along the die edge, for the boundary
+# registers and the buses' repeaters, and a lane without rows beside the
+# partitions, where the partition buses run down on Metal2 to Metal5. The
+# east lane is wider: the east strip carries more pins than the west end.
+set partition_x     [snap_up $west_margin $site_width]
+set die_width       [snap_up [expr {$partition_x + $partition_width + $east_margin}] $site_width]
+set row_west_end    [snap_up [expr {$core_inset_x + $margin_row_width}] $site_width]
+set row_east_start  [expr {$die_width - $row_west_end}]
 set partition_pitch [snap_up [expr {$partition_height + $channel_space}] $row_height]
 set partition_south [snap_up $south_margin $row_height]
 set band_y [snap_up [expr {$partition_south + 3 * $partition_pitch + $partition_height + $channel_space}] $row_height]
@@ -75,7 +83,7 @@ foreach inst $srams_placed {
 # margins' rows, which run from the core's south edge up to the band. A band
 # sized for all cells alone left the top at 53%.
 set rows_needed  [expr {$cell_area * $repair_allowance / $target_utilization}]
-set margin_width [expr {$partition_x - $partition_halo - $core_inset_x}]
+set margin_width [expr {$row_west_end - $core_inset_x}]
 set margin_rows  [expr {2 * $margin_width * ($band_y - $core_inset_y)}]
 set band_rows    [expr {$rows_needed - $margin_rows}]
 set band_depth   [expr {($band_rows + $sram_keepout) / $die_width}]
@@ -229,6 +237,8 @@ dict for {channel y} $partition_y {
   cut_rows_in [expr {$partition_x - $partition_halo}] $south \
     [expr {$partition_x + $partition_width + $partition_halo}] [expr {$y + $partition_height + $channel_space}]
 }
+cut_rows_in $row_west_end 0.0 [expr {$partition_x - $partition_halo}] $band_y
+cut_rows_in [expr {$partition_x + $partition_width + $partition_halo}] 0.0 $row_east_start $band_y
 foreach inst [concat $coef_srams $working_store] {
   set box [$inst getBBox]
   cut_rows_in [expr {[um [$box xMin]] - $sram_halo}] [um [$box yMin]] \
@@ -349,9 +359,9 @@ dict for {channel y} $partition_y {
     set low  [dbu [expr {$y + [lindex $span 0] - $boundary_reach}]]
     set high [dbu [expr {$y + [lindex $span 1] + $boundary_reach}]]
     if {$side eq "west"} {
-      odb::dbBox_create $region 0 $low [dbu [expr {$partition_x - $partition_halo}]] $high
+      odb::dbBox_create $region 0 $low [dbu $row_west_end] $high
     } else {
-      odb::dbBox_create $region [dbu [expr {$partition_x + $partition_width + $partition_halo}]] $low [dbu $die_width] $high
+      odb::dbBox_create $region [dbu $row_east_start] $low [dbu $die_width] $high
     }
     dict set regions $side$channel [odb::dbGroup_create $region boundary_${side}_$channel]
   }
@@ -633,6 +643,33 @@ puts $report [format "%-28s %10d" "boundary registers" $boundary_count]
 puts $report [format "%-28s %10d" "local reset registers" $reset_count]
 puts $report [format "%-28s %10d" "SRAM read registers" $read_count]
 puts $report [format "%-28s %10s   x %.0f um" "core reset synchronizer" [join [lmap inst $reset_cells {$inst getName}] " "] $reset_port_x]
+
+# Bus nets by partition and end of the north edge. The margin beside
+# partition k carries the buses of the partitions south of it.
+foreach inst $partitions {
+  set counts {west 0 east 0}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![regexp {^(cfg|coef|snap|sts|scan_in|scan_out)} $pin]} {
+      continue
+    }
+    set side [expr {[um [[[$iterm getMTerm] getBBox] xMin]] < $partition_middle ? "west" : "east"}]
+    dict incr counts $side
+  }
+  dict set bus_counts [$inst getName] $counts
+}
+set south_west 0
+set south_east 0
+foreach inst [lreverse $partitions] {
+  puts $report [format "%-28s %10s   west %3d east %3d, beside it west %3d east %3d" "bus nets" [$inst getName] \
+    [dict get $bus_counts [$inst getName] west] [dict get $bus_counts [$inst getName] east] $south_west $south_east]
+  incr south_west [dict get $bus_counts [$inst getName] west]
+  incr south_east [dict get $bus_counts [$inst getName] east]
+}
+puts $report [format "%-28s %10.2f %10.2f um" "margin rows, lanes west" $row_west_end [expr {$partition_x - $partition_halo - $row_west_end}]]
+puts $report [format "%-28s %10.2f %10.2f um" "margin rows, lanes east" [expr {$die_width - $row_east_start}] \
+  [expr {$row_east_start - $partition_x - $partition_width - $partition_halo}]]
 foreach side {west east} {
   if {[dict exists $bus_region $side]} {
     puts $report [format "%-28s %10d   %s" "bus registers $side" [llength [dict get $bus_flops $side]] [dict get $bus_region $side]]

@@ -31,7 +31,9 @@ pull_onto_rows "after placement"
 # reaches the local resets' test-mode bypasses. The far sinks get buffers
 # of their own beside the driver, one for the partitions' pins, which lie
 # in a line over the partitions, and one for each margin, so that the
-# band's tree is not strung out along the margins.
+# band's tree is not strung out along the margins. The branches are kept
+# from repair, which had strung up to 36 buffers on the placed estimate of
+# a branch that is 4 mm of TopMetal1 and needs none.
 proc split_reset {net prefix x y} {
   set branches {partitions {} west {} east {}}
   foreach iterm [$net getITerms] {
@@ -55,6 +57,8 @@ proc split_reset {net prefix x y} {
     }
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [um $x] [um $y]] \
       -buffer_name ${prefix}_$branch -net_name ${prefix}_$branch
+    set_dont_touch [get_cells ${prefix}_${branch}*]
+    set_dont_touch [get_nets ${prefix}_${branch}*]
     puts "$prefix branch $branch: [llength $pins] sinks"
   }
 }
@@ -86,6 +90,15 @@ foreach inst [$core_reset getInsts] {
   if {$far} {
     split_reset [$output getNet] reset_port[incr split] {*}[$inst getLocation]
   }
+}
+
+# The ports themselves reach bypasses too, once the first placement has
+# taken out synthesis' buffers.
+foreach port {rst_n axi_aresetn} {
+  set bterm [$block findBTerm $port]
+  set port_box [$bterm getBBox]
+  set port_y [expr {[$port_box yMin] - [dbu [expr {4 * 3.78}]]}]
+  split_reset [$bterm getNet] reset_port[incr split] [$port_box xCenter] $port_y
 }
 global_connect
 

@@ -18,12 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global route
 # =============================================================================
 
-# Metal2 is held back the most: crowding it slows detailed routing far more
-# than it gains at global route.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_adjustments
 global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 source_hook global_route
 

@@ -131,37 +131,72 @@ proc place_density {} {
   return $density
 }
 
-# Long partition nets on TopMetal1
-# Nets to and from the partitions' north bus pins, and the reset branch to
-# the partitions and the margins, run on TopMetal1 over the partitions
-# between their straps. The rows lie only in the margins and the band, so
-# buffers on these nets would have nowhere to stand on the way.
+# Partition nets
+# The buses to the partitions' north pins run down the margins' lanes on
+# Metal2 to Metal5, with repeaters in the margin rows beside them, and take
+# TopMetal1 over the partitions where a lane runs short. Held to TopMetal1
+# alone, the 324 bus nets overflowed the gaps between the partitions'
+# straps. The reset branch to the partitions' pins in the middle of their
+# north edges has no rows on its way, so it stays on TopMetal1, and so do
+# the partitions' clock trunks.
 proc partition_net_layers {} {
-  set nets {}
-  foreach inst [insts_of iqc_channel] {
-    foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [regexp {^(cfg|coef|snap|sts|scan_in|scan_out)} $name]} {
-        lappend nets [$net getName]
-      }
-    }
-  }
   set reset_branch [[[[ord::get_db_block] findInst u_channel0] findITerm rst_n] getNet]
   if {[string match reset_partitions* [$reset_branch getName]]} {
-    lappend nets [$reset_branch getName]
+    set_net_routing -layers TopMetal1 [get_nets [$reset_branch getName]]
+    puts "reset branch [$reset_branch getName] routed on TopMetal1"
   }
-  set nets [lsort -unique $nets]
-  set_net_routing -layers TopMetal1 [get_nets $nets]
-  puts "[llength $nets] partition nets routed on TopMetal1"
+  set trunks [get_nets -quiet partition_clock_*]
+  if {[llength $trunks] > 0} {
+    set_net_routing -layers TopMetal1 $trunks
+    puts "[llength $trunks] partition clock trunks routed on TopMetal1"
+  }
 
-  # The reset branches down the margins take Metal4 and Metal5, whose wires
-  # have a third of the resistance of the lower layers.
+  # The reset branches down the margins run unbuffered on TopMetal1 in the
+  # lanes.
   set margin_nets [get_nets -quiet {reset_west* reset_east* reset_port*_west* reset_port*_east*}]
   if {[llength $margin_nets] > 0} {
-    set_net_routing -layers Metal4-Metal5 $margin_nets
+    set_net_routing -layers TopMetal1 $margin_nets
   }
-  puts "[llength $margin_nets] reset branches routed on Metal4 and Metal5"
+  puts "[llength $margin_nets] reset branches routed on TopMetal1"
+
+}
+
+# Global routing capacity
+# Metal2 is held back over the rows: crowding it among the cells slows
+# detailed routing far more than it gains at global route. The margins'
+# lanes have no rows and keep it nearly whole for the partition buses.
+proc routing_adjustments {} {
+  set block [ord::get_db_block]
+  set layer_adjustments {Metal2 0.15 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  set row_metal2_adjustment 0.5
+  set die     [$block getDieArea]
+  set die_x1  [um [$die xMax]]
+  set die_y1  [um [$die yMax]]
+  set partition_box [[$block findInst u_channel0] getBBox]
+  set band_bottom 1e12
+  foreach inst [insts_of RM_IHPSG13_*] {
+    set band_bottom [expr {min($band_bottom, [um [[$inst getBBox] yMin]])}]
+  }
+  set lane_west 1e12
+  set lane_east 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] >= $band_bottom} continue
+    if {[$box xMax] < [$partition_box xMin]} {
+      set lane_west [expr {min($lane_west, [um [$box xMax]])}]
+    } elseif {[$box xMin] > [$partition_box xMax]} {
+      set lane_east [expr {max($lane_east, [um [$box xMin]])}]
+    }
+  }
+  foreach region [list [list 0 $band_bottom $die_x1 $die_y1] [list 0 0 $lane_west $band_bottom] [list $lane_east 0 $die_x1 $band_bottom]] {
+    set_global_routing_region_adjustment $region -layer Metal2 -adjustment $row_metal2_adjustment
+  }
+  puts [format "Metal2 held back by %.2f over the band and the margin rows (lanes from %.2f and to %.2f um)" \
+    $row_metal2_adjustment $lane_west $lane_east]
 }
 
 # Three corners from the clock tree on

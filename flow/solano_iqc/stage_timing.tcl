@@ -50,6 +50,31 @@ proc report_stage_timing {stage} {
     }
   }
   close $stream
+  # Clock pin slew, worst pin and pins over 150 ps
+  set clock_pins [concat [all_registers -clock_pins] [get_pins -quiet u_channel*/clk]]
+  set stream [open $::report_dir/${stage}_clock.rpt a]
+  foreach corner $::corners {
+    set worst 0.0
+    set worst_pin none
+    set over 0
+    foreach pin $clock_pins {
+      with_output_to_variable text { report_slews -scenes $corner -digits 3 $pin }
+      set slew 0.0
+      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+        set slew [expr {max($slew, $value)}]
+      }
+      if {$slew > 0.150} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $stream [format "%-44s %8.3f ns   %s, %d pins over 0.150 ns" "worst clock pin slew, $corner" $worst $worst_pin $over]
+  }
+  close $stream
+
   foreach corner $::corners {
     sta::redirect_file_append_begin $::report_dir/${stage}_clock.rpt
     puts "\n$corner corner"
