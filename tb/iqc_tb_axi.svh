@@ -62,12 +62,15 @@
   logic [31:0] rsp_data    = '0;
   int          rsp_resp    = 0;
 
+  // Master outputs change on the falling clk edge only. A process that
+  // drives them on the rising edge races every sampler of that edge, and
+  // the two-state simulator lets the samplers see the new value.
   task automatic axi_drop_all();
-    s_axi_awvalid <= 1'b0;
-    s_axi_wvalid  <= 1'b0;
-    s_axi_bready  <= 1'b0;
-    s_axi_arvalid <= 1'b0;
-    s_axi_rready  <= 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
   endtask
 
   task automatic axi_transfer(input bit write, input logic [15:0] addr, input logic [31:0] data,
@@ -97,6 +100,11 @@
 
   initial begin : axi_server
     bit w_done;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    bit answered;
+    bit timed_out;
     int count;
     int w_delay;
     int b_delay;
@@ -110,49 +118,67 @@
         rsp_resp = RESP_DROPPED;
         rsp_data = 'x;
         axi_issue_cycle = cycle;
-        if (req_write) begin
-          s_axi_awaddr  <= req_addr;
-          s_axi_awvalid <= 1'b1;
-          s_axi_wdata   <= req_data;
-          s_axi_wstrb   <= req_strb;
-          s_axi_wvalid  <= (w_delay == 0);
-          s_axi_bready  <= (b_delay == 0);
-        end else begin
-          s_axi_araddr  <= req_addr;
-          s_axi_arvalid <= 1'b1;
-          s_axi_rready  <= (b_delay == 0);
+
+        // Request
+        @(negedge clk);
+        if (!axi_hold) begin
+          if (req_write) begin
+            s_axi_awaddr  = req_addr;
+            s_axi_awvalid = 1'b1;
+            s_axi_wdata   = req_data;
+            s_axi_wstrb   = req_strb;
+            s_axi_wvalid  = (w_delay == 0);
+            s_axi_bready  = (b_delay == 0);
+          end else begin
+            s_axi_araddr  = req_addr;
+            s_axi_arvalid = 1'b1;
+            s_axi_rready  = (b_delay == 0);
+          end
         end
-        forever begin
+
+        // Handshakes seen on the rising edge, answered on the falling one
+        while (!axi_hold) begin
           @(posedge axi_aclk);
           count++;
+          axi_done_cycle = cycle;
           if (axi_hold) break;
-          if (s_axi_awvalid && s_axi_awready) s_axi_awvalid <= 1'b0;
-          if (s_axi_arvalid && s_axi_arready) s_axi_arvalid <= 1'b0;
-          if (s_axi_wvalid && s_axi_wready) begin
-            w_done = 1'b1;
-            s_axi_wvalid <= 1'b0;
-          end
-          if (req_write && s_axi_bvalid && s_axi_bready) begin
+          aw_taken  = s_axi_awvalid && s_axi_awready === 1'b1;
+          w_taken   = s_axi_wvalid && s_axi_wready === 1'b1;
+          ar_taken  = s_axi_arvalid && s_axi_arready === 1'b1;
+          answered  = 1'b0;
+          if (req_write && s_axi_bvalid === 1'b1 && s_axi_bready) begin
             rsp_resp = s_axi_bresp;
-            s_axi_bready <= 1'b0;
-            break;
+            answered = 1'b1;
           end
-          if (!req_write && s_axi_rvalid && s_axi_rready) begin
+          if (!req_write && s_axi_rvalid === 1'b1 && s_axi_rready) begin
             rsp_resp = s_axi_rresp;
             rsp_data = s_axi_rdata;
-            s_axi_rready <= 1'b0;
+            answered = 1'b1;
+          end
+          timed_out = !answered && count > AXI_TIMEOUT;
+
+          @(negedge clk);
+          if (axi_hold) break;
+          if (aw_taken) s_axi_awvalid = 1'b0;
+          if (ar_taken) s_axi_arvalid = 1'b0;
+          if (w_taken) begin
+            w_done       = 1'b1;
+            s_axi_wvalid = 1'b0;
+          end
+          if (answered) begin
+            s_axi_bready = 1'b0;
+            s_axi_rready = 1'b0;
             break;
           end
-          if (req_write && !w_done && !s_axi_wvalid && count >= w_delay) s_axi_wvalid <= 1'b1;
-          if (req_write && !s_axi_bready && count >= b_delay) s_axi_bready <= 1'b1;
-          if (!req_write && !s_axi_rready && count >= b_delay) s_axi_rready <= 1'b1;
-          if (count > AXI_TIMEOUT) begin
+          if (timed_out) begin
             fail($sformatf("%s 0x%04h got no response", req_write ? "write to" : "read of", req_addr));
             axi_drop_all();
             break;
           end
+          if (req_write && !w_done && !s_axi_wvalid && count >= w_delay) s_axi_wvalid = 1'b1;
+          if (req_write && !s_axi_bready && count >= b_delay) s_axi_bready = 1'b1;
+          if (!req_write && !s_axi_rready && count >= b_delay) s_axi_rready = 1'b1;
         end
-        axi_done_cycle = cycle;
         req_pending = 1'b0;
       end
     end

@@ -17,12 +17,15 @@
   longint axi_rise_edge  = 0;
 
   // Drive the core reset low for length cycles from the next edge on;
-  // returns at the edge at which the design first samples it high.
+  // returns at the edge at which the design first samples it high. Reset
+  // ports change on the falling clk edge, like the bus.
   task automatic pulse_core_reset(int length);
     @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     @(posedge clk);
     core_rise_edge = cycle;
   endtask
@@ -31,25 +34,29 @@
   task automatic pulse_axi_reset(int length);
     axi_hold = 1'b1;
     align_axi();
-    axi_aresetn <= 1'b0;
+    @(negedge clk);
+    axi_aresetn = 1'b0;
     axi_drop_all();
     repeat (length) @(posedge axi_aclk);
-    axi_aresetn <= 1'b1;
+    @(negedge clk);
+    axi_aresetn = 1'b1;
     @(posedge axi_aclk);
     axi_rise_edge = cycle;
     axi_hold = 1'b0;
   endtask
 
-  task automatic pulse_both_resets();
+  task automatic pulse_both_resets(int length);
     axi_hold = 1'b1;
     align_axi();
-    rst_n       <= 1'b0;
-    axi_aresetn <= 1'b0;
+    @(negedge clk);
+    rst_n       = 1'b0;
+    axi_aresetn = 1'b0;
     axi_drop_all();
-    repeat (AXI_RESET_CYCLES) @(posedge axi_aclk);
-    rst_n       <= 1'b1;
-    axi_aresetn <= 1'b1;
-    core_rise_edge = cycle + 1;
+    repeat (length) @(posedge axi_aclk);
+    @(negedge clk);
+    rst_n       = 1'b1;
+    axi_aresetn = 1'b1;
+    core_rise_edge = cycle;
     @(posedge axi_aclk);
     axi_rise_edge  = cycle;
     axi_hold = 1'b0;
@@ -62,18 +69,7 @@
       est_reset(ch);
     end
     model_wlog = 16;
-    axi_hold = 1'b1;
-    align_axi();
-    rst_n       <= 1'b0;
-    axi_aresetn <= 1'b0;
-    axi_drop_all();
-    repeat (8) @(posedge axi_aclk);
-    rst_n       <= 1'b1;
-    axi_aresetn <= 1'b1;
-    core_rise_edge = cycle + 1;
-    @(posedge axi_aclk);
-    axi_rise_edge  = cycle;
-    axi_hold = 1'b0;
+    pulse_both_resets(8);
     wait_ready();
   endtask
 
@@ -214,10 +210,12 @@
     return set;
   endfunction
 
+  // The set must be in use 256 cycles after the write is answered. A gain
+  // change during the write keeps its own, earlier limit.
   task automatic commit(int ch);
-    sb_request(ch, mem_set(ch, last_gain[ch]), cycle + 400);
+    sb_request(ch, mem_set(ch, last_gain[ch]), longint'(1) << 40);
     reg_write(A_COMMIT, 32'(ch));
-    sb_settle[ch] = axi_done_cycle + 256;
+    if (sb_settle[ch] > axi_done_cycle + 256) sb_settle[ch] = axi_done_cycle + 256;
   endtask
 
   // ===========================================================================

@@ -45,6 +45,7 @@
   // Sets in use, requested and waiting
   coef_set_t   sb_use         [4];
   coef_set_t   sb_cand        [4][CAND_MAX];
+  longint      sb_cand_due    [4][CAND_MAX];
   int          sb_cand_n      [4];
   coef_set_t   sb_fetch       [4];
   longint      sb_settle      [4];
@@ -103,20 +104,33 @@
   // ===========================================================================
   // Set tracking
   // ===========================================================================
-  function automatic void sb_add_cand(int ch, coef_set_t set);
-    for (int k = 0; k < sb_cand_n[ch]; k++)
-      if (sb_cand[ch][k] == set) return;
+  // Requests are kept in order, one entry for each even where a set repeats
+  // (gains 2, 3, 2, 3). The design serves them in that order and may merge a
+  // waiting request into a later one, but never goes back to an older one.
+  function automatic void sb_add_cand(int ch, coef_set_t set, longint due);
     if (sb_cand_n[ch] == CAND_MAX) begin
-      for (int k = 1; k < CAND_MAX; k++) sb_cand[ch][k - 1] = sb_cand[ch][k];
+      for (int k = 1; k < CAND_MAX; k++) begin
+        sb_cand[ch][k - 1]     = sb_cand[ch][k];
+        sb_cand_due[ch][k - 1] = sb_cand_due[ch][k];
+      end
       sb_cand_n[ch]--;
     end
-    sb_cand[ch][sb_cand_n[ch]] = set;
+    sb_cand[ch][sb_cand_n[ch]]     = set;
+    sb_cand_due[ch][sb_cand_n[ch]] = due;
     sb_cand_n[ch]++;
+  endfunction
+
+  function automatic void sb_drop_cand(int ch, int count);
+    for (int k = count; k < sb_cand_n[ch]; k++) begin
+      sb_cand[ch][k - count]     = sb_cand[ch][k];
+      sb_cand_due[ch][k - count] = sb_cand_due[ch][k];
+    end
+    sb_cand_n[ch] -= count;
   endfunction
 
   // A fetch of set was asked for: from edge settle on it must be in use
   function automatic void sb_request(int ch, coef_set_t set, longint settle);
-    sb_add_cand(ch, set);
+    sb_add_cand(ch, set, settle);
     sb_fetch[ch]  = set;
     sb_settle[ch] = settle;
   endfunction
@@ -162,6 +176,13 @@
       return;
     end
 
+    // Requests older than one that is due can no longer be served
+    for (int k = sb_cand_n[ch] - 1; k > 0; k--)
+      if (moment >= sb_cand_due[ch][k]) begin
+        sb_drop_cand(ch, k);
+        break;
+      end
+
     // Requested set overdue
     if (!sb_unknown_ok[ch] && moment >= sb_settle[ch] && sb_use[ch] != sb_fetch[ch]) begin
       if (correct_q(sb_fetch[ch], q, hist) == out) begin
@@ -185,8 +206,7 @@
       if (matched < 0 && correct_q(sb_cand[ch][k], q, hist) == out) matched = k;
     if (matched >= 0) begin
       sb_adopt(ch, sb_cand[ch][matched], moment);
-      for (int k = matched + 1; k < sb_cand_n[ch]; k++) sb_cand[ch][k - matched - 1] = sb_cand[ch][k];
-      sb_cand_n[ch] -= matched + 1;
+      sb_drop_cand(ch, matched + 1);
       return;
     end
 
@@ -209,7 +229,7 @@
     sb_fetch[ch]  = set;
     sb_settle[ch] = cycle + 64;
     if (pend_n[ch] == 0) begin
-      if (set != sb_use[ch]) sb_add_cand(ch, set);
+      if (set != sb_use[ch]) sb_add_cand(ch, set, cycle + 64);
       return;
     end
     for (int n = 0; n < pend_n[ch]; n++)
@@ -238,6 +258,7 @@
     bit     live;
     bit     expect_valid;
     bit     dont_care;
+    coef_set_t set;
     e = cycle;
     core_port[e % 64] = rst_n;
     if (core_port_at(e) && !core_port_at(e - 1)) core_ready_edge = e + 258;
@@ -269,10 +290,10 @@
         valid_in[ch]++;
         // The design's gain before the first sample after reset is not
         // specified, so a fetch of the first sample's gain is allowed.
-        if (!have_gain[ch]) sb_add_cand(ch, mem_set(ch, rx_gain[ch]));
+        if (!have_gain[ch]) sb_add_cand(ch, mem_set(ch, rx_gain[ch]), e + 64);
         if (have_gain[ch] && rx_gain[ch] != last_gain[ch]) begin
-          coef_set_t set = mem_set(ch, rx_gain[ch]);
-          if (sb_unknown_ok[ch]) sb_add_cand(ch, set);
+          set = mem_set(ch, rx_gain[ch]);
+          if (sb_unknown_ok[ch]) sb_add_cand(ch, set, e + 64);
           else sb_request(ch, set, e + 64);
           if (gs_on) begin
             gs_armed[ch]  = 1'b1;

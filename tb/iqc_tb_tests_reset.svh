@@ -71,7 +71,7 @@
     case (which)
       RESET_CORE: pulse_core_reset(CORE_RESET_CYCLES);
       RESET_AXI:  pulse_axi_reset(AXI_RESET_CYCLES);
-      default:    pulse_both_resets();
+      default:    pulse_both_resets(AXI_RESET_CYCLES);
     endcase
   endtask
 
