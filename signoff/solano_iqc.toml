@@ -110,7 +110,7 @@ reason = "in test mode the synchronizers are bypassed and the resets are held by
 
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 414.00, 2968.64], ["TopMetal2", 1242.00, 2968.64], ["TopMetal2", 2070.00, 2968.64],
-               ["TopMetal2", 828.00, 26.00], ["TopMetal2", 1656.00, 26.00]]
-sources.VSS = [["TopMetal2", 828.00, 2952.64], ["TopMetal2", 1656.00, 2952.64],
-               ["TopMetal2", 414.00, 10.00], ["TopMetal2", 1242.00, 10.00], ["TopMetal2", 2070.00, 10.00]]
+sources.VDD = [["TopMetal2", 423.68, 2908.16], ["TopMetal2", 1271.04, 2908.16], ["TopMetal2", 2118.40, 2908.16],
+               ["TopMetal2", 847.36, 26.00], ["TopMetal2", 1694.72, 26.00]]
+sources.VSS = [["TopMetal2", 847.36, 2892.16], ["TopMetal2", 1694.72, 2892.16],
+               ["TopMetal2", 423.68, 10.00], ["TopMetal2", 1271.04, 10.00], ["TopMetal2", 2118.40, 10.00]]

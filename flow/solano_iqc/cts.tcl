@@ -269,12 +269,12 @@ puts [format "axi_aclk: %d delay cells at the root, %.3f ns from clk" $aclk_dela
 # least sram_clock_lead ahead of the registers' mean at the slow corner.
 # The leaf buffers left without loads are removed. A tree level is worth
 # 0.2 to 0.3 ns, so a pin that comes out more than sram_clock_most ahead
-# gets buffers of its own until it is back in the window. Repair behind
-# the tree took 0.03 to 0.06 ns off the leads, so they are set in the upper
-# half of the 0.3 to 0.5 ns window.
-set sram_clock_lead 0.40
-set sram_clock_most 0.50
-set sram_clock_aim  0.45
+# gets buffers of its own until it is back in the window. The leads grew
+# by up to 0.09 ns from here to the extracted wires, so they are set in
+# the lower half of the 0.3 to 0.5 ns window.
+set sram_clock_lead 0.32
+set sram_clock_most 0.40
+set sram_clock_aim  0.36
 
 # The leads are taken on global routes: on placed wires they came out
 # 0.15 to 0.2 ns larger than on the routes.

@@ -74,7 +74,10 @@ proc add_diode {net inst} {
   set diode [odb::dbInst_create [ord::get_db_block] $::diode_master antenna_cross_[incr ::diode_count]]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 set diode_count 0
@@ -220,6 +223,81 @@ puts "decap: [format %.1f [expr {100.0 * $decap_area / $free_area}]]% of [format
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 source_hook detailed_route
 
+
+# Antennas left after routing
+# Nets into a partition pin whose last stretch runs over a partition or a
+# channel can't get a diode near the pin, so the router's own repair leaves
+# them. The decap cell nearest each pin that still fails gives its place to
+# a diode, which the router joins to the net's wire. The rows are full of
+# decap by now, so legalization can't make room.
+proc failing_antenna_pins {report} {
+  set stream [open $report]
+  set pins {}
+  set net ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set current [list $net $pin]
+    }
+    if {[string match "*VIOLATED*" $line] && [info exists current] && $current ni $pins} {
+      lappend pins $current
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc nearest_decap {x y} {
+  set best NULL
+  set best_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A diode that the router joins above the failing stretch doesn't help, so
+# this runs up to three rounds.
+set late_diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas -report_file $report_dir/5_route_antenna_round$round.rpt
+  set failing [failing_antenna_pins $report_dir/5_route_antenna_round$round.rpt]
+  if {[llength $failing] == 0} break
+  foreach entry $failing {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      puts "antenna: no net or pin for $net_name $pin_name"
+      continue
+    }
+    set box [$iterm getBBox]
+    set decap [nearest_decap [$box xCenter] [$box yCenter]]
+    lassign [$decap getLocation] x y
+    set orient [$decap getOrient]
+    odb::dbInst_destroy $decap
+    set diode [odb::dbInst_create $block $diode_master antenna_late_[incr late_diodes]]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    puts [format "antenna: round %d, diode at %.2f %.2f for %s" $round [um $x] [um $y] $pin_name]
+  }
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/5_route_antenna.rpt
 
 write_stage 5_route
