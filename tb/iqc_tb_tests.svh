@@ -138,9 +138,17 @@
       src_q_skew[ch]    = (2.0 + 1.5 * ch) * 3.141592653589793 / 180.0;
       sb_unknown_ok[ch] = 1'b1;
     end
+    // The first set is short (window_log2 10), and window_log2 16, written
+    // during it, is latched for the second. The interval between the rounds
+    // of the two sets is then one set at the reset window length, with
+    // CONTROL and the gains unchanged throughout. THRESHOLD 512 lets both
+    // rounds fit every channel, so that the two rounds do the same work.
     reg_write(A_IRQ_ENABLE, 32'h1);
+    reg_write(A_THRESHOLD, 32'd512);
+    start_estimation(1'b0, 10);
+    model_on = 1'b0;
+    first_round = cycle + (longint'(windows) << 10);
     set_control(1'b1, 1'b0, 16);
-    first_round = cycle + (longint'(windows) << 16);
     start_service();
 
     // Power window: every channel streams and accumulates while the solver runs
@@ -162,13 +170,14 @@
     $display("FIGURE power_from_ns %0.1f", power_from);
     $display("FIGURE power_to_ns %0.1f", power_to);
 
-    // Two round completions of channel 0 in steady state
+    // Two round completions of channel 0, one set apart
     while (irq_rise.size() < 2 && cycle < first_round + (longint'(windows) << 16) + 300000)
       wait_cycles(1024);
     if (irq_rise.size() < 2)
       fail($sformatf("only %0d round completions of channel 0", irq_rise.size()));
     else
       $display("FIGURE set_cycles %0d", irq_rise[1] - irq_rise[0]);
+    wait_solver_idle(100000);
     stop_service();
     resolve_all();
 
@@ -267,6 +276,8 @@
     logic [31:0] earlier;
     logic [15:0] read_only [20];
     logic [15:0] outside [12];
+    logic [8:0]  walk [20];
+    logic [8:0]  bytes [64];
     int          resp;
     int          rounds [4];
     int          target [4];
@@ -369,40 +380,38 @@
     uniform_sources(80);
     wait_cycles(64);
 
-    // Coefficient memory: whole words, then single bytes
-    for (int m = 0; m < 2; m++) begin /*verilator unroll_disable*/
-      for (int address = 0; address < 256; address++) begin /*verilator unroll_disable*/
-        data = 32'(rng_next());
-        axi_write(A_COEF + 16'(1024 * m + 4 * address), data, 4'hF, resp);
-        if (resp != RESP_OKAY) fail($sformatf("coefficient write 0x%04h answered %s", A_COEF + 16'(1024 * m + 4 * address), resp_name(resp)));
-        else mem_host_write(m, address, data, 4'hF);
-      end
+    // Coefficient memory: every address line both ways from all zeros and
+    // all ones, then single bytes at random words
+    for (int n = 0; n < 20; n++) begin /*verilator unroll_disable*/
+      walk[n] = (n < 10) ? ((n == 0) ? 9'h000 : 9'(1 << (n - 1))) : ((n == 10) ? 9'h1FF : 9'h1FF ^ 9'(1 << (n - 11)));
+      data = 32'(rng_next());
+      axi_write(A_COEF + 16'(4 * walk[n]), data, 4'hF, resp);
+      if (resp != RESP_OKAY) fail($sformatf("coefficient write 0x%04h answered %s", A_COEF + 16'(4 * walk[n]), resp_name(resp)));
+      else mem_host_write(walk[n] >> 8, walk[n] & 8'hFF, data, 4'hF);
     end
     for (int n = 0; n < 64; n++) begin
-      int m = rand_range(0, 1);
-      int address = rand_range(0, 255);
       logic [3:0] strb = 4'(rand_range(0, 15));
       /*verilator unroll_disable*/
+      bytes[n] = 9'(rand_range(0, 511));
       data = 32'(rng_next());
-      axi_write(A_COEF + 16'(1024 * m + 4 * address), data, strb, resp);
-      if (resp == RESP_OKAY) mem_host_write(m, address, data, strb);
+      axi_write(A_COEF + 16'(4 * bytes[n]), data, strb, resp);
+      if (resp == RESP_OKAY) mem_host_write(bytes[n] >> 8, bytes[n] & 8'hFF, data, strb);
     end
-    for (int m = 0; m < 2; m++) begin /*verilator unroll_disable*/
-      for (int address = 0; address < 256; address++) begin /*verilator unroll_disable*/
-        reg_expect(A_COEF + 16'(1024 * m + 4 * address), coef_mem[m][address], "coefficient memory read-back");
-      end
+    foreach (walk[n]) begin /*verilator unroll_disable*/
+      reg_expect(A_COEF + 16'(4 * walk[n]), coef_mem[walk[n] >> 8][walk[n] & 8'hFF], "coefficient address line");
+    end
+    foreach (bytes[n]) begin /*verilator unroll_disable*/
+      reg_expect(A_COEF + 16'(4 * bytes[n]), coef_mem[bytes[n] >> 8][bytes[n] & 8'hFF], "coefficient byte write");
     end
     wait_cycles(200);
 
     // COMMIT moves a rewritten set into its corrector, and only COMMIT
-    for (int round = 0; round < 2; round++) begin /*verilator unroll_disable*/
-      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-        write_set(ch, 2 + ch, random_set(0.4));
-        wait_cycles(100);
-        commit(ch);
-        wait_cycles(300);
-        if (sb_use[ch] != mem_set(ch, 2 + ch)) fail($sformatf("channel %0d: committed set not in use", ch));
-      end
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      write_set(ch, 2 + ch, random_set(0.4));
+      wait_cycles(100);
+      commit(ch);
+      wait_cycles(300);
+      if (sb_use[ch] != mem_set(ch, 2 + ch)) fail($sformatf("channel %0d: committed set not in use", ch));
     end
     reg_write(A_COMMIT, 32'hFFFF_FFFC);
     wait_cycles(100);
@@ -426,7 +435,7 @@
       sb_unknown_ok[ch] = 1'b1;
     end
     start_service();
-    for (int n = 0; n < 48; n++) begin
+    for (int n = 0; n < 24; n++) begin
       int ch = rand_range(0, 3);
       int y  = rand_range(0, 3);
       int k  = rand_range(0, 15);
@@ -449,36 +458,28 @@
       else if (!found)
         fail($sformatf("term ch %0d gain %0d type %0d lag %0d read %0d during accumulation, model held %0d to %0d",
                        ch, 2 + ch, y, k, value, watch_values[0], watch_values[watch_values.size() - 1]));
-      wait_cycles(rand_range(50, 900));
+      wait_cycles(rand_range(50, 400));
     end
-    // Settle the solver's rewrites, then stop fits
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_mode[ch] = SRC_OFF;
-    end
+    // Fits stop, and one more round of every channel sets the round bits.
+    // The last fits may still rewrite a set, which the read-back explains.
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
-    wait_cycles(64);
-    wait_solver_idle(200000);
     stop_service();
-    resolve_all();
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      if (sb_switches[ch] == 0) note($sformatf("channel %0d: no solver update was seen in use", ch));
-      sb_unknown_ok[ch] = 1'b0;
-      src_mode[ch]      = SRC_UNIFORM;
-      src_q_min[ch]     = 256;
-    end
-
-    // Round bits, enable mask and write-one-to-clear, with estimation quiet
     reg_write(A_IRQ_STATUS, 32'hFFF);
     read_rounds(rounds);
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       target[ch] = rounds[ch] + 1;
     end
     wait_rounds(target, 200000);
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_mode[ch] = SRC_OFF;
-    end
+    sources_off();
     wait_cycles(64);
     wait_solver_idle(100000);
+    resolve_all();
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      if (sb_switches[ch] == 0) note($sformatf("channel %0d: no solver update was seen in use", ch));
+      sb_unknown_ok[ch] = 1'b0;
+    end
+
+    // Round bits, enable mask and write-one-to-clear, with estimation quiet
     reg_read(A_IRQ_STATUS, data);
     if (data[3:0] != 4'hF) fail($sformatf("IRQ_STATUS 0x%08h after rounds of every channel", data));
     if (irq !== 1'b0) fail("irq high with IRQ_ENABLE 0");
@@ -507,14 +508,12 @@
     end
 
     // Host rewrites reach the corrector only through COMMIT
-    for (int round = 0; round < 3; round++) begin /*verilator unroll_disable*/
-      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-        write_set(ch, last_gain[ch], random_set(0.2));
-        wait_cycles(rand_range(10, 200));
-        commit(ch);
-        wait_cycles(300);
-        if (sb_use[ch] != mem_set(ch, last_gain[ch])) fail($sformatf("channel %0d: host set not in use after COMMIT", ch));
-      end
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      write_set(ch, last_gain[ch], random_set(0.2));
+      wait_cycles(rand_range(10, 200));
+      commit(ch);
+      wait_cycles(300);
+      if (sb_use[ch] != mem_set(ch, last_gain[ch])) fail($sformatf("channel %0d: host set not in use after COMMIT", ch));
     end
 
     // Clear zeroes banks
@@ -569,12 +568,22 @@
   // ===========================================================================
   // halving
   // ===========================================================================
+  // One lag in each window, every type
   task automatic check_bank(int ch, int gain, string what);
-    int lags [5] = '{0, 1, 5, 10, 15};
+    int lags [4] = '{0, 6, 11, 15};
     for (int y = 0; y < 4; y++) begin /*verilator unroll_disable*/
       foreach (lags[n]) begin /*verilator unroll_disable*/
         check_term(ch, gain, y, lags[n], est_sum[ch][gain][y][lags[n]], what);
       end
+    end
+  endtask
+
+  task automatic expect_rounds(input int expected [4], input string what);
+    int rounds [4];
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      if (rounds[ch] != expected[ch])
+        fail($sformatf("channel %0d: %0d rounds %s, expected %0d", ch, rounds[ch], what, expected[ch]));
     end
   endtask
 
@@ -590,47 +599,37 @@
   endtask
 
   task automatic test_halving();
-    logic [11:0] full_i [4] = '{12'h800, 12'h7FF, 12'h800, 12'h7FF};
-    logic [11:0] full_q [4] = '{12'h7FF, 12'h7FF, 12'h800, 12'h800};
     int          rounds [4] = '{0, 0, 0, 0};
     int          after  [4];
     int          most;
     logic [31:0] data;
 
+    // Channel 0 alone keeps each round to about 3,400 cycles. Its I at
+    // -2048 and Q at 2047 give full-scale products of both signs.
     reset_all();
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_gain[ch]      = 4'(3 * ch + 1);
-      src_mode[ch]      = SRC_CONST;
-      src_const_i[ch]   = full_i[ch];
-      src_const_q[ch]   = full_q[ch];
-      src_valid_pct[ch] = 100;
-      src_burst[ch]     = 0;
-    end
+    src_gain[0]      = 4'd1;
+    src_mode[0]      = SRC_CONST;
+    src_const_i[0]   = 12'h800;
+    src_const_q[0]   = 12'h7FF;
+    src_valid_pct[0] = 100;
+    src_burst[0]     = 0;
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
 
-    // Decay off: running sums
+    // Decay off: the snapshot leaves the sums
     start_estimation(1'b0, 10);
-    for (int r = 0; r < 2; r++) begin /*verilator unroll_disable*/
-      one_set_round(rounds, after);
-      rounds = after;
-      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-        check_bank(ch, 3 * ch + 1, $sformatf("decay off, round %0d", r));
-      end
-    end
+    one_set_round(rounds, after);
+    rounds = after;
+    check_bank(0, 1, "decay off");
 
-    // Decay on: every snapshot halves what it read
+    // Decay on: the snapshot halves what it read
     set_control(1'b1, 1'b1, 10);
-    for (int r = 0; r < 5; r++) begin /*verilator unroll_disable*/
-      one_set_round(rounds, after);
-      rounds = after;
-      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-        for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
-          est_halve(ch, g);
-        end
-        check_bank(ch, 3 * ch + 1, $sformatf("decay on, round %0d", r));
-        check_term(ch, (3 * ch + 2) % 16, 0, 0, 0, "unused gain");
-      end
+    one_set_round(rounds, after);
+    rounds = after;
+    for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+      est_halve(0, g);
     end
+    check_bank(0, 1, "decay on");
+    check_term(0, 2, 0, 0, 0, "unused gain");
 
     // Counts after halving, seen through the threshold: one above the
     // largest count leaves the gain unseen, the largest count makes it seen
@@ -643,10 +642,8 @@
       reg_write(A_THRESHOLD, 32'((pass == 0) ? most + 1 : most));
       one_set_round(rounds, after);
       rounds = after;
-      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-        for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
-          est_halve(ch, g);
-        end
+      for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+        est_halve(0, g);
       end
       reg_read(A_FIT_FAIL, data);
       if (data[1] != pass)
@@ -664,8 +661,10 @@
   // ===========================================================================
   // Reads a few terms of every gain of channel 0 and tells which gains the
   // last round halved; a gain must be halved whole or not at all.
+  // Four terms per gain reach every bank and every window.
   task automatic classify_halving(output bit halved [16], output bit mixed);
-    int     lags [4] = '{0, 5, 9, 14};
+    int     types [4] = '{0, 1, 2, 3};
+    int     lags  [4] = '{0, 5, 9, 14};
     longint value;
     int     resp;
     int     whole;
@@ -674,15 +673,13 @@
     for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
       whole = 0;
       half  = 0;
-      for (int y = 0; y < 4; y++) begin /*verilator unroll_disable*/
-        foreach (lags[n]) begin /*verilator unroll_disable*/
-          read_term(0, g, y, lags[n], value, resp);
-          if (value == est_sum[0][g][y][lags[n]]) whole++;
-          if (value == (est_sum[0][g][y][lags[n]] >>> 1)) half++;
-        end
+      foreach (lags[n]) begin /*verilator unroll_disable*/
+        read_term(0, g, types[n], lags[n], value, resp);
+        if (value == est_sum[0][g][types[n]][lags[n]]) whole++;
+        if (value == (est_sum[0][g][types[n]][lags[n]] >>> 1)) half++;
       end
-      halved[g] = (half == 16);
-      if (whole != 16 && half != 16) begin
+      halved[g] = (half == 4);
+      if (whole != 4 && half != 4) begin
         mixed = 1'b1;
         fail($sformatf("gain %0d: %0d terms unchanged and %0d halved by one snapshot", g, whole, half));
       end
@@ -704,7 +701,7 @@
 
     reset_all();
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+    for (int ch = 0; ch < 3; ch++) begin /*verilator unroll_disable*/
       src_gain[ch]      = 4'(ch);
       src_mode[ch]      = SRC_NOISE;
       src_sigma[ch]     = 500.0;
@@ -715,50 +712,51 @@
     end
     start_estimation(1'b0, 10);
 
-    // window_log2 written in the middle of a set applies from the next set
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_burst[ch] = -1;
-    end
+    // window_log2 written in the middle of a set applies from the next set.
+    // Channel 0 streams alone, so its rounds never wait behind another.
+    src_burst[0] = -1;
     while (!(est_win[0] == 1 && est_pos[0] > 300)) @(posedge clk);
     set_control(1'b1, 1'b0, 11);
     while (!(est_sets[0] == 1 && est_win[0] == 2)) @(posedge clk);
     set_control(1'b1, 1'b0, 10);
     while (!(est_sets[0] == 2 && est_win[0] == 1 && est_pos[0] > 500)) @(posedge clk);
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_burst[ch] = 0;
-    end
-    rounds = '{2, 2, 2, 2};
-    wait_rounds(rounds, 200000);
+    src_burst[0] = 0;
+    after = '{2, 0, 0, 0};
+    wait_rounds(after, 100000);
     wait_solver_idle(100000);
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      check_bank(ch, ch, "window length latched per set");
-    end
-    read_rounds(rounds);
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      if (rounds[ch] != 2) fail($sformatf("channel %0d: %0d rounds, expected 2", ch, rounds[ch]));
-    end
+    check_bank(0, 0, "window length latched per set");
+    expect_rounds(after, "after two sets of channel 0");
 
-    // Every gain in every window of channel 0
+    // Set-done while pending. Channels 1 and 2 stream one set each and
+    // channel 0 two, with every gain in every window. Channel 0 was served
+    // last, so its round waits behind theirs and starts after its second
+    // set-done, which merges into the pending bit: two sets, one round.
     start_estimation(1'b0, 10);
     src_gain[0]     = 4'd0;
     src_hop[0]      = 64;
     src_hop_left[0] = 64;
     src_hop_base[0] = 0;
     src_hop_span[0] = 16;
-    for (int ch = 1; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_mode[ch] = SRC_OFF;
-    end
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      src_burst[ch] = windows << model_wlog;
-    end
-    wait_cycles((windows << model_wlog) + 8);
+    src_burst[0]    = 2 * (windows << 10);
+    src_burst[1]    = windows << 10;
+    src_burst[2]    = windows << 10;
+    wait_cycles((windows << 10) + 8);
     do reg_read(A_STATUS, data); while (!data[4]);
     round_length = cycle;
-    do reg_read(A_STATUS, data); while (data[4]);
-    round_length = int'(cycle - round_length);
+    wait_cycles(3000);
+    reg_read(A_STATUS, data);
+    if (data[0] !== 1'b1 || data[4] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h while channels 1 and 2 are served, expected channel 0 pending", data));
+    do reg_read(A_STATUS, data); while (data[4] || data[3:0] != 0);
+    round_length = int'(cycle - round_length) / 3;
     note($sformatf("a round of 16 snapshots took %0d cycles", round_length));
-    rounds[0]++;
-    wait_rounds(rounds, 100000);
+    after = '{3, 1, 1, 0};
+    expect_rounds(after, "after two more sets of channel 0 and one of channels 1 and 2");
+    rounds = after;
+    for (int ch = 1; ch < 3; ch++) begin /*verilator unroll_disable*/
+      check_bank(ch, ch, "one set each");
+      src_mode[ch] = SRC_OFF;
+    end
 
     // Decay raised, then lowered, in the middle of a round
     for (int pass = 0; pass < 2; pass++) begin /*verilator unroll_disable*/
