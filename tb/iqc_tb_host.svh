@@ -201,6 +201,17 @@
     end
   endtask
 
+  // Word 0 of both macros (a and h0 to h2), the rest of the set taken from
+  // the memory model. A whole set written to the wrong gain shows here.
+  task automatic read_first_words(int ch, int gain, output coef_set_t set);
+    logic [31:0] data;
+    set = mem_set(ch, gain);
+    for (int m = 0; m < 2; m++) begin /*verilator unroll_disable*/
+      reg_read(coef_address(m, ch, gain, 0), data);
+      set[32 * m +: 32] = data;
+    end
+  endtask
+
   function automatic coef_set_t random_set(real spread);
     coef_set_t set;
     set[15:0] = 16'($rtoi(16384.0 * (1.0 + spread * (2.0 * rand_unit() - 1.0))));

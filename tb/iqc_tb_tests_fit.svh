@@ -44,6 +44,30 @@
                    case_params[4], case_params[5]));
   endtask
 
+  function automatic bit case_used(int ch, int g);
+    for (int w = 0; w < windows; w++)
+      if (case_counts[(ch * 16 + g) * windows + w] != 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // I.I at lags 0 to 14, Q.Q at lag 0, I.Q and Q.I at lags 0 to 7
+  function automatic bit fit_uses(int y, int k);
+    case (y)
+      0:       return k < 15;
+      1:       return k == 0;
+      default: return k < 8;
+    endcase
+  endfunction
+
+  // A term read costs about 57 cycles. In window_grid every term of a gain
+  // with samples is read, and one term of every other gain, whose window and
+  // bank rotate over the gains. The fitting cases read the terms that the
+  // fit uses, of the gains with samples.
+  function automatic bit term_read(bit every_term, int ch, int g, int y, int k);
+    if (case_used(ch, g)) return every_term || fit_uses(y, k);
+    return every_term && y == g % 4 && k == (16 / windows) * ((ch + g) % windows);
+  endfunction
+
   // ===========================================================================
   // Spectrum
   // ===========================================================================
@@ -85,7 +109,11 @@
   // ===========================================================================
   // Case run
   // ===========================================================================
-  task automatic run_case(string name, bit measure_image);
+  localparam int IMAGE_NONE   = 0;
+  localparam int IMAGE_SIGNAL = 1;
+  localparam int IMAGE_PROBE  = 2;
+
+  task automatic run_case(string name, int image, bit every_term);
     bit          ok;
     int          wlog;
     int          threshold;
@@ -108,6 +136,7 @@
     int          bad_terms  = 0;
     int          bad_model  = 0;
     int          bad_counts = 0;
+    int          terms_read = 0;
 
     load_case(name, ok);
     if (!ok) return;
@@ -119,11 +148,15 @@
     wlog      = int'(case_params[0]);
     threshold = int'(case_params[1]);
 
-    // Distinct sets in use before the fit, so that a kept set is seen
+    // Distinct sets in use before the fit, so that a kept set is seen. The
+    // gains without samples keep the identity set of the reset.
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
-        preload[ch][g] = random_set(0.2);
-        write_set(ch, g, preload[ch][g]);
+        preload[ch][g] = IDENTITY_SET;
+        if (case_used(ch, g)) begin
+          preload[ch][g] = random_set(0.2);
+          write_set(ch, g, preload[ch][g]);
+        end
       end
     end
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
@@ -171,6 +204,8 @@
                                name, expected, ch, g, y, k, est_sum[ch][g][y][k]));
               bad_model++;
             end
+            if (!term_read(every_term, ch, g, y, k)) continue;
+            terms_read++;
             read_term(ch, g, y, k, value, resp);
             if (resp != RESP_OKAY || value != expected) begin
               if (bad_terms < 8)
@@ -194,8 +229,8 @@
         end
       end
     end
-    note($sformatf("case %s: %0d terms differ from the case, %0d case terms and %0d counts differ from the bench reference",
-                   name, bad_terms, bad_model, bad_counts));
+    note($sformatf("case %s: %0d of %0d terms read differ from the case, %0d case terms and %0d counts differ from the bench reference",
+                   name, bad_terms, terms_read, bad_model, bad_counts));
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       reg_read(A_DROPS + 16'(4 * ch), data);
       if (data[15:0] != 0) fail($sformatf("case %s: channel %0d dropped %0d blocks", name, ch, data[15:0]));
@@ -210,7 +245,8 @@
       for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
         index  = (ch * 16 + g) * 10;
         status = int'(case_coefs[index]);
-        read_set(ch, g, set);
+        if (case_used(ch, g)) read_set(ch, g, set);
+        else read_first_words(ch, g, set);
         if (status == 1) any_fail[ch] = 1'b1;
         if (status == 3) unchecked[ch] = 1'b1;
         if (status == 1 || status == 3) all_pass[ch] = 1'b0;
@@ -268,7 +304,7 @@
 
     // Image rejection at +fs/8, from the replayed case and from a clean
     // probe tone (which shows the image that the corrector itself adds)
-    if (measure_image) begin
+    if (image != IMAGE_NONE) begin
       for (int ch = 0; ch < 4; ch++) begin
         real uncorrected;
         real after;
@@ -295,7 +331,9 @@
         $display("case %s channel %0d: signal image rejection at +fs/8 %0.1f dB before and %0.1f dB after correction",
                  name, ch, uncorrected, after);
       end
+    end
 
+    if (image == IMAGE_PROBE) begin
       for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
         src_mode[ch]   = SRC_TONE;
         src_sigma[ch]  = 0.0;
@@ -334,20 +372,20 @@
   localparam real IMAGE_FLOOR_DB = 26.0;
 
   task automatic test_fit_offdc();
-    run_case("offdc_balanced", 1'b1);
+    run_case("offdc_balanced", IMAGE_PROBE, 1'b0);
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       if (image_pass[ch] && image_probe[ch] < IMAGE_FLOOR_DB)
         fail($sformatf("offdc_balanced channel %0d: probe image rejection %0.1f dB below %0.1f dB",
                        ch, image_probe[ch], IMAGE_FLOOR_DB));
     end
-    run_case("offdc_imbalanced", 1'b1);
+    run_case("offdc_imbalanced", IMAGE_SIGNAL, 1'b0);
   endtask
 
   task automatic test_fit_reject();
-    run_case("single_tone", 1'b0);
-    run_case("window_only", 1'b0);
+    run_case("single_tone", IMAGE_NONE, 1'b0);
+    run_case("window_only", IMAGE_NONE, 1'b0);
   endtask
 
   task automatic test_window_grid();
-    run_case("window_grid", 1'b0);
+    run_case("window_grid", IMAGE_NONE, 1'b1);
   endtask

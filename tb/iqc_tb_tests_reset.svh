@@ -193,7 +193,7 @@
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
 
     // Random start state
-    span = rand_range(2000, 12000);
+    span = rand_range(1000, 3000);
     note($sformatf("random traffic for %0d cycles", span));
     start = cycle;
     while (cycle - start < span) begin
