@@ -54,6 +54,18 @@
     end
   endtask
 
+  // a and h0 of every set, one word each, the other taps left as they are
+  task automatic preload_first_words(real spread);
+    coef_set_t set;
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
+        set = random_set(spread);
+        reg_write(coef_address(0, ch, g, 0), set[31:0]);
+        mem_host_write(0, coef_word_index(ch, g, 0), set[31:0], 4'hF);
+      end
+    end
+  endtask
+
   // All four channels change gain in one cycle, one of them again a few
   // cycles later while its fetch is under way.
   task automatic gain_switch_burst(int second_ch, int second_delay, int first_offset);
@@ -143,7 +155,7 @@
     // of the two sets is then one set at the reset window length, with
     // CONTROL and the gains unchanged throughout. THRESHOLD 512 lets both
     // rounds fit every channel, so that the two rounds do the same work.
-    reg_write(A_IRQ_ENABLE, 32'h1);
+    reg_write(A_IRQ_ENABLE, 32'h8);
     reg_write(A_THRESHOLD, 32'd512);
     start_estimation(1'b0, 10);
     model_on = 1'b0;
@@ -170,11 +182,13 @@
     $display("FIGURE power_from_ns %0.1f", power_from);
     $display("FIGURE power_to_ns %0.1f", power_to);
 
-    // Two round completions of channel 0, one set apart
+    // Two round completions of channel 3, one set apart. The solver has
+    // served channel 3 after the others, so the wait for it to go idle
+    // before the fits are judged is short.
     while (irq_rise.size() < 2 && cycle < first_round + (longint'(windows) << 16) + 300000)
       wait_cycles(1024);
     if (irq_rise.size() < 2)
-      fail($sformatf("only %0d round completions of channel 0", irq_rise.size()));
+      fail($sformatf("only %0d round completions of channel 3", irq_rise.size()));
     else
       $display("FIGURE set_cycles %0d", irq_rise[1] - irq_rise[0]);
     wait_solver_idle(100000);
@@ -425,6 +439,11 @@
     if (!data[5]) fail("STATUS.clear_busy low right after COMMAND.clear");
     wait_cycles(300);
     reg_expect(A_STATUS, 32'h0, "STATUS after the clear");
+    // THRESHOLD at its largest: the solver snapshots every gain of every
+    // channel and fits none, so the sets in use stay known. The reads run
+    // while the rounds of the first set retake the banks, and those rounds
+    // set the round bits.
+    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
     start_estimation(1'b0, 10);
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_mode[ch]      = SRC_NOISE;
@@ -432,9 +451,13 @@
       src_sigma[ch]     = 400.0;
       src_q_gain[ch]    = 1.05;
       src_q_skew[ch]    = 0.05;
-      sb_unknown_ok[ch] = 1'b1;
     end
-    start_service();
+    reg_write(A_IRQ_STATUS, 32'hFFF);
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      target[ch] = rounds[ch] + 1;
+    end
+    wait_cycles(windows << 10);
     for (int n = 0; n < 24; n++) begin
       int ch = rand_range(0, 3);
       int y  = rand_range(0, 3);
@@ -460,24 +483,10 @@
                        ch, 2 + ch, y, k, value, watch_values[0], watch_values[watch_values.size() - 1]));
       wait_cycles(rand_range(50, 400));
     end
-    // Fits stop, and one more round of every channel sets the round bits.
-    // The last fits may still rewrite a set, which the read-back explains.
-    reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
-    stop_service();
-    reg_write(A_IRQ_STATUS, 32'hFFF);
-    read_rounds(rounds);
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      target[ch] = rounds[ch] + 1;
-    end
     wait_rounds(target, 200000);
     sources_off();
     wait_cycles(64);
     wait_solver_idle(100000);
-    resolve_all();
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      if (sb_switches[ch] == 0) note($sformatf("channel %0d: no solver update was seen in use", ch));
-      sb_unknown_ok[ch] = 1'b0;
-    end
 
     // Round bits, enable mask and write-one-to-clear, with estimation quiet
     reg_read(A_IRQ_STATUS, data);

@@ -137,6 +137,7 @@
     int          bad_model  = 0;
     int          bad_counts = 0;
     int          terms_read = 0;
+    longint      start;
 
     load_case(name, ok);
     if (!ok) return;
@@ -182,17 +183,24 @@
     stim_run   = 1'b1;
     while (stim_run) @(posedge clk);
     wait_cycles(32);
-    wait_rounds(target, 400000);
-    wait_solver_idle(200000);
-    read_rounds(rounds);
+    // Each channel is judged once its round has ended, while the solver
+    // serves the others.
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      if (rounds[ch] != target[ch])
-        fail($sformatf("case %s: channel %0d completed %0d rounds, expected %0d", name, ch, rounds[ch], target[ch]));
-    end
-    resolve_all();
+      start = cycle;
+      forever begin
+        reg_read(A_ROUNDS + 16'(4 * ch), data);
+        if (data[15:0] >= target[ch]) break;
+        if (cycle - start > 400000) begin
+          fail($sformatf("case %s: channel %0d has %0d rounds after %0d cycles, expected %0d",
+                         name, ch, data[15:0], cycle - start, target[ch]));
+          break;
+        end
+        wait_cycles(64);
+      end
+      read_set(ch, last_gain[ch], set);
+      sb_resolve(ch, set);
 
-    // Every term against the case and the bench's own reference
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      // Every term against the case and the bench's own reference
       for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
         for (int y = 0; y < 4; y++) begin /*verilator unroll_disable*/
           for (int k = 0; k < 16; k++) begin /*verilator unroll_disable*/
@@ -215,10 +223,6 @@
             end
           end
         end
-      end
-    end
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
-      for (int g = 0; g < 16; g++) begin /*verilator unroll_disable*/
         for (int w = 0; w < windows; w++) begin /*verilator unroll_disable*/
           if (int'(case_counts[(ch * 16 + g) * windows + w]) != est_count[ch][g][w]) begin
             if (bad_counts < 4)
@@ -228,16 +232,10 @@
           end
         end
       end
-    end
-    note($sformatf("case %s: %0d of %0d terms read differ from the case, %0d case terms and %0d counts differ from the bench reference",
-                   name, bad_terms, terms_read, bad_model, bad_counts));
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       reg_read(A_DROPS + 16'(4 * ch), data);
       if (data[15:0] != 0) fail($sformatf("case %s: channel %0d dropped %0d blocks", name, ch, data[15:0]));
-    end
 
-    // Verdicts and coefficient sets
-    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      // Verdicts and coefficient sets
       any_fail[ch]  = 1'b0;
       unchecked[ch] = 1'b0;
       all_pass[ch]  = 1'b1;
@@ -276,6 +274,16 @@
           default: fail($sformatf("case %s: status %0d in coefs.hex", name, status));
         endcase
       end
+    end
+    note($sformatf("case %s: %0d of %0d terms read differ from the case, %0d case terms and %0d counts differ from the bench reference",
+                   name, bad_terms, terms_read, bad_model, bad_counts));
+
+    // Rounds and round bits, with the solver idle
+    wait_solver_idle(200000);
+    read_rounds(rounds);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      if (rounds[ch] != target[ch])
+        fail($sformatf("case %s: channel %0d completed %0d rounds, expected %0d", name, ch, rounds[ch], target[ch]));
     end
     reg_read(A_IRQ_STATUS, data);
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/

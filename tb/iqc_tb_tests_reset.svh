@@ -186,7 +186,7 @@
       src_hop_span[ch]  = 14;
     end
     wait_cycles(32);
-    preload_sets(0.3);
+    preload_first_words(0.3);
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       commit(ch);
     end
