@@ -37,7 +37,7 @@ and passes, and the testbench cases it generates are in the repository.
      - Model self-test (run): 82.3 dB after the fit against 13.6 dB with
        the projection, and 87.4 dB on an imbalanced receiver.
        ``fit_offdc`` with the cases offdc_balanced and offdc_imbalanced
-       (planned).
+       (run), the probe tone judged against 26 dB on the balanced case.
    * - R2
      - serious
      - Decay off and full-scale input at one gain. R_II(0) wraps after
@@ -45,9 +45,11 @@ and passes, and the testbench cases it generates are in the repository.
      - Saturating flush add, halving forced at 2^26 or 2^46, 28-bit
        counts, and a fit with a saturated term fails (sections 3.3, 3.4
        and 4.2).
-     - ``halving`` with an assertion that no bank sum wraps (planned).
-       Model self-test (run) checks the saturating add and the forced
-       halving.
+     - ``halving`` (run): halving by decay, with exact sums and counts
+       read back. Forced halving and the saturating add are not reached in
+       the run time, and no assertion watches the banks (Solano-IQC
+       verification, section 6). Model self-test (run) checks the
+       saturating add and the forced halving.
    * - R3
      - serious
      - A gain change at sample 100 of a window. Later blocks straddle
@@ -55,7 +57,7 @@ and passes, and the testbench cases it generates are in the repository.
      - Blocks lie on the window's 1,024 grid, and every window end is a
        block end (section 3.3).
      - ``window_grid`` with the case window_grid, every term and count
-       compared (planned). Model self-test (run) checks the estimator
+       compared (run). Model self-test (run) checks the estimator
        against a sample-by-sample restatement.
    * - R4
      - serious
@@ -65,8 +67,9 @@ and passes, and the testbench cases it generates are in the repository.
      - The sweeps are part of reset, the corrector resets to the identity
        set, host accesses answer SLVERR, and each channel fetches its gain
        at the end of the sweeps (sections 5.3 and 6.3).
-     - ``reset_core``, with a gain change and a host access in the first
-       cycle after reset ends and after the sweeps end (planned).
+     - ``reset_core`` and ``reset_both``, with a gain change and a host
+       access in the first cycle after reset ends and after the sweeps end
+       (run).
    * - R5
      - serious
      - ``axi_aresetn`` alone asserted near a clk edge while a host request
@@ -78,7 +81,7 @@ and passes, and the testbench cases it generates are in the repository.
        SLVERR (section 6.3).
      - ``reset_core``, ``reset_axi`` and ``reset_both``: each reset alone,
        in mid-traffic, in every cycle of a transfer, at the minimum length
-       and from a random start state (planned).
+       and after random host traffic (run).
    * - R6
      - serious
      - A noisy single tone at one gain. Every pivot is positive, a is in
@@ -87,7 +90,7 @@ and passes, and the testbench cases it generates are in the repository.
        coefficient out of range fails the fit and the old set stays
        (section 4.2).
      - Model self-test (run): the tone is rejected. ``fit_reject`` with the
-       case single_tone (planned). The model's tone sweep shows that tones
+       case single_tone (run). The model's tone sweep shows that tones
        at 22 to 26 dB signal-to-noise ratio can still pass with a poor set
        (section 4.5), which no fix addresses.
    * - R7
@@ -122,23 +125,25 @@ and passes, and the testbench cases it generates are in the repository.
      - 2,048 cycles per fit, and set ends merge into a pending bit per
        channel (sections 4.1 and 4.4).
      - ``workload`` (``FIGURE set_cycles``) and the short windows of
-       ``halving`` (planned).
+       ``latching``, where a set-done that finds its channel pending merges
+       into it (run).
    * - R11
      - minor
      - The solver rewrites the set in use word by word, so about 8 samples
        are corrected with a mixed set (about 50 with host writes).
      - One fetch after the last word of a solver burst, fetches of that set
        held during it, host writes only through COMMIT (section 5.3).
-     - Testbench assertion that every committed set equals one written as a
-       whole, under solver writes in ``fit_offdc`` and host writes in
-       ``registers`` (planned).
+     - Testbench check in every run that each output sample is explained
+       by one set written as a whole, under solver writes in ``workload``,
+       ``fit_offdc`` and ``latching`` and host writes in ``registers`` and
+       ``gain_switch`` (run).
    * - R12
      - minor
      - Host reads of monitor terms through registers that the solver
        retakes mix gains, and a 48-bit term read as two words can tear.
      - Atomic per-term reads through TERM_SELECT (interface, section 3.1).
      - ``registers``, reading terms while accumulation runs and checking
-       each 48-bit value against the model (planned).
+       each 48-bit value against the testbench's reference (run).
    * - R13
      - minor
      - Decay toggled while a snapshot writes back, so R_II(0) is halved
@@ -146,7 +151,7 @@ and passes, and the testbench cases it generates are in the repository.
      - Decay is latched at the snapshot's start, the window length at the
        set's start and the threshold at the fit's start (section 3).
      - ``latching``, changing these registers during snapshots, windows
-       and fits (planned).
+       and fits (run).
    * - R14
      - minor
      - THRESHOLD 0, or a gain seen only in window 0 while the fit also uses
@@ -154,7 +159,7 @@ and passes, and the testbench cases it generates are in the repository.
      - Every window count a fit uses is compared with max(THRESHOLD, 1)
        (section 4.2).
      - Model self-test (run). ``fit_reject`` with the case window_only at
-       THRESHOLD 0 (planned).
+       THRESHOLD 0 (run).
    * - R15
      - minor
      - A point on the partition's north edge over the middle of a north

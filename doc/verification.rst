@@ -1,0 +1,330 @@
+..
+   ===========================================================================
+   verification.rst : top-level testbench of Solano-IQC and its results
+   ===========================================================================
+
+============================
+Solano-IQC verification
+============================
+
+1 Testbench
+===========
+
+The self-checking testbench ``solano_iqc_tb`` holds one ``solano_iqc`` as
+``dut`` and drives it only at its ports. It generates both clocks, applies
+both resets, streams samples into the four channels, and reaches every
+register through an AXI4-Lite master. A bit-exact reference of the
+corrector and of the estimator, written from the Solano-IQC specification,
+judges every output sample and every term that is read back, and the cases
+that the reference model generates supply the expected fits.
+
+The testbench runs in the four-state simulator and in the two-state
+simulator that the sign-off uses, from the project's root, once for each
+``+test=NAME`` argument. A run prints ``BENCH PASS`` as its last line when
+it counted no error, and ``BENCH FAIL (N errors)`` otherwise. It stops
+early after 40 errors, and a watchdog fails it after 3,000,000 core cycles
+(``+watchdog=N`` changes the limit). ``+seed=N`` reseeds the bench's own
+random generator, a 64-bit xorshift that gives the same stimulus in both
+simulators. The bench uses no DPI, writes no file and never reaches inside
+the design.
+
+The files are listed below.
+
+.. table:: Testbench files
+
+   ========================== ===================================================
+   File                       Content
+   ========================== ===================================================
+   solano_iqc_tb.sv           clocks, the design, test selection, watchdog
+   iqc_tb_util.svh            verdict, random numbers, waits
+   iqc_tb_axi.svh             AXI4-Lite master, register-port checks
+   iqc_tb_reference.svh       coefficient memory, corrector and estimator
+                              reference, double-precision fit
+   iqc_tb_source.svh          sample sources of the four channels
+   iqc_tb_scoreboard.svh      sample-path checks, tracking of the set in use
+   iqc_tb_host.svh            resets, register procedures, round service
+   iqc_tb_tests.svh           workload, gain_switch, registers, halving, latching
+   iqc_tb_tests_fit.svh       cases of the reference model, image rejection
+   iqc_tb_tests_reset.svh     reset_core, reset_axi, reset_both
+   ========================== ===================================================
+
+2 Structure
+===========
+
+2.1 Clocks and drive
+--------------------
+
+``clk`` has the period given by ``+period_ns`` (6.4 ns by default), and
+``axi_aclk`` toggles at every rising edge of ``clk``, so its rising edges
+fall on rising edges of ``clk`` in the same time step. The sample sources
+change ``rxN_*`` at a rising edge of ``clk`` and the design takes them at
+the next one.
+
+The bus master and the reset pulses change their ports on the falling edge
+of ``clk``. A waiting process that wrote them on the rising edge raced
+every other reader of that edge, and the two-state simulator let the
+design and the monitors see the new value one cycle early. The bus is
+driven by one process, and callers post a request and wait for its answer,
+so at most one transaction is outstanding. In ``registers`` the master
+delays ``wvalid`` by 0 to 2 and ``bready`` or ``rready`` by 0 to 3 cycles
+at random.
+
+The power-up reset holds both ports low for 8 ``axi_aclk`` cycles. The
+reset runs use the minimum lengths of the Solano-IQC interface, section
+2.2: 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_aclk`` cycles for
+``axi_aresetn``.
+
+2.2 Checks in every run
+-----------------------
+
+The checks below run in every cycle of every run, whatever the test.
+
+.. table:: Continuous checks
+
+   ========================== ==================================================================
+   Check                      Rule
+   ========================== ==================================================================
+   sample valid               ``bbN_valid`` repeats ``rxN_valid`` 7 cycles later while the core
+                              is out of reset, and is low in reset
+   sample pass-through        ``bbN_i`` and ``bbN_gain`` equal the input 7 cycles before
+   corrected sample           ``bbN_q`` equals the interface formula, bit for bit, with one
+                              whole set that the design may be using
+   set order                  fetch requests (gain changes, COMMIT, solver updates) are served
+                              in order; a waiting request may merge into a later one
+   gain switch                the new gain's set is in use within 64 cycles of the first sample
+                              of the new gain
+   COMMIT                     the committed set is in use 256 cycles after the write response
+   bus handshake              no accept or response in reset, no response without a request,
+                              responses held until taken, no unknown control output, one
+                              transaction at a time
+   ========================== ==================================================================
+
+The scoreboard keeps every fetch request in order, one entry per gain
+change or commit even where a set repeats (gains 2, 3, 2, 3), and drops an
+entry once a later request is due. Where the solver may rewrite a set, an
+output that no known set explains is held until the bench reads back that
+channel's set after its round, and must then be explained by it; an output
+left unexplained for 200,000 cycles fails.
+
+2.3 Reference
+-------------
+
+The reference rounds each sample to 10 bits, keeps the lag line, the
+lanes, the blocks on the 1,024-sample grid, the 15-sample hold-off, the
+saturating 48-bit sums and 28-bit counts and the halving, for every
+channel and gain. Terms read through ``TERM_SELECT`` are compared with it
+exactly. Each case gives the sets of the reference model's
+double-precision fit, and the bench accepts the design's sets within 8
+units of the last place, as the specification, section 4.3, allows. A fit whose verdict lies
+within 2^-10 of a failure threshold (status 3 in a case) is not judged.
+
+3 Runs
+======
+
+The eleven runs are listed below with what each drives and checks. The
+simulated time is as the two-state simulator printed it at the end of the
+last sign-off run (one core cycle is 6.4 ns).
+
+.. table:: Runs
+
+   ============ ============================================================================ =========
+   Run          Stimulus and checks                                                          Time
+   ============ ============================================================================ =========
+   workload     one probe sample per channel (latency); all four channels changing gain      2 ms
+                in one cycle over 56 preloaded sets, one again during its fetch (eight
+                bursts); imbalanced noise (gain error 4 to 16%, skew 2 to 6.5 degrees) on
+                one gain per channel, a first set at window_log2 10 and a second at 16;
+                fitted a within 1.5% and every tap within 0.015 of the applied imbalance
+   gain_switch  32 bursts of gain changes on all channels, 24 with random host reads and     73 us
+                writes to the sets of gains 14 and 15, every third burst at 70% valid;
+                at least 100 switches measured
+   registers    reset values, read-only registers, every field, window_log2 limits, byte     327 us
+                strobes, DECERR outside the map; every coefficient address line both ways
+                and 64 random byte writes; COMMIT; 24 term reads during accumulation
+                against the reference; round bits, enable mask and write-one-to-clear;
+                clear; dropped blocks in DROPS_N and block_dropped
+   reset_core   random host traffic, then the reset alone in mid-traffic and in every        68 us
+                cycle of a register transfer; SLVERR during the sweeps, ID OKAY, reset
+                values, identity set until COMMIT, a gain change and a host access in
+                the first cycle after the sweeps
+   reset_axi    as reset_core for the register-interface reset; core settings, counts and    39 us
+                coefficient words unchanged, a write either done or not done
+   reset_both   as reset_core with both resets together                                      68 us
+   fit_offdc    cases offdc_balanced and offdc_imbalanced: terms, counts, verdicts and       489 us
+                sets; replay with estimation off; probe tone image rejection on the
+                balanced case
+   fit_reject   cases single_tone and window_only (THRESHOLD 0)                              420 us
+   window_grid  case window_grid, gain changes off the 1,024 grid: every term of every       455 us
+                gain with samples, one term of every other gain
+   halving      full-scale constant input on channel 0: sums after a snapshot with decay     231 us
+                off and with decay on, then counts through THRESHOLD, once above the
+                largest count and once at it
+   latching     window_log2 written in mid-set; a set-done while its channel is pending;     494 us
+                decay raised and lowered in mid-round; THRESHOLD lowered after the fit of
+                gain 4
+   ============ ============================================================================ =========
+
+Each case of the reference model is run from a fresh reset. The bench
+writes a distinct set to every gain with samples, streams the case,
+compares the reference with every term and count of the case, and then
+judges each channel as soon as its round has ended. The fitting cases read
+the terms that the fit uses (I.I at lags 0 to 14, Q.Q at lag 0, I.Q and
+Q.I at lags 0 to 7) of every gain with samples, and ``window_grid`` reads
+all 64 terms of those gains. Gains without samples keep the identity set
+and are read at word 0 of both macros.
+
+In ``latching`` channel 0 streams the first two sets alone, so its rounds
+never wait behind another. In the merge part channels 1 and 2 stream one
+set and channel 0 two. Channel 0 was served last, so its round starts
+after those of channels 1 and 2, which is after its second set-done, and
+the rounds must read 3, 1, 1 and 0.
+
+4 Figures
+=========
+
+The workload run prints the figures below. The specification, section 11,
+gives their limits.
+
+.. table:: Figures of the workload run
+
+   ========================== ============ =============================================
+   Figure                     Value        Measured as
+   ========================== ============ =============================================
+   lanes                      16           INFO
+   set_cycles                 262,144      cycles between the round completions of
+                                           channel 3 after the first and second sets
+   corrector_latency          7            cycles from a probe sample at the input to
+                                           its corrected sample at the output
+   gain_switch_cycles         30           worst cycles from a gain change to the first
+                                           sample corrected with the new set
+   power_from_ns              75,952.0     solver first seen busy after the first set
+   power_to_ns                199,395.2    solver last seen busy in that round
+   ========================== ============ =============================================
+
+The first set of the workload is short (window_log2 10), and window_log2 16,
+written during it, is latched for the second set. ``set_cycles`` is then
+the length of one set at the reset window length, with CONTROL and the
+gains unchanged over the interval. THRESHOLD is 512 so that both rounds fit
+every channel and take the same time. ``gain_switch`` prints
+``gain_switch_cycles`` 30 as well.
+
+5 Review findings
+=================
+
+The runs that cover each finding of the design review are listed below.
+Findings R7 to R9 and R15 concern the layout and are covered by its runs.
+
+.. table:: Coverage of the review findings
+
+   ====== ========================================================================
+   No.    Run and check
+   ====== ========================================================================
+   R1     ``fit_offdc``: balanced and imbalanced off-DC cases, sets within 8 units
+          of the properness-restoring fit, probe tone at +fs/8 of at least 26 dB
+          on the balanced case
+   R2     ``halving``: decay halving and the counts after it, exact; forced halving
+          is not reached (section 6)
+   R3     ``window_grid``: gain changes off the grid, every term of each gain with
+          samples and every count compared with the reference
+   R4     ``reset_core``, ``reset_both``: gain change and host access in the first
+          cycle after reset and after the sweeps, identity set until COMMIT
+   R5     ``reset_core``, ``reset_axi``, ``reset_both``: each reset alone and both,
+          in mid-traffic, in every cycle of a transfer, at the minimum length
+   R6     ``fit_reject``, case single_tone: the fit fails and the old set stays in use
+   R7     layout: first placement of the partition
+   R8     layout: first synthesis and the partition's utilization
+   R9     layout: the top's utilization
+   R10    ``workload`` (``set_cycles``), ``latching``: set-done merged into a pending
+          channel
+   R11    every run: each output sample is explained by one whole set, under solver
+          writes (workload, fitting runs, latching) and host writes (registers,
+          gain_switch, reset runs)
+   R12    ``registers``: 24 term reads during accumulation, each equal to a value the
+          reference held during the read
+   R13    ``latching``: window_log2, decay and THRESHOLD written during sets,
+          snapshots and fits
+   R14    ``fit_reject``, case window_only at THRESHOLD 0
+   R15    layout: spare-cell distance on the placed partition
+   ====== ========================================================================
+
+6 Checks not made
+=================
+
+The checks below are not made by the testbench, for the reason given.
+
+- Forced halving at a sum of 2^46 or a count of 2^26 needs about 2^28
+  full-scale samples in one gain, far beyond the run time. Only halving by
+  decay, the exact sums after it and the counts are checked, and the
+  saturating add and the 2^28 - 1 count limit are not reached. No
+  assertion watches the bank sums for a wrap, because the bench does not
+  reach inside the design; every term that is read is compared exactly.
+- The image-rejection floor of 26 dB on the probe tone is applied to the
+  balanced case only, because the imbalanced receivers' own image is not
+  known to the bench. It is judged on channels whose fits all pass, which
+  leaves out channel 3 of offdc_balanced, whose fit fails at pivot 7 as the
+  case expects. The image rejection of the signal itself is printed only.
+- A term read costs about 57 cycles, so the fitting cases read only the
+  terms that the fit uses, and gains without samples are read at one term
+  in ``window_grid`` and not in the fitting cases. The reference is still
+  compared with every term and count of each case.
+- Scan (``test_mode``, ``scan_en``, ``scan_in``) is held at 0, so the
+  synchronizers' bypass is not exercised. ``scan_out`` is not checked,
+  because the routed netlist drives it from the chains.
+- The runs use LANES 16 only, the value built.
+
+7 Results
+=========
+
+The results below are from commit a189f4b, testbench and RTL as of that
+commit. The four-state simulator ran each test alone. The sign-off ran the
+two-state simulator for each level, and the times are taken from its logs,
+on a machine shared with layout runs.
+
+.. table:: Results of the runs
+
+   ============ ========= ================ ================ ================
+   Run          Result    Four-state (s)   Two-state, top   Two-state,
+                                           level (s)        partition (s)
+   ============ ========= ================ ================ ================
+   workload     pass      14.3             12.2             14.8
+   gain_switch  pass      2.8              0.4              0.7
+   registers    pass      5.3              2.1              3.6
+   reset_core   pass      2.6              0.4              0.7
+   reset_axi    pass      2.4              0.3              0.4
+   reset_both   pass      2.7              0.4              0.8
+   fit_offdc    pass      5.7              2.8              3.4
+   fit_reject   pass      4.7              3.1              3.3
+   window_grid  pass      4.5              3.5              3.5
+   halving      pass      3.4              1.6              2.3
+   latching     pass      5.8              4.2              3.7
+   total                  54.2             30.9             36.2
+   ============ ========= ================ ================ ================
+
+Coverage and mutants are listed below. The partition's figures are taken
+with the same testbench, through ``dut.u_channel0`` to ``u_channel3``.
+
+.. table:: Coverage and mutants
+
+   ============================ ======================= =======================
+   Measure                      solano_iqc              iqc_channel
+   ============================ ======================= =======================
+   lines                        99.05% (1,983 of 2,002) 99.08% (538 of 543)
+   branches                     97.53% (751 of 770)     96.79% (211 of 218)
+   mutants over all modules     not run                 22 of 30 (26 needed)
+   mutants in control logic     not run                 17 of 20 (14 needed)
+   ============================ ======================= =======================
+
+What coverage does not reach is the saturating add and the forced halving,
+a fit with a saturated term, FP32 overflow in the solver, the bypass in
+test mode, and the default arms of state decoders.
+
+The mutant check of the top could not run, because the design's file list
+leaves out ``iqc_channel_capture.sv`` and the mutant run cannot read the
+RTL without it. Of the partition's eight surviving mutants, two lie in the
+saturating add and the forced-halving flag, which no run reaches. The
+other six still need a better test: a clock gate of one count register
+(window 2, gain 14) held off, bit 15 of another count, the input rounding
+saturating above 509 instead of 511 (seen only by a sample of 2,038 to
+2,041), a bank's read enable held during writes, a shadow coefficient
+load without its valid, and a changed state code after a term read. Both
+stand as open items of the sign-off.
