@@ -43,6 +43,7 @@
       "rtl/iqc_core_regs.sv",
       "rtl/iqc_coef_load.sv",
       "rtl/iqc_coef_store.sv",
+      "rtl/iqc_channel_capture.sv",
       "rtl/solano_iqc.sv",
       "tb/solano_iqc_tb.sv"
     ],
