@@ -65,12 +65,13 @@ if {$worst_setup < $route_least_slack || $worst_hold < $route_least_slack} {
 # =============================================================================
 
 # The partition's abstract states no antenna values, so the nets that cross
-# into a partition are protected by hand: a diode beside the top driver of
-# each partition input and beside each top gate that a partition output
-# drives. The partitions' pins lie where there are no rows.
+# into a partition are protected by hand: a diode on the rows nearest each
+# partition input pin and beside each top gate that a partition output
+# drives. The partitions' pins lie where there are no rows. A diode beside
+# the driver of a partition input protected nothing in sign-off's check,
+# which saw up to 600 um of Metal4 in the lane and channel at the pin.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-proc add_diode {net inst} {
-  lassign [$inst getLocation] x y
+proc add_diode {net x y} {
   set diode [odb::dbInst_create [ord::get_db_block] $::diode_master antenna_cross_[incr ::diode_count]]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
@@ -92,8 +93,11 @@ foreach partition [insts_of iqc_channel] {
       if {![[$inst getMaster] isCore]} {
         continue
       }
-      if {([$iterm isInputSignal] && [$other isOutputSignal]) || (![$iterm isInputSignal] && [$other isInputSignal])} {
-        add_diode $net $inst
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        set box [$iterm getBBox]
+        add_diode $net [$box xCenter] [$box yCenter]
+      } elseif {![$iterm isInputSignal] && [$other isInputSignal]} {
+        add_diode $net {*}[$inst getLocation]
       }
     }
   }
