@@ -141,7 +141,11 @@
     gs_on = 1'b0;
     $display("FIGURE gain_switch_cycles %0d", gs_worst);
 
-    // Sustained estimation on imbalanced noise, one gain per channel
+    // Sustained estimation on imbalanced noise, one gain per channel.
+    // Channels 1 and 2 move to gains 13 and 14, which the bursts reach
+    // seldom or never, so that passing fits depend on their counts.
+    src_gain[1] = 4'd13;
+    src_gain[2] = 4'd14;
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
       src_mode[ch]      = SRC_NOISE;
       src_valid_pct[ch] = 100;
@@ -613,13 +617,15 @@
     int          most;
     logic [31:0] data;
 
-    // Channel 0 alone keeps each round to about 3,400 cycles. Its I at
-    // -2048 and Q at 2047 give full-scale products of both signs.
+    // Channel 0 alone keeps each round to about 3,400 cycles. Its Q at
+    // -2048 gives full-scale products of both signs. I at 2040 rounds to
+    // 510, just below the saturation at 511, so that an early saturation
+    // shows in the sums.
     reset_all();
     src_gain[0]      = 4'd1;
     src_mode[0]      = SRC_CONST;
-    src_const_i[0]   = 12'h800;
-    src_const_q[0]   = 12'h7FF;
+    src_const_i[0]   = 12'd2040;
+    src_const_q[0]   = 12'h800;
     src_valid_pct[0] = 100;
     src_burst[0]     = 0;
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
