@@ -142,8 +142,9 @@
     $display("FIGURE gain_switch_cycles %0d", gs_worst);
 
     // Sustained estimation on imbalanced noise, one gain per channel.
-    // Channels 1 and 2 move to gains 13 and 14, which the bursts reach
-    // seldom or never, so that passing fits depend on their counts.
+    // Channels 0 to 2 are placed on gains 8, 13 and 14, which the bursts
+    // reach seldom or never, so that passing fits depend on their counts.
+    src_gain[0] = 4'd8;
     src_gain[1] = 4'd13;
     src_gain[2] = 4'd14;
     for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
