@@ -133,8 +133,9 @@ last sign-off run (one core cycle is 6.4 ns).
    workload     one probe sample per channel (latency); all four channels changing gain      2 ms
                 in one cycle over 56 preloaded sets, one again during its fetch (eight
                 bursts); imbalanced noise (gain error 4 to 16%, skew 2 to 6.5 degrees) on
-                one gain per channel, a first set at window_log2 10 and a second at 16;
-                fitted a within 1.5% and every tap within 0.015 of the applied imbalance
+                one gain per channel (gains 13 and 14 on channels 1 and 2), a first set
+                at window_log2 10 and a second at 16; fitted a within 1.5% and every tap
+                within 0.015 of the applied imbalance
    gain_switch  32 bursts of gain changes on all channels, 24 with random host reads and     73 us
                 writes to the sets of gains 14 and 15, every third burst at 70% valid;
                 at least 100 switches measured
@@ -156,9 +157,9 @@ last sign-off run (one core cycle is 6.4 ns).
    fit_reject   cases single_tone and window_only (THRESHOLD 0)                              420 us
    window_grid  case window_grid, gain changes off the 1,024 grid: every term of every       455 us
                 gain with samples, one term of every other gain
-   halving      full-scale constant input on channel 0: sums after a snapshot with decay     231 us
-                off and with decay on, then counts through THRESHOLD, once above the
-                largest count and once at it
+   halving      constant input on channel 0 (I 2,040, which rounds to 510, Q -2,048):        231 us
+                sums after a snapshot with decay off and with decay on, then counts
+                through THRESHOLD, once above the largest count and once at it
    latching     window_log2 written in mid-set; a set-done while its channel is pending;     494 us
                 decay raised and lowered in mid-round; THRESHOLD lowered after the fit of
                 gain 4
@@ -275,10 +276,14 @@ The checks below are not made by the testbench, for the reason given.
 7 Results
 =========
 
-The results below are from commit a189f4b, testbench and RTL as of that
-commit. The four-state simulator ran each test alone. The sign-off ran the
-two-state simulator for each level, and the times are taken from its logs,
-on a machine shared with layout runs.
+The results below are from commit 89ab55c. The four-state simulator ran
+each test alone, and its times for runs other than ``workload`` and
+``halving`` are from commit a189f4b, because only those two changed. The sign-off ran the two-state simulator for each level,
+and the times are taken from its logs, on a machine shared with layout
+runs. The simulated times did not change from the previous testbench, so
+the difference between the two levels is load. Commit ef2ae6e, which
+places channel 0 on gain 8 in ``workload``, passed in the four-state
+simulator only.
 
 .. table:: Results of the runs
 
@@ -286,19 +291,24 @@ on a machine shared with layout runs.
    Run          Result    Four-state (s)   Two-state, top   Two-state,
                                            level (s)        partition (s)
    ============ ========= ================ ================ ================
-   workload     pass      14.3             12.2             14.8
-   gain_switch  pass      2.8              0.4              0.7
-   registers    pass      5.3              2.1              3.6
-   reset_core   pass      2.6              0.4              0.7
-   reset_axi    pass      2.4              0.3              0.4
-   reset_both   pass      2.7              0.4              0.8
-   fit_offdc    pass      5.7              2.8              3.4
-   fit_reject   pass      4.7              3.1              3.3
-   window_grid  pass      4.5              3.5              3.5
-   halving      pass      3.4              1.6              2.3
-   latching     pass      5.8              4.2              3.7
-   total                  54.2             30.9             36.2
+   workload     pass      12.0             17.7             13.1
+   gain_switch  pass      2.8              0.8              0.8
+   registers    pass      5.3              4.5              2.9
+   reset_core   pass      2.6              0.8              0.6
+   reset_axi    pass      2.4              0.4              0.4
+   reset_both   pass      2.7              0.6              0.7
+   fit_offdc    pass      5.7              5.6              4.3
+   fit_reject   pass      4.7              3.3              3.6
+   window_grid  pass      4.5              5.1              4.0
+   halving      pass      3.0              2.6              2.3
+   latching     pass      5.8              4.6              3.5
+   total                  51.5             46.0             36.3
    ============ ========= ================ ================ ================
+
+The top's runs took 46.0 s against the 40 s limit, while the same
+simulated time took 30.9 s in the previous sign-off and 36.3 s at the
+partition. One 30 s simulation of this testbench ran beside the top's
+bench stage.
 
 Coverage and mutants are listed below. The partition's figures are taken
 with the same testbench, through ``dut.u_channel0`` to ``u_channel3``.
@@ -308,23 +318,53 @@ with the same testbench, through ``dut.u_channel0`` to ``u_channel3``.
    ============================ ======================= =======================
    Measure                      solano_iqc              iqc_channel
    ============================ ======================= =======================
-   lines                        99.05% (1,983 of 2,002) 99.08% (538 of 543)
-   branches                     97.53% (751 of 770)     96.79% (211 of 218)
-   mutants over all modules     not run                 22 of 30 (26 needed)
-   mutants in control logic     not run                 17 of 20 (14 needed)
+   lines and branches           pass (90% needed)       pass (90% needed)
+   mutants over all modules     not judged              24 of 30 (26 needed)
+   mutants in control logic     not judged              18 of 20 (14 needed)
    ============================ ======================= =======================
 
 What coverage does not reach is the saturating add and the forced halving,
 a fit with a saturated term, FP32 overflow in the solver, the bypass in
 test mode, and the default arms of state decoders.
 
-The mutant check of the top could not run, because the design's file list
-leaves out ``iqc_channel_capture.sv`` and the mutant run cannot read the
-RTL without it. Of the partition's eight surviving mutants, two lie in the
-saturating add and the forced-halving flag, which no run reaches. The
-other six still need a better test: a clock gate of one count register
-(window 2, gain 14) held off, bit 15 of another count, the input rounding
-saturating above 509 instead of 511 (seen only by a sample of 2,038 to
-2,041), a bank's read enable held during writes, a shadow coefficient
-load without its valid, and a changed state code after a term read. Both
-stand as open items of the sign-off.
+The partition caught 22 of 30 and 17 of 20 before this testbench. The
+``halving`` input I = 2,040 now catches rounding that saturates above 509
+(mutant 6), and the fits of gains 13 and 14 in ``workload`` catch the count
+registers of window 2, gain 14 (4), window 0, gain 13 (97) and window 1,
+gain 14 (102). The change lost mutant 94 (window 3, gain 8), because no
+channel stayed on gain 8, and commit ef2ae6e restores that gain. The
+survivors are listed below.
+
+.. table:: Surviving mutants of the partition
+
+   ====== ===================================== ==============================================
+   No.    Change                                Reason
+   ====== ===================================== ==============================================
+   5      bank 2 read enable held during writes The bank writes through to its output, but
+                                                every captured word that an output uses comes
+                                                from a read in the cycle before
+   15     48-bit saturation                     Needs about 2^28 full-scale samples (section 6)
+   17     bit 15 of the count of window 2,      Needs 32,768 samples of gain 10 in one window,
+          gain 10                               at least one more set of 131,072 cycles, about
+                                                6 s beyond the 40 s limit
+   21     shadow coefficient 1 loaded without   The loader holds index and data between words,
+          its valid                             so the reload repeats the value already loaded
+   23     forced-halving flag                   Needs about 2^28 full-scale samples (section 6)
+   24     default arm of the bank state         The mutated constant serves only states 5 to 7,
+          decoder                               which no reachable state enters
+   93     shadow coefficient 8 loaded by every  The loader always sends coefficient 8 last
+          index                                 before COMMIT, which overwrites it
+   ====== ===================================== ==============================================
+
+Mutants 5, 21, 24 and 93 cannot change an output that the chip's ports
+show, and 15, 17 and 23 need more samples than the limit allows, so this
+draw allows at most 25 of 30 with the present limit.
+
+The top's mutant run now reads the RTL, but with no mutant on its
+``workload`` run fails on the RTL as Yosys reads it: every channel's taps
+stay 0 (``ERROR cycle 294325: channel 0: h0 = 0.000000, expected about
+-0.034921``), and in ``fit_reject`` 120 of 128 term reads differ. Every run
+passes on the RTL in both simulators and in the partition's mutant run,
+so the difference lies in how the top's own modules are read, and no
+mutant of the top was judged. Both levels stand as open items of the
+sign-off.
