@@ -283,7 +283,9 @@ and the times are taken from its logs, on a machine shared with layout
 runs. The simulated times did not change from the previous testbench, so
 the difference between the two levels is load. Commit ef2ae6e, which
 places channel 0 on gain 8 in ``workload``, passed in the four-state
-simulator only.
+simulator, and its ``workload`` run alone in the two-state simulator
+caught mutants 4, 94, 97 and 102 of the partition's draw; the full
+sign-off has not been repeated on it.
 
 .. table:: Results of the runs
 
