@@ -180,9 +180,37 @@ are listed below with the run that will confirm them.
    =================================== ============== ============================
    Figure                              Derived value  Run or report
    =================================== ============== ============================
-   gain switch, worst case             32 cycles      ``gain_switch``
-   corrector latency                   7 cycles       ``FIGURE corrector_latency``
+   gain switch, worst case             32 cycles      ``gain_switch``: 30 measured
+   corrector latency                   7 cycles       ``workload``: 7 measured
    solver cycles per fit               about 1,625    ``workload``
    reset lengths (8 clk, 4 axi_aclk)   sufficient     ``reset_both``
    partition outline                   2,380 x 595 um first synthesis
    =================================== ============== ============================
+
+3 Changes after the review
+==========================
+
+Layout and the testbench showed faults in the plan that changed the
+architecture after the review. They are listed below with the report that
+called for each. These changes have not yet had a review of their own by
+readers who took no part in them, so that review is open.
+
+.. table:: Changes after the review
+
+   ============================== ============================================= ===================================== ================================
+   Change                         Failing case                                  Fix                                   Covered by
+   ============================== ============================================= ===================================== ================================
+   partition status registered    top placement: -1.97 ns from a partition's    every partition output registered     top placement runs, ``latching``
+                                  sts_ready through an AND into the solver      in the band before any logic
+   boundary reset synchronizers   top placement: -0.70 ns reset recovery 2.9 mm  a two-flop synchronizer on each side   ``reset_core``, ``reset_both``,
+                                  from the synchronizer; a later fix released   of each channel, bypassed in test     scan shift check of the top
+                                  a cycle late, and another fed far flops from
+                                  a first stage
+   five top scan chains           3,764 core-clock flops at the top need four   scan ports grow to 37, chains 32      floorplan check, scan shift check
+                                  chains of at most 1,000 plus one for the
+                                  register clock
+   INFO register, sts_lanes       the testbench cannot see the lane count       constant partition output decoded     ``workload`` (FIGURE lanes)
+                                                                                into a register
+   wider side margins             top global route overflowed (241 gcell        margins widened to carry the          top routing runs
+                                  edges) over the partitions                    partition buses on Metal2 to Metal5
+   ============================== ============================================= ===================================== ================================
