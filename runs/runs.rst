@@ -40,4 +40,9 @@ short record of its own beside this file. Slack is at the slow corner with
    solano_iqc_cts_01b     clock tree     -        -          -2.054    -          -     -            -
    solano_iqc_cts_01c     clock tree     +0.101   0.000      -0.848    -          -     -            890a8b2
    solano_iqc_route_01a   global route   -0.007   -          +0.100    241 edges  -     -            890a8b2
+   solano_iqc_place_04a   placed         +0.361   0.000      -         -          -     437,394      b9fd5e4
+   solano_iqc_cts_02d     clock tree     +0.570   0.000      +0.041    -          -     -            b9fd5e4
+   solano_iqc_route_02a   routed         +0.397   0.000      +0.087    0 edges    0     -            b9fd5e4
+   solano_iqc_route_02b   routed         +0.382   0.000      +0.075    0 edges    1     -            -
+   solano_iqc_route_02c   routed         +0.315   0.000      +0.082    0 edges    0     460,725      ce24ae1
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
