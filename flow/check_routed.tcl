@@ -95,6 +95,24 @@ if {![file exists $summary]} {
   set text [read [open $summary]]
   set setup_ok [regexp -line {^worst slack max\s+(\S+)} $text -> setup]
   set hold_ok  [regexp -line {^worst slack min\s+(\S+)} $text -> hold]
+
+  # Per-corner summary: the worst corner counts
+  if {!$setup_ok} {
+    set values [regexp -all -inline -line {^worst setup slack, \S+\s+(\S+) ns} $text]
+    set values [lmap {line value} $values {set value}]
+    if {[llength $values] > 0} {
+      set setup [tcl::mathfunc::min {*}$values]
+      set setup_ok 1
+    }
+  }
+  if {!$hold_ok} {
+    set values [regexp -all -inline -line {^worst hold slack, \S+\s+(\S+) ns} $text]
+    set values [lmap {line value} $values {set value}]
+    if {[llength $values] > 0} {
+      set hold [tcl::mathfunc::min {*}$values]
+      set hold_ok 1
+    }
+  }
   if {!$setup_ok || !$hold_ok} {
     verdict slack 0 "no worst slack lines in [file tail $summary]"
   } else {

@@ -37,20 +37,20 @@ model-check:
 
 .PHONY: check-routed-iqc_channel check-routed-solano_iqc
 
-# $(call routed_check,level,database,report folder)
+# $(call routed_check,level,database,router report,timing summary)
 define routed_check
 	mkdir -p build/checks
-	LEVEL=$(1) DATABASE=$(2) DRC_REPORT=$(3)/route_drc.rpt SUMMARY_REPORT=$(3)/final_summary.rpt \
+	LEVEL=$(1) DATABASE=$(2) DRC_REPORT=$(3) SUMMARY_REPORT=$(4) \
 	  $(call PNR_RUN,flow/check_routed.tcl,build/checks/routed_$(1).log); \
 	  status=$$?; grep -E '^(pass|FAIL) |routed check' build/checks/routed_$(1).log \
 	  || tail -20 build/checks/routed_$(1).log; exit $$status
 endef
 
 check-routed-iqc_channel: finish-iqc_channel
-	$(call routed_check,iqc_channel,build/iqc_channel/9_finish.odb,build/iqc_channel/reports)
+	$(call routed_check,iqc_channel,build/iqc_channel/9_finish.odb,build/iqc_channel/reports/route_drc.rpt,build/iqc_channel/reports/final_summary.rpt)
 
 check-routed-solano_iqc: finish-solano_iqc
-	$(call routed_check,solano_iqc,build/solano_iqc/9_finish.odb,build/solano_iqc/reports)
+	$(call routed_check,solano_iqc,build/solano_iqc/6_finish.odb,build/solano_iqc/reports/5_route_drc.rpt,build/solano_iqc/reports/6_final_timing.rpt)
 
 # =============================================================================
 # Full rebuild and sign-off of every level
