@@ -26,7 +26,8 @@ foreach macro $macros {
 
 # Scan flops come in after the floorplan; pads, probes and spare clock gates never
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
-set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
+# One tie cell per constant port, so that no port shares a tie net with a macro pin
+set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI} -per_port
 
 # Registers as written, for the RTL check and the equivalence proof
 set_register_policy keep
