@@ -1,12 +1,16 @@
 # =============================================================================
-# gds.py : final DEF streamed with the cells' and banks' GDS
+# gds.py : final DEF with the cells' and banks' GDS, filled
 # =============================================================================
 
 import os
 import re
 import sys
+import time
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import fill  # noqa: E402
 
 platform_dir = os.environ["PLATFORM_DIR"]
 sram_dir = os.environ["SRAM_DIR"]
@@ -69,6 +73,37 @@ for cell in final.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"error: cell {cell.name} is not placed")
         errors += 1
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# The partition fills its own layers, Metal1 to TopMetal1, so that its own
+# DRC judges the fill. The fill stays 1 um inside the outline, and the top
+# keeps its fill a clearance outside it. The banks hold Metal1 to Metal4
+# densely and keep those layers' fill off their outlines.
+filler = fill.Filler(final, int(os.environ.get("FILL_THREADS", "4")))
+um = filler.um
+outline = top.bbox()
+outline_area = outline.width() * outline.height() * final.dbu ** 2
+inside = db.Region(outline).sized(-um(1.0))
+bank_outlines = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name == bank:
+        bank_outlines.insert(instance.bbox())
+bank_outlines = bank_outlines.merged().sized(um(1.0))
+bank_layers = {8, 10, 30, 50}
+
+for name, layer, tiles in fill.METALS:
+    tick = time.time()
+    allowed = inside - bank_outlines if layer in bank_layers else inside
+    free = filler.free_area(top, layer, fill.METAL_CLEAR, allowed, [bank])
+    fill.report(name, filler.fill_metal(top, name, layer, tiles, free), outline_area, tick)
+
+for name, layer, tiles in fill.TOP_METALS[:1]:
+    tick = time.time()
+    free = filler.free_area(top, layer, fill.TOP_CLEAR, inside.sized(-um(2.0)))
+    fill.report(name, filler.fill_tiles(top, name, layer, tiles, fill.TOP_CLEAR, free), outline_area, tick)
 
 final.write(f"{build_dir}/final.gds")
 print(f"gds: {sum(1 for _ in final.each_cell())} cells, {errors} errors")

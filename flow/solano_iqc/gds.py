@@ -84,28 +84,24 @@ for cell in final.each_cell():
 # Fill
 # -----------------------------------------------------------------------------
 
-# Fill shapes go on datatype 22 of each layer, in tiles kept clear of
-# every drawn shape of the layer, the partitions' and SRAMs' included. The
-# kit's density rules count the whole die, and the partitions cover four
-# fifths of it with no fill of their own, so the metal fill runs over them
-# too. Their abstract closes Metal1 to Metal5 to the top, so those layers
-# are filled once inside the partition, in a cell that is placed with each
-# partition, and once outside them. The free area is found in square
-# windows on several threads, which flatten only their own window. The
-# SRAMs hold Metal1 to Metal4 densely and keep those layers' fill off their
-# outlines. Activ and GatPoly, device layers, stay off every cell's outline.
-def um(value):
-    return int(round(value / final.dbu))
+# Fill shapes go on datatype 22 of each layer, in tiles kept clear of every
+# drawn shape of the layer. Each partition brings its own fill on Metal1 to
+# TopMetal1, which its own DRC judges, so the top fills those layers only
+# outside the partitions, a fill clearance off their outlines. TopMetal2,
+# the top's own, is filled over the whole die. The SRAMs hold Metal1 to
+# Metal4 densely and keep those layers' fill off their outlines. Activ and
+# GatPoly, device layers, stay off every cell's outline.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import fill  # noqa: E402
 
-
-fill_threads = int(os.environ.get("FILL_THREADS", "4"))
-window = 200.0
+filler = fill.Filler(final, int(os.environ.get("FILL_THREADS", "4")))
+um = filler.um
 die = top.bbox()
+die_area = die.width() * die.height() * final.dbu ** 2
 inside_die = db.Region(die).sized(-um(1.0))
 cell_outlines = db.Region()
 sram_outlines = db.Region()
 partition_outlines = db.Region()
-partition_places = []
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_"):
@@ -115,12 +111,9 @@ for instance in top.each_inst():
         sram_outlines.insert(instance.bbox())
     elif name == partition:
         partition_outlines.insert(instance.bbox())
-        partition_places.append(instance.cplx_trans)
 cell_outlines.merge()
 sram_outlines = sram_outlines.merged().sized(um(1.0))
 sram_layers = {8, 10, 30, 50}
-partition_cell = final.cell(partition)
-partition_inside = db.Region(partition_cell.bbox()).sized(-um(1.0))
 
 
 def drawn(layer, datatype=0):
@@ -134,124 +127,33 @@ def drawn(layer, datatype=0):
     return db.Region(shapes).merged()
 
 
-def free_area(cell, layer, clear, allowed, skip=()):
-    processor = db.TilingProcessor()
-    processor.threads = fill_threads
-    processor.dbu = final.dbu
-    processor.tile_size(window, window)
-    processor.tile_border(clear + 1.0, clear + 1.0)
-    keep = []
-    for datatype in (0, 2):
-        index = final.find_layer(layer, datatype)
-        if index is None:
-            continue
-        shapes = cell.begin_shapes_rec(index)
-        for name in skip:
-            shapes.unselect_cells(name)
-        processor.input(f"drawn{datatype}", shapes)
-        keep.append(f"drawn{datatype}")
-    processor.input("allowed", allowed)
-    processor.var("clear", um(clear))
-    free = db.Region()
-    processor.output("free", free)
-    keep_out = f"({' + '.join(keep)}).sized(clear)" if keep else "Region.new"
-    processor.queue(f"_output(free, (allowed & _tile) - {keep_out}, true)")
-    processor.execute(f"free area of layer {layer} in {cell.name}")
-    return free.merged()
-
-
-# Large tiles first, then small ones in what is left, each kept a fill
-# space clear of the tiles before it. Returns the tiles' area.
-def fill_cell(holder, name, layer, tiles, space, free):
-    area = 0.0
-    for width, height in tiles:
-        tile = final.create_cell(f"FILL_{name}_{holder.name}_{width}x{height}")
-        tile.shapes(final.layer(layer, 22)).insert(db.Box(0, 0, um(width), um(height)))
-        left = db.Region()
-        holder.fill_region(free, tile.cell_index(), tile.bbox(),
-                           db.Vector(um(width + space), 0), db.Vector(0, um(height + space)),
-                           None, left, db.Vector(um(space), um(space)), None, holder.bbox())
-        area += width * height * sum(parent.child_inst().size() for parent in tile.each_parent_inst())
-        free = left
-    return area
-
-
-# Free area cut by a grid of squares, the pieces narrower than a fill
-# width and those too close to another piece left out. Returns the area.
-def fill_cut(holder, layer, square, pitch, least_width, least_space, free):
-    box = free.bbox()
-    grid = db.Region()
-    for x in range(box.left, box.right, um(pitch)):
-        for y in range(box.bottom, box.top, um(pitch)):
-            grid.insert(db.Box(x, y, x + um(square), y + um(square)))
-    pieces = free & grid
-    pieces = pieces.sized(-um(least_width / 2)).sized(um(least_width / 2)) & pieces
-    faults = pieces.width_check(um(least_width)).polygons(1) + pieces.space_check(um(least_space)).polygons(1)
-    pieces = pieces.not_interacting(faults)
-    holder.shapes(final.layer(layer, 22)).insert(pieces)
-    return pieces.area() * final.dbu ** 2
-
-
-def report(name, area, tick):
-    share = 100.0 * area / (die.width() * die.height() * final.dbu ** 2)
-    print(f"fill {name:10s} {area:12.0f} um2 of tiles, {share:5.1f}% of the die, in {time.time() - tick:.0f} s", flush=True)
-
-
-# Metal1 to Metal5: pieces of 1 to 5 um, 0.42 um from metal and each other
-# (MFil.a1, a2, b, c). Tiles 0.6 um apart left Metal2 and Metal3 at 33 and
-# 35% of the die, against the 35% of Mn.j, since the partitions' routing
-# leaves them narrow gaps. Those two layers take the free area itself, cut
-# by squares of 4.2 um at 5 um; open ground then gets 71%, under the 75% of
-# MnFil.k.
-metal_clear = 0.45
-metal_space = 0.6
-metals = [
-    ("Metal1", 8, [(2.0, 5.0), (2.0, 2.0)]),
-    ("Metal2", 10, None),
-    ("Metal3", 30, None),
-    ("Metal4", 50, [(5.0, 2.0), (2.0, 2.0), (1.0, 1.0)]),
-    ("Metal5", 67, [(2.0, 5.0), (2.0, 2.0), (1.0, 1.0)]),
-]
-
-
-def fill_metal(holder, name, layer, tiles, free):
-    if tiles is None:
-        return fill_cut(holder, layer, 4.2, 5.0, 1.0, 0.42, free)
-    return fill_cell(holder, name, layer, tiles, metal_space, free)
-
-
-for name, layer, tiles in metals:
+for name, layer, tiles in fill.METALS:
     tick = time.time()
-    holder = final.create_cell(f"FILL_{name}_{partition}")
-    area = fill_metal(holder, name, layer, tiles, free_area(partition_cell, layer, metal_clear, partition_inside))
-    for place in partition_places:
-        top.insert(db.CellInstArray(holder.cell_index(), place))
-    area *= len(partition_places)
-    allowed = inside_die - partition_outlines.sized(um(metal_clear))
+    allowed = inside_die - partition_outlines.sized(um(fill.METAL_CLEAR))
     if layer in sram_layers:
         allowed -= sram_outlines
-    area += fill_metal(top, name, layer, tiles, free_area(top, layer, metal_clear, allowed, [partition, *srams]))
-    report(name, area, tick)
+    free = filler.free_area(top, layer, fill.METAL_CLEAR, allowed, [partition, *srams])
+    fill.report(name, filler.fill_metal(top, name, layer, tiles, free), die_area, tick)
 
-# TopMetal1 and TopMetal2: tiles of 5 to 10 um, 3 um from metal and each
-# other (TMnFil.a, a1, b, c)
-top_clear = 3.0
-for name, layer, tiles in [("TopMetal1", 126, [(10.0, 5.0), (5.0, 5.0)]),
-                           ("TopMetal2", 134, [(5.0, 10.0), (5.0, 5.0)])]:
+for name, layer, tiles in fill.TOP_METALS:
     tick = time.time()
-    area = fill_cell(top, name, layer, tiles, top_clear,
-                     free_area(top, layer, top_clear, inside_die.sized(-um(2.0))))
-    report(name, area, tick)
+    allowed = inside_die.sized(-um(2.0))
+    if name == "TopMetal1":
+        allowed -= partition_outlines.sized(um(fill.TOP_CLEAR))
+    free = filler.free_area(top, layer, fill.TOP_CLEAR, allowed)
+    fill.report(name, filler.fill_tiles(top, name, layer, tiles, fill.TOP_CLEAR, free), die_area, tick)
 
 # Activ tiles 3.4 um square, 1.6 um apart, 1.1 um from Activ; GatPoly tiles
 # 5.0 x 1.4 um, 3.6 um apart, 1.1 um from Activ and its fill
 outside_cells = inside_die - cell_outlines.sized(um(2.0))
 tick = time.time()
-report("Activ", fill_cell(top, "Activ", 1, [(3.4, 3.4)], 1.6, outside_cells - drawn(1).sized(um(1.1))), tick)
+fill.report("Activ", filler.fill_tiles(top, "Activ", 1, [(3.4, 3.4)], 1.6,
+                                       outside_cells - drawn(1).sized(um(1.1))), die_area, tick)
 tick = time.time()
 activ_all = drawn(1) + drawn(1, 22)
-report("GatPoly", fill_cell(top, "GatPoly", 5, [(5.0, 1.4)], 3.6,
-                            outside_cells - activ_all.sized(um(1.1)) - drawn(5).sized(um(1.1))), tick)
+fill.report("GatPoly", filler.fill_tiles(top, "GatPoly", 5, [(5.0, 1.4)], 3.6,
+                                         outside_cells - activ_all.sized(um(1.1)) - drawn(5).sized(um(1.1))),
+            die_area, tick)
 
 final.write(f"{build_dir}/final.gds")
 print(f"gds: {sum(1 for _ in final.each_cell())} cells, {errors} errors, {time.time() - started:.0f} s")
