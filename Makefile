@@ -94,10 +94,11 @@ CHANNEL_DIR     := $(BUILD)/iqc_channel
 CHANNEL_COMMON  := flow/iqc_channel/settings.tcl flow/iqc_channel/corners.tcl $(wildcard flow/common/*.tcl) \
                    constraints/iqc_channel_func.sdc constraints/iqc_channel_common.sdc \
                    $(wildcard tools/hooks/*.tcl) tools/flow.mk
-CHANNEL_STAGES  := floorplan scan_swap pdn place scan_stitch detail_place cts route finish
+CHANNEL_STAGES  := floorplan scan_swap pdn place scan_stitch detail_place cts route eco finish
 
 # Scripts that a stage sources besides the common ones
 CHANNEL_detail_place_SOURCES := flow/iqc_channel/spares.tcl
+CHANNEL_eco_SOURCES          := flow/eco.tcl
 
 # One stamp per stage, named by the hash of its inputs and of the stage before
 define channel_stage
@@ -120,11 +121,13 @@ $(eval $(call channel_stage,scan_stitch,$(CHANNEL_place_STAMP),$(CHANNEL_place_H
 $(eval $(call channel_stage,detail_place,$(CHANNEL_scan_stitch_STAMP),$(CHANNEL_scan_stitch_HASH)))
 $(eval $(call channel_stage,cts,$(CHANNEL_detail_place_STAMP),$(CHANNEL_detail_place_HASH)))
 $(eval $(call channel_stage,route,$(CHANNEL_cts_STAMP),$(CHANNEL_cts_HASH)))
-$(eval $(call channel_stage,finish,$(CHANNEL_route_STAMP),$(CHANNEL_route_HASH)))
+$(eval $(call channel_stage,eco,$(CHANNEL_route_STAMP),$(CHANNEL_route_HASH)))
+$(eval $(call channel_stage,finish,$(CHANNEL_eco_STAMP),$(CHANNEL_eco_HASH)))
 
 place-iqc_channel: $(CHANNEL_detail_place_STAMP)
 cts-iqc_channel:   $(CHANNEL_cts_STAMP)
 route-iqc_channel: $(CHANNEL_route_STAMP)
+eco-iqc_channel:   $(CHANNEL_eco_STAMP)
 finish-iqc_channel: $(CHANNEL_finish_STAMP)
 
 # Pictures of the placed and the routed partition
@@ -138,7 +141,7 @@ picture-routed-iqc_channel: $(CHANNEL_finish_STAMP)
 # Partition GDS: final DEF with the cells' and banks' layouts
 # =============================================================================
 
-CHANNEL_GDS_HASH  := $(call content_hash,gds $(CHANNEL_finish_HASH),flow/iqc_channel/gds.py)
+CHANNEL_GDS_HASH  := $(call content_hash,gds $(CHANNEL_finish_HASH),flow/iqc_channel/gds.py flow/common/fill.py)
 CHANNEL_GDS_STAMP := $(CHANNEL_DIR)/gds.stamp.$(CHANNEL_GDS_HASH)
 
 gds-iqc_channel: $(CHANNEL_GDS_STAMP)

@@ -9,7 +9,7 @@ TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/rows.tcl $(wildcard flow/
 
 .PHONY: floorplan-solano_iqc scan_swap-solano_iqc pdn-solano_iqc global_place-solano_iqc \
         scan_stitch-solano_iqc place-solano_iqc picture-solano_iqc utilization-solano_iqc \
-        grid-check-solano_iqc cts-solano_iqc route-solano_iqc finish-solano_iqc gds-solano_iqc \
+        grid-check-solano_iqc cts-solano_iqc route-solano_iqc eco-solano_iqc finish-solano_iqc gds-solano_iqc \
         picture-routed-solano_iqc
 
 # The Makefile reads this file before it names the synthesized netlist and
@@ -62,7 +62,8 @@ $(eval $(call top_stage_rule,scan_stitch,3_2_scan_stitch,$(TOP_global_place_STAM
 $(eval $(call top_stage_rule,place,3_place,$(TOP_scan_stitch_STAMP),$(TOP_scan_stitch_HASH),$(TOP_SCRIPTS)/timing.tcl))
 $(eval $(call top_stage_rule,cts,4_cts,$(TOP_place_STAMP),$(TOP_place_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
 $(eval $(call top_stage_rule,route,5_route,$(TOP_cts_STAMP),$(TOP_cts_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
-$(eval $(call top_stage_rule,finish,6_finish,$(TOP_route_STAMP),$(TOP_route_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
+$(eval $(call top_stage_rule,eco,5_eco,$(TOP_route_STAMP),$(TOP_route_HASH),flow/eco.tcl))
+$(eval $(call top_stage_rule,finish,6_finish,$(TOP_eco_STAMP),$(TOP_eco_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
 
 floorplan-solano_iqc:    $(TOP_floorplan_STAMP)
 scan_swap-solano_iqc:    $(TOP_scan_swap_STAMP)
@@ -72,13 +73,14 @@ scan_stitch-solano_iqc:  $(TOP_scan_stitch_STAMP)
 place-solano_iqc:        $(TOP_place_STAMP) utilization-solano_iqc grid-check-solano_iqc
 cts-solano_iqc:          $(TOP_cts_STAMP)
 route-solano_iqc:        $(TOP_route_STAMP)
+eco-solano_iqc:          $(TOP_eco_STAMP)
 finish-solano_iqc:       $(TOP_finish_STAMP)
 
 # =============================================================================
 # GDS: final DEF with the cells', SRAMs' and partitions' layouts, filled
 # =============================================================================
 
-TOP_GDS_HASH  := $(call top_hash,gds $(TOP_finish_HASH),$(TOP_SCRIPTS)/gds.py $(CHANNEL_DIR)/final.gds)
+TOP_GDS_HASH  := $(call top_hash,gds $(TOP_finish_HASH),$(TOP_SCRIPTS)/gds.py flow/common/fill.py $(CHANNEL_DIR)/final.gds)
 TOP_GDS_STAMP := $(TOP_DIR)/gds.stamp.$(TOP_GDS_HASH)
 
 gds-solano_iqc: $(TOP_GDS_STAMP)

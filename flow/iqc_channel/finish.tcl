@@ -6,7 +6,7 @@ source flow/iqc_channel/settings.tcl
 set read_physical 0
 source flow/iqc_channel/corners.tcl
 
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_eco.odb
 source flow/common/rc.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

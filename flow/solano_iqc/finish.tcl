@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_routed_stage 5_route
+read_routed_stage 5_eco
 set_thread_count $::env(ROUTE_THREADS)
 
 # =============================================================================

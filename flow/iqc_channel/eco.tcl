@@ -1,0 +1,66 @@
+# =============================================================================
+# eco.tcl : timing and electrical ECO on the routed partition
+# =============================================================================
+
+source flow/iqc_channel/settings.tcl
+set read_physical 0
+source flow/iqc_channel/corners.tcl
+source flow/eco.tcl
+
+read_db $build_dir/8_route.odb
+source flow/common/rc.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source flow/common/place_setup.tcl
+set_thread_count $route_threads
+
+# Targets and margins of the repair
+set eco_setup_target 0.05
+set eco_hold_target  0.05
+set eco_setup_margin 0.05
+set eco_hold_margin  0.08
+
+# -----------------------------------------------------------------------------
+# Timing before
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/8_route.spef
+read_spef  $build_dir/8_route.spef
+set before [eco_figures]
+eco_worst_paths $report_dir/eco_before.rpt
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+if {![eco_needed $before $eco_setup_target $eco_hold_target]} {
+  eco_report $report_dir/eco.rpt $before "" ""
+  file copy -force $build_dir/8_route.odb $build_dir/8_eco.odb
+  exit
+}
+
+set counts [eco_repair $eco_setup_margin $eco_hold_margin sg13g2_decap_*]
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+source_hook detailed_route
+check_antennas -report_file $report_dir/eco_antenna.rpt
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  check_antennas -report_file $report_dir/eco_antenna.rpt
+}
+
+# Written ahead of extraction, which drops the router's patches
+write_db $build_dir/8_eco.odb
+
+# -----------------------------------------------------------------------------
+# Timing after
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+read_spef  $build_dir/8_eco.spef
+eco_worst_paths $report_dir/eco_after.rpt
+eco_report $report_dir/eco.rpt $before [eco_figures] $counts

@@ -1,0 +1,60 @@
+# =============================================================================
+# eco.tcl : timing and electrical ECO on the routed top
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source flow/eco.tcl
+
+read_routed_stage 5_route
+source flow/common/place_setup.tcl
+set_thread_count $::env(ROUTE_THREADS)
+
+# Targets and margins of the repair
+set eco_setup_target 0.05
+set eco_hold_target  0.05
+set eco_setup_margin 0.05
+set eco_hold_margin  0.08
+
+# =============================================================================
+# Timing before
+# =============================================================================
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef  $build_dir/5_route.spef
+set before [eco_figures]
+eco_worst_paths $report_dir/5_eco_before.rpt
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+if {![eco_needed $before $eco_setup_target $eco_hold_target]} {
+  eco_report $report_dir/5_eco.rpt $before "" ""
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  file copy -force $build_dir/5_route.def $build_dir/5_eco.def
+  exit
+}
+
+set counts [eco_repair $eco_setup_margin $eco_hold_margin sg13g2_decap_*]
+detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+source_hook detailed_route
+check_antennas -report_file $report_dir/5_eco_antenna.rpt
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+  check_antennas -report_file $report_dir/5_eco_antenna.rpt
+}
+
+# Written ahead of extraction, which drops the router's patches
+write_stage 5_eco
+
+# =============================================================================
+# Timing after
+# =============================================================================
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+read_spef  $build_dir/5_eco.spef
+eco_worst_paths $report_dir/5_eco_after.rpt
+eco_report $report_dir/5_eco.rpt $before [eco_figures] $counts
