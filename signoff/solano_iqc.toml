@@ -120,7 +120,7 @@ reason = "the partition ties sts_lanes to its lane count, so its view gives the 
 
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 423.68, 2927.06], ["TopMetal2", 1271.04, 2927.06], ["TopMetal2", 2118.40, 2927.06],
+sources.VDD = [["TopMetal2", 423.68, 2915.72], ["TopMetal2", 1271.04, 2915.72], ["TopMetal2", 2118.40, 2915.72],
                ["TopMetal2", 847.36, 26.00], ["TopMetal2", 1694.72, 26.00]]
-sources.VSS = [["TopMetal2", 847.36, 2911.06], ["TopMetal2", 1694.72, 2911.06],
+sources.VSS = [["TopMetal2", 847.36, 2899.72], ["TopMetal2", 1694.72, 2899.72],
                ["TopMetal2", 423.68, 10.00], ["TopMetal2", 1271.04, 10.00], ["TopMetal2", 2118.40, 10.00]]

@@ -35,8 +35,9 @@ set sram_pin_halo      10.0
 set target_utilization 0.64
 
 # Repair buffers, the scan_en tree, the clock tree and hold buffers come on
-# top of the netlist's cells (6.3% at placement in the last runs).
-set repair_allowance   1.10
+# top of the netlist's cells: 5.2% from the scan netlist to the routed
+# layout in run solano_iqc_route_04b (443,349 to 466,301 um2).
+set repair_allowance   1.06
 
 set partitions [insts_of iqc_channel]
 set partition_master [$db findMaster iqc_channel]
