@@ -82,7 +82,7 @@ define flat_timing_check
 	MODE=$(1) CORNER=$(2) TOP_DIR=build/solano_iqc CHANNEL_DIR=build/iqc_channel THREADS=$(FLAT_TIMING_THREADS) \
 	  REPORT=build/checks/flat_timing_$(1)_$(2).rpt \
 	  $(call PNR_RUN,flow/check_flat_timing.tcl,build/checks/flat_timing_$(1)_$(2).log); \
-	  status=$$?; grep -E '^(pass|FAIL) |flat timing check' build/checks/flat_timing_$(1)_$(2).log \
+	  status=$$?; grep -E '^(pass|FAIL|note) |flat timing check' build/checks/flat_timing_$(1)_$(2).log \
 	  || tail -20 build/checks/flat_timing_$(1)_$(2).log; exit $$status
 endef
 
