@@ -46,11 +46,46 @@ signoff_step() {
   signoff run "$@"
 }
 
+# Long steps run beside the others and are judged at the end
+background_keys=()
+background_step() {
+  local key=$1
+  shift
+  mkdir -p build/ci
+  echo "=== $key (in the background): $*"
+  rm -f "build/ci/$key.status"
+  ( start=$SECONDS
+    "$@" >"build/ci/$key.run.log" 2>&1
+    echo "$? $((SECONDS - start))" >"build/ci/$key.status" ) &
+  background_keys+=("$key")
+}
+
+collect_background() {
+  wait
+  local key status seconds
+  for key in "${background_keys[@]}"; do
+    status=1
+    seconds="?"
+    [ -s "build/ci/$key.status" ] && read -r status seconds <"build/ci/$key.status"
+    echo "      $key ran ${seconds} s"
+    step "$key" sh -c "tail -40 build/ci/$key.run.log; exit $status"
+  done
+}
+
 # -----------------------------------------------------------------------------
 # Reference model
 # -----------------------------------------------------------------------------
 
 step model make model-check
+
+# -----------------------------------------------------------------------------
+# Mutants at both levels, four threads each, beside the rest
+# -----------------------------------------------------------------------------
+
+background_step signoff-mutants-iqc_channel \
+  signoff_step signoff/iqc_channel.toml --only mutants -j 4 --out build/signoff/ci_mutants_iqc_channel
+background_step signoff-mutants-solano_iqc \
+  signoff_step signoff/solano_iqc.toml --only mutants -j 4 --out build/signoff/ci_mutants_solano_iqc
 
 # -----------------------------------------------------------------------------
 # Function: lock, design and bench at both levels
@@ -99,6 +134,8 @@ step equivalence-solano_iqc make equivalence-solano_iqc
 
 step floorplan-iqc_channel make check-floorplan-iqc_channel
 step floorplan-solano_iqc make check-floorplan-solano_iqc
+
+collect_background
 
 echo
 if [ $known -gt 0 ]; then
