@@ -19,8 +19,8 @@ set_thread_count $route_threads
 # Targets and margins of the repair
 set eco_setup_target 0.05
 set eco_hold_target  0.05
-set eco_setup_margin 0.05
-set eco_hold_margin  0.08
+set eco_setup_margin [expr {$eco_setup_target + 0.02}]
+set eco_hold_margin  [expr {$eco_hold_target + 0.03}]
 
 # -----------------------------------------------------------------------------
 # Timing before
