@@ -15,6 +15,9 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source flow/common/place_setup.tcl
 set_thread_count $route_threads
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Targets and margins of the repair
 set eco_setup_target 0.05

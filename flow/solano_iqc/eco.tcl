@@ -8,6 +8,9 @@ source flow/eco.tcl
 read_routed_stage 5_route
 source flow/common/place_setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+partition_net_layers
+routing_adjustments
 
 # Targets and margins of the repair
 set eco_setup_target [setting ECO_SETUP_TARGET 0.05]
