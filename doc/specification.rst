@@ -57,10 +57,11 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper of its own.
    solano_iqc    iqc_solver           sequencer, snapshot collection, conversions,     64x64                 7,000
                                       Cholesky, substitution
    solano_iqc    iqc_fma              FP32 fused multiply-add, about 6 stages          \                     8,500
-   solano_iqc    iqc_reset_sync       one per clock domain, bypassed in test mode      \                     20
+   solano_iqc    iqc_reset_sync       one per clock domain and one per side of each    \                     30
+                                      channel (10), bypassed in test mode
    ============= ==================== ================================================ ===================== ===========
 
-The partition's units add up to 28,900 cells and the top's to 21,220, which
+The partition's units add up to 28,900 cells and the top's to 21,230, which
 the plan carries as 29,000 and 22,000. The whole block is then about
 4 x 29,000 + 22,000 = 138,000 cells. Lanes move the size most: each lane is
 about 1,000 cells, so a partition is about 16,900 cells at LANES = 4 and
@@ -145,7 +146,8 @@ Each gain has a flag that is set when a drain leaves one of its counts at
 2^26 or more or one of its sums at 2^46 or more in magnitude. A snapshot of
 that gain halves it when the flag is set or when ``snap_decay`` is high,
 and then clears the flag. Halving shifts every sum and count of the gain
-right by one bit, arithmetically.
+right by one bit, arithmetically. The snapshot streams the values from
+before the halving, and the fit and its load shift use those.
 
 3.5 Sets and set time
 ---------------------
@@ -204,9 +206,11 @@ LANES = 16 it needs all four windows.
 
 The load shift s follows the smallest count n among the windows that hold
 a used term, s = max(0, ceil(e/2) - 5) with e = floor(log2 n), where n is
-first rounded to FP32 as the solver holds it (so 2^25 - 1 counts as 2^25).
-The shifts are listed below. A first set after a reset at window_log2 = 16 has
-n = 65,521 in window 0 and is fitted with s = 3.
+first rounded to FP32 as the solver holds it, to nearest even. The shifts
+are listed below by the integer count. The rounding moves two boundaries:
+2^25 - 1 rounds to 2^25, and 2^27 - 4 to 2^27 - 1 round to 2^27. A first set
+after a reset at window_log2 = 16 has n = 65,521 in window 0 and is fitted
+with s = 3.
 
 .. table:: Load shift by the smallest used count
 
@@ -220,9 +224,9 @@ n = 65,521 in window 0 and is fitted with s = 3.
    131,072 to 524,287           4
    524,288 to 2^21 - 1          5
    2^21 to 2^23 - 1             6
-   2^23 to 2^25 - 1             7
-   2^25 to 2^27 - 1             8
-   2^27 and above               9
+   2^23 to 2^25 - 2             7
+   2^25 - 1 to 2^27 - 5         8
+   2^27 - 4 and above           9
    ============================ =====
 
 The fit fails, sets its FIT_FAIL bit and leaves the stored set as it was
@@ -241,9 +245,11 @@ the channel.
 The fit restores properness rather than projecting Q onto lagged I. A wanted
 signal that is not symmetric about DC has I and Q correlated at nonzero
 lags, and a projection would remove that correlation along with the
-imbalance (design review, finding R1). The properness-restoring fit makes
-the corrected pair's cross-correlations R_QI(k) + R_IQ(k) vanish at lags 0
-to 7 instead, which a balanced receiver already meets with c = 0.
+imbalance (design review, finding R1). Without the load, the
+properness-restoring fit makes the corrected pair's cross-correlations
+R_QI(j) + R_IQ(j) vanish at lags 0 to 7 instead, which a balanced receiver
+already meets with c = 0. With the load they are left at
+a 2^-s R_II(0) c_j, which is the load's bias of section 4.5.
 
 4.3 Solver arithmetic and tolerance
 -----------------------------------
@@ -367,12 +373,14 @@ shift.
    0.064 fs wide at DC     41.1 dB  46.1 dB  43.0 dB  41.2 dB  38.8 dB  38.3 dB
    ======================= ======== ======== ======== ======== ======== ========
 
-At the shift of one set at window_log2 = 16 the bias leaves more than
-50 dB, above what the estimation error of that set allows. A signal about
-0.064 fs wide at DC leaves most directions of c undetermined. Its fits now
-pass, but one set can leave as little as 7 dB of rejection in the band,
-less than the imbalanced receiver's 27.3 dB before correction, so such a
-gain can receive a set that is worse than the identity until more sets
+At the shift of one set at window_log2 = 16 (s = 3) the bias leaves more
+than 50 dB for the white signal and the signal at +fs/8, above what the
+estimation error of that set allows, and 41.2 dB for the signal at DC. A
+signal about 0.064 fs wide at DC leaves most directions of c undetermined.
+Its fits now pass, but one set can leave as little as 7 dB of rejection in
+the band at window_log2 = 16 and 2 dB at window_log2 = 10, less than the
+imbalanced receiver's 27.3 dB at 0.02 fs before correction. Such a gain can
+therefore receive a set that is worse than the identity until more sets
 have accumulated.
 
 The load also governs a noisy single tone. In the reference model's tone
@@ -422,7 +430,12 @@ previous one, and a change requests a fetch of the channel's nine
 coefficients. A fetch reads words 0 to 2 of both 256x32 macros. The words
 are sent over ``coef_*`` into the partition's shadow set, one coefficient a
 cycle, and a ``coef_commit`` pulse copies the shadow set into the active set
-at one clock edge.
+at one clock edge. The transfer starts when word 0 has landed and sends
+each coefficient once its word has landed. When word 0 of a newer fetch of
+the same channel lands, the transfer starts again with that fetch and the
+older transfer's commit is dropped. Only the newest fetch commits, and the
+shadow set then holds all nine of its coefficients, whether the second
+fetch came from a gain change, a burst or ``COMMIT``.
 
 The worst case is all four channels changing gain in the same cycle, with
 one of them changing again during its fetch. Five fetches are then
@@ -465,8 +478,9 @@ solver writes one set per fit, which lasts far longer than a gain switch.
 The response of ``COMMIT`` is sent only after the last write of its burst,
 and a further host burst needs a staged write and another ``COMMIT``, two
 requests of at least five ``axi_aclk`` cycles (10 cycles) each in the
-register interface. The fetch has begun its reads by then, within 20
-cycles of its channel becoming free. A single host access cannot come
+register interface, since a ``COMMIT`` with nothing of its channel staged
+makes no burst and only posts a fetch. The held fetch has begun its reads
+by then, within 20 cycles of its channel becoming free. A single host access cannot come
 between the two bursts, because the host is waiting for ``COMMIT`` or the
 access waits for the solver's burst. The worst case is therefore 32 + 26 =
 58 cycles. The count is pessimistic, because the other channels' reads go
@@ -490,15 +504,39 @@ one is refused with SLVERR. Word 3 is never fetched and is written
 directly.
 
 A burst starts only when no fetch of its channel is reading, fetches of
-its channel wait from the moment it is requested until its last write, and
-bursts never overlap. A fetch therefore reads a set either wholly before or
-wholly after a burst, and host writes reach a corrector only through
-``COMMIT``. A sample is never corrected with a mixed set. The rules are
-given in the Solano-IQC interface, sections 3.2 and 4.1.
+its channel are held for the cycles given in section 5.2, and bursts never
+overlap. A fetch therefore reads a set either wholly before or wholly after
+a burst, and host writes reach a corrector only through ``COMMIT``. A
+sample is never corrected with a mixed set. The rules are given in the
+Solano-IQC interface, sections 3.2 and 4.1.
+
+``COMMIT`` of the channel whose set is staged writes the buffer and empties
+it with the burst's last write. ``COMMIT`` of any other channel, or with the
+buffer empty, leaves the buffer as it is and only posts a fetch. A solver
+burst and a host burst to one set take effect whole, in the order in which
+they are served, and that order is free. A host read of a staged word
+returns the word in the memory.
 
 Core reset fills the memory with the identity set (a = 1, every tap 0) in a
 256-cycle sweep, empties the staging buffer, and resets the corrector's
-active and shadow sets to the identity set.
+active and shadow sets to the identity set. A reset of the register
+interface alone leaves the buffer as it was, and the design has no command
+that discards it. A ``COMMIT`` that had reached the core before that reset
+runs its burst, though the host never sees its response. Host software
+that restarts without knowing what it left staged therefore clears the
+buffer as follows:
+
+#. After the discarded read of section 6.3, write each set's word 0 of
+   macro 0 with every strobe low. The staged set answers OKAY and every
+   other set SLVERR, and with the buffer empty every set answers OKAY.
+#. Read words 0 to 2 of both macros of the staged set and write each back
+   with every strobe set.
+#. Write ``COMMIT`` for the set's channel. The burst writes the memory's
+   own words, and the buffer is empty.
+
+A solver burst to that set between steps 2 and 3 is undone by the host
+burst, which writes the older set whole. The solver's next round writes a
+newer one.
 
 6 Clocks, resets and modes
 ==========================
@@ -525,11 +563,26 @@ waveform. Host requests to the core use a request and acknowledge pair,
 timed both ways. The core keeps its own copy of the configuration, reset by
 ``rst_n`` alone.
 
+The two clock ports may be skewed by up to 0.2 ns either way. The
+constraints add that skew to the uncertainty of every path between the two
+clocks, in both modes, as listed below. The SRAM outputs are captured on
+their own clock, and the cycle counts of section 6.3 count clock edges, so
+neither depends on the skew.
+
+.. table:: Clock uncertainty
+
+   ============================ ========== ==========
+   Paths                        Setup      Hold
+   ============================ ========== ==========
+   within clk or axi_aclk       0.20 ns    0.05 ns
+   between clk and axi_aclk     0.40 ns    0.25 ns
+   ============================ ========== ==========
+
 6.2 Modes
 ---------
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
-both reset synchronizers are bypassed and every chain shifts at 25 MHz.
+every reset synchronizer is bypassed and every chain shifts at 25 MHz.
 
 6.3 Resets
 ----------
@@ -556,6 +609,7 @@ complete rules.
                                       accesses answer SLVERR until ready
    axi_aresetn   4 axi_aclk cycles    clears the AXI4-Lite slave and ``irq``, drops a pending
                                       request unanswered, leaves every core setting and count
+                                      and the staging buffer
    ============= ==================== ============================================================
 
 The lengths follow from three needs. A low pulse of L cycles at a port can
@@ -579,6 +633,19 @@ clears ``acknowledge`` at the edge after, by A + 2 clk cycles. The
 register interface leaves reset no earlier than 3 axi_aclk cycles, or 6 clk
 cycles, after A, so it never sees a stale acknowledge, with 4 cycles to
 spare.
+
+That count holds only for a request that the core has already answered.
+The core finishes a request that is still in service when the register
+interface is reset: a term read can wait for a snapshot of its channel
+(about 200 cycles), and ``COMMIT`` or a coefficient access for a solver
+burst. A new request that reaches the core before it has finished is
+answered with the dropped request's response and is not performed, so a
+read returns 0 with OKAY and a write is lost with OKAY. A request issued
+as soon as the reset ends reaches the core about 13 cycles after A at the
+earliest. This is a design fault (design review, finding F14). Until it is
+mended, host software makes its first access to a core resource after a
+reset of the register interface alone a read of a core register, and
+discards its answer.
 
 After ``rst_n`` rises, the synchronizer releases the core reset 2 cycles
 later and the sweeps take 256 cycles, so the core is ready 258 ``clk``
@@ -619,18 +686,26 @@ About 6,000 scan flops at 69 um2 (``sg13g2_sdfrbp_1``) take 414,000 um2, and
 need 690,000 um2. At 62% that is 1,113,000 um2 of rows. The four 256x48
 banks (596.48 x 118.78 um each) add 283,400 um2, and their halos about
 25,000 um2, which gives about 1.42 mm2. At an aspect of 4:1 the first cut
-is 2,380 x 595 um (1.416 mm2). The outline is derived again from the first
-synthesis.
+is 2,380 x 595 um (1.416 mm2), whose rows hold the cells at 62.3%.
 
-The four banks form a 2x2 block at the east end, 1,193 um wide, about
-100 um in from the east edge. The north pair lies against the north edge
-and the south pair against the south edge, and both are oriented with
-their pin edges facing the 357 um band between them, where the bank
-controller sits. The input stage, the lag line and the lanes fill the west
-part (about 830 um, 494,000 um2), with the lanes nearest the banks. Their
-17,400 cells need about 420,000 to 470,000 um2 of rows at 62%. The
-corrector runs along the band from the west edge to the east edge, and its
-output stage and the snapshot readout lie in the strip east of the banks.
+The outline was derived again from the first synthesis, in run
+iqc_channel_place_01 (run d). The placed cells, repair buffers and spares
+included, take 687,980 um2, and 1,118,300 um2 of rows hold them at 61.5%.
+The banks, their halos and the blocked channel between the banks of a pair
+add 326,300 um2, so the core is 2,418.72 x 597.24 um and the outline
+2,423.52 x 604.80 um (1.466 mm2, 4.0:1), with 158 rows of 5,039 sites. The
+routed partition measures 62.1% (run iqc_channel_route_02).
+
+The four banks form a 2x2 block at the east end, 1,213 um wide with a
+blocked 20 um channel between the banks of a pair, 100 um in from the
+core's east edge. The north pair lies against the north edge and the south
+pair against the south edge, and both are oriented with their pin edges
+facing the 357 um band between them, where the bank controller sits. The input stage, the lag line and the lanes fill the west
+part, about 1,100 um wide with about 650,000 um2 of rows, and the lanes lie
+nearest the banks. Their 17,400 cells need about 420,000 to 470,000 um2 of
+rows at 62%. The corrector runs along the band from the west edge to the
+east edge, and its output stage and the snapshot readout lie in the strip
+east of the banks.
 
 The partition's pins are placed by edge as listed below.
 
@@ -641,7 +716,7 @@ The partition's pins are placed by edge as listed below.
    ====== ================================================================ =======
    west   in_valid, in_i, in_q, in_gain                                    29
    east   out_valid, out_i, out_q, out_gain                                29
-   north  clk, rst_n, test_mode, scan_en, cfg_*, coef_*, scan_in at the    81
+   north  clk, rst_n, test_mode, scan_en, cfg_*, coef_*, scan_in at the    87
           west end; snap_*, sts_*, scan_out in the east strip
    ====== ================================================================ =======
 
@@ -653,25 +728,39 @@ Metal1 to Metal5.
 8.2 Top
 -------
 
-The top is about 2,440 x 2,930 um (1:1.2) with the first-cut partitions.
 The partitions are stacked north to south with 40 um channels, which are
-routing channels with no rows. Margins of 30 um at the west and east edges
-hold each channel's boundary registers level with its partition's pins.
-The width is 2,380 + 2 x 30 = 2,440 um, and the height is
-4 x 595 + 3 x 40 = 2,500 um of partitions and channels, a 400 um band
-along the north edge and a 30 um margin at the south edge.
+routing channels with no rows. Each side margin holds a strip of rows
+about 25 um wide along the die edge, for each channel's boundary registers
+level with its partition's pins and for the repeaters of the buses, and a
+lane without rows beside the partitions, where the partition buses run on
+Metal2 to Metal5. The margins are 56.16 um at the west and 61.92 um at the
+east, because the east strip of the partition carries more pins. A 30 um
+margin lies along the south edge, with rows only in the strips, and the
+band lies along the north edge.
 
 The band holds the register interface under its pins, the solver, the
 working store and the coefficient store with its two macros. Its depth
-follows from the top's cells. At the partition's mean of about 24 um2 a
-cell (690,000 um2 over 29,000 cells), the top's 22,000 cells need about
-528,000 um2, which at 64% is 825,000 um2 of rows. The three macros add
-149,500 um2 (two of 416.64 x 118.78 um and one of 784.48 x 64.36 um) and
-their halos about 15,000 um2, so the band needs about 990,000 um2, or
-405 um across the 2,440 um width. The top-facing buses run down the side
-margins and along the channel above each partition. The top routes on
-TopMetal1 over the partitions, between their straps, where a margin runs
-short.
+follows from the top's cells. The rows of the band and of the two margin
+strips together hold the cells at 64%, so the band's rows are the rows
+needed less the strips' rows. The band then adds the three macros
+(two of 416.64 x 118.78 um and one of 784.48 x 64.36 um) with their halos.
+
+The plan's estimate gives a similar outline. At the partition's mean of
+about 24 um2 a cell (690,000 um2 over 29,000 cells), the top's 22,000 cells
+need about 528,000 um2, which at 64% is 825,000 um2 of rows. The strips
+hold 2 x 25 x 2,610 = 130,500 um2, so the band needs 694,500 um2 of rows,
+and the macros and their halos about 179,000 um2. Across a width of
+56.16 + 2,423.52 + 61.92 = 2,542 um that is a band about 344 um deep, and
+the height is 30 + 4 x 604.80 + 4 x 40 + 344 = 2,953 um.
+
+The floorplan script applies the same rule to the synthesized netlist.
+The frozen RTL has 443,349 um2 of top cells with their scan flops, which
+grew by 5.2% to the routed layout in run solano_iqc_route_04b. With that
+growth the band is 309.96 um (82 rows) and the die is
+2,542.08 x 2,925.72 um (7.437 mm2, 1:1.15) at commit 79f2fc7, which has not
+yet been routed. The top-facing buses run down the side margins and along
+the channel above each partition. The top routes on TopMetal1 over the
+partitions, between their straps, where a margin runs short.
 
 The top's pins are placed by edge as listed below.
 
@@ -682,14 +771,15 @@ The top's pins are placed by edge as listed below.
    ====== ====================================================================== =======
    west   rxN_valid, rxN_i, rxN_q, rxN_gain, beside partition N                  116
    east   bbN_valid, bbN_i, bbN_q, bbN_gain, beside partition N                  116
-   north  clk, rst_n, axi_aclk, axi_aresetn, s_axi_*, irq, test_mode, scan_en,   193
-          scan_in[35:0], scan_out[35:0]
+   north  clk, rst_n, axi_aclk, axi_aresetn, s_axi_*, irq, test_mode, scan_en,   197
+          scan_in[37:0], scan_out[37:0]
    ====== ====================================================================== =======
 
 Utilization at both levels is the standard-cell area over the row area,
 which leaves out macros, their halos and blockages. The project's own
 script measures it, because the sign-off figure counts the macros. The
-final outline is derived from it at RTL freeze.
+outlines fixed at RTL freeze are at most 1,466,000 um2 for the partition
+and 7,440,000 um2 for the top.
 
 9 Power
 =======
