@@ -193,8 +193,7 @@ are listed below with the run that will confirm them.
 
 Layout and the testbench showed faults in the plan that changed the
 architecture after the review. They are listed below with the report that
-called for each. These changes have not yet had a review of their own by
-readers who took no part in them, so that review is open.
+called for each. Their own review is given in section 4.
 
 .. table:: Changes after the review
 
@@ -233,3 +232,161 @@ readers who took no part in them, so that review is open.
                                   still reads the old one, and the reverse      the request path, which answers
                                   after axi_aresetn alone                       SLVERR while the core is in reset
    ============================== ============================================= ===================================== ================================
+
+4 Review of the changes
+=======================
+
+The changes of section 3 were reviewed by readings that had only the
+requirements and the specification, and that worked concrete cases through
+the die growth and margins, the six top scan chains, the reset synchronizer
+on each side of each channel, the diagonal load, the staged host writes,
+the clock-port skew and the band's size. Where a finding rested on a rule
+of the Solano-IQC interface, which those readings did not have, it was
+settled against the interface and the RTL. Each finding is listed below
+with its failing case, its severity, the fix and what covers it. Finding
+F14 came up while F11 was settled against the RTL. Coverage marked none
+yet has no run on record.
+
+.. list-table:: Findings on the changes
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The top pin table gave 36 chains and 193 north pins against 38
+       chains in section 10. A top built to it has 4,206 core-clock flops
+       on four chains, over 1,000 each. The partition's north edge was
+       short of ``sts_lanes`` in the same way (81 for 87).
+     - serious
+     - Tables corrected to 197 and 87 pins (specification, section 8).
+       The RTL, the flow and the interface already had 38 chains.
+     - Scan shift check of the top, 38 chains (run).
+   * - F2
+     - Channel 0 changes gain at cycle 0 and again at cycle 4, or a burst
+       to channel 0 posts a second fetch while the first fetch's
+       coefficients are still on ``coef_*``. The order of the two
+       transfers was not stated.
+     - minor
+     - No RTL change is needed, because word 0 of the newer fetch restarts
+       the transfer and drops the older commit, so only the newest set
+       commits. Stated in section 5.2.
+     - None yet. ``gain_switch`` (run) still passes with the restart
+       removed, because there the second fetch waits behind other
+       channels and is merged.
+   * - F3
+     - The 0.2 ns skew between the clock ports, added to the uncertainty
+       between the clocks, was not in the specification.
+     - minor
+     - Skew and uncertainty table added (section 6.1), as the
+       constraints already had them.
+     - Flat timing and sign-off timing of the top in both modes (run).
+   * - F4
+     - The load-shift table gave s = 7 at n = 2^25 - 1 and s = 8 at
+       2^27 - 4 to 2^27 - 1, where FP32 rounding gives 8 and 9.
+     - minor
+     - Table given in integer counts with both boundaries moved (section
+       4.2). The RTL, the model and the testbench's fit already round to
+       nearest even.
+     - Documentation only.
+   * - F5
+     - With ``snap_decay`` and n = 2^21, s is 6 before halving and 5
+       after. Which count the fit uses was not stated.
+     - minor
+     - The snapshot streams the values from before the halving, and the
+       fit uses those (section 3.4, and the interface, section 6.3).
+     - Documentation only.
+   * - F6
+     - The band was derived as 405 um deep but summed as 400 um, which
+       puts the top at 65.1%.
+     - minor
+     - Derivation rewritten with the margin strips and the built
+       margins, and the floorplan script's own sizing of the band from
+       the netlist (section 8.2).
+     - Floorplan check's utilization on the placed top (run
+       solano_iqc_route_04b, 61.7%).
+   * - F7
+     - Rows in the side margins were left out of the top's row area, so
+       the outline measured 51 to 55% against 64%.
+     - minor
+     - The margin rows are strips of 25 um, and the band's rows are the
+       rows needed less the strips' rows, as the floorplan script already
+       computes (section 8.2).
+     - Floorplan check's utilization on the placed top (run
+       solano_iqc_route_04b, 61.7%).
+   * - F8
+     - The partition's west part was 830 um against 1,087 um in the
+       first cut, and the first cut held its cells at 62.3%.
+     - minor
+     - First cut stated at 62.3%, and the outline derived again from
+       the first synthesis, 2,423.52 x 604.80 um (section 8.1).
+     - Floorplan check's utilization on the routed partition (run
+       iqc_channel_route_02, 62.1%).
+   * - F9
+     - The units table had one synchronizer per clock domain (20 cells)
+       and section 6.2 two, against ten in section 6.3.
+     - minor
+     - Ten synchronizers, about 30 cells, and every one bypassed in test
+       mode (sections 2 and 6.2).
+     - Documentation only.
+   * - F10
+     - COMMIT with an empty buffer or of another channel had no stated
+       outcome, and the gain-switch bound needs it to make no burst.
+     - minor
+     - Already in the interface, section 3.2: such a COMMIT only posts a
+       fetch. Stated in sections 5.2 and 5.3 with the order of solver and
+       host bursts to one set.
+     - ``commit_staging`` and ``gain_switch`` (run), which commit with
+       nothing staged and commit another channel.
+   * - F11
+     - After ``axi_aresetn`` alone a half-staged set stays and every
+       write to another set answers SLVERR. Only COMMIT or a core reset
+       empties it.
+     - minor
+     - The interface, section 3.2, keeps the buffer across that reset on
+       purpose. The RTL has no discard, so section 5.3 gives host
+       software a procedure that finds the staged set and commits the
+       memory's own words.
+     - ``reset_axi`` (run) for the buffer across the reset. The
+       procedure: none yet.
+   * - F12
+     - Sections 5.2 and 5.3 gave different starts and ends of the time
+       a burst holds its channel's fetch.
+     - minor
+     - Section 5.3 refers to section 5.2, whose rule the RTL follows:
+       from the cycle after the solver begins to two cycles after its
+       last write, and from the cycle after COMMIT reaches the store to
+       the last write.
+     - ``gain_switch`` (run) measures the bound. No assertion watches
+       the hold.
+   * - F13
+     - With the load the corrected cross-correlations are
+       a 2^-s R_II(0) c_j, not zero. The 50 dB claim fails for the signal
+       at DC (41.2 dB), and 7 dB holds at window_log2 = 16 only.
+     - minor
+     - Sections 4.2 and 4.5 corrected, with 2 dB at window_log2 = 10 and
+       the 27.3 dB placed at 0.02 fs.
+     - Documentation only.
+   * - F14
+     - A term read of channel 0 waits for the solver's snapshot of
+       channel 0, and ``axi_aresetn`` is held low for 4 cycles from
+       12 cycles after the read was issued. The first access after the reset (a
+       read of CONTROL, or a write of THRESHOLD) is answered OKAY with
+       the dropped read's response, 0, and is not performed. A directed
+       simulation of the RTL failed so in 16 of 16 tries.
+     - serious
+     - Design fault in the core's request service, which answers the
+       request pending when it finishes, though the request it served
+       fell meanwhile. It needs an RTL change that does not answer a
+       request that fell before its answer. Until then section 6.3 tells
+       host software to discard its first core read after that reset.
+     - None yet. ``reset_axi`` (run) passes because no request is in
+       service long enough.
+
+The readings also worked the outline and chain arithmetic, the side
+synchronizers released a cycle apart either way, the load's derivation,
+window map and solver budget, and the gain-switch bound with both bursts
+in the way, and found no fault there.
