@@ -12,9 +12,11 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 partition_net_layers
 routing_adjustments
 
-# Targets and margins of the repair
+# Targets and margins of the repair. Sign-off, one corner at a time, read
+# the top's hold about 0.05 ns under this session's figure (+0.035 against
+# +0.083 ns), so hold is repaired to 0.12 ns here.
 set eco_setup_target [setting ECO_SETUP_TARGET 0.05]
-set eco_hold_target  [setting ECO_HOLD_TARGET 0.05]
+set eco_hold_target  [setting ECO_HOLD_TARGET 0.12]
 set eco_setup_margin [expr {$eco_setup_target + 0.02}]
 set eco_hold_margin  [expr {$eco_hold_target + 0.03}]
 
