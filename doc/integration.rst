@@ -12,96 +12,251 @@ Solano-IQC integration notes
 
 Solano-IQC is delivered as one hard block, ``solano_iqc``, with its four
 ``iqc_channel`` partitions merged into its GDS. The chip sees only the top
-level's ports, which are given in the Solano-IQC interface, and its
-supply taps. Everything inside the outline, partitions included, is the
-block's own.
+level's ports, which are given in the Solano-IQC interface, section 2, and
+its supply taps. Everything inside the outline, partitions included, is the
+block's own. The outline is 2,542.08 x 2,925.72 um in the final DEF of the
+top built with the floorplan of commit 79f2fc7, and the LEF of the
+hand-off gives the outline of the build handed off.
 
 2 Hand-off views
 ================
 
-The views below are built by make from the repository. Each is written at
-the end of the layout flow of its level.
+``make handoff`` writes the views below into build/handoff from the final
+layouts of both levels and their sign-off runs. It starts no layout run,
+and it fails while either level lacks a whole sign-off run that passed on
+the layout handed off.
 
 .. table:: Hand-off views
 
-   ======================== =============================================== =============================
-   View                     Contents                                        Level
-   ======================== =============================================== =============================
-   GDS                      filled layout, partitions merged                solano_iqc
-   LEF                      abstract with pins and supply taps              solano_iqc, iqc_channel
-   Liberty                  timing view per corner (slow, typical, fast)    solano_iqc, iqc_channel
-   Netlist                  routed Verilog netlist with scan                solano_iqc, iqc_channel
-   SPEF                     extracted parasitics per corner                 solano_iqc, iqc_channel
-   SDC                      constraints per mode (func, shift)              solano_iqc, iqc_channel
-   Reports                  static IR drop and the checklist                solano_iqc, iqc_channel
-   ======================== =============================================== =============================
+   ============ ================================================== ======================
+   View         Contents                                           Level
+   ============ ================================================== ======================
+   GDS          filled layout, partitions merged                   solano_iqc
+   LEF          abstract with pins and supply straps               solano_iqc, iqc_channel
+   Liberty      timing view per corner (slow, typ, fast)           solano_iqc, iqc_channel
+   Netlist      routed Verilog with scan, no fill or decap cells   solano_iqc, iqc_channel
+   SPEF         sign-off's extraction, one file per corner         solano_iqc, iqc_channel
+   SDC          stand-alone constraints per mode (func, shift)     solano_iqc, iqc_channel
+   Reports      static IR drop, checklist, SDC comparison          both levels
+   ============ ================================================== ======================
 
-A Liberty view is written in a session with its own corner alone, because
-a session with several corners loaded gives every view the slow corner's
-clock-to-output and hides hold misses at the next level.
+Each Liberty view is written in a session with its own corner alone,
+because a session with several corners loaded gives every view the slow
+corner's clock-to-output and hides hold misses at the next level.
 
-3 Clocks and resets
-===================
+The SDC of a mode holds the constraints as the sign-off timer applied them
+after the clock tree. Clocks are propagated, and every budget is a number,
+with no helper script or sourced file. Each port budget counts from the
+clock arrival at one named reference register, chosen as the register
+nearest the mean register arrival at all three corners. A timer must read
+the SPEF of its corner, and time with on-chip variation and with recovery
+and removal checks. The hand-off runs each mode and corner in such a
+session from the hand-off files alone and compares the worst setup and
+hold slacks with sign-off's. They must agree within 0.02 ns, and the table
+of the comparison is part of the reports.
 
-The chip must supply ``axi_aclk`` as ``clk`` divided by 2, with its rising
-edges on rising edges of ``clk``. The two clocks are timed against each
-other, so they must come from one source. The skew between the rising
-edges of ``clk`` and ``axi_aclk`` at the block's pins must stay within
-0.2 ns in either direction, at every corner. The block's constraints add
-this skew to the uncertainty of every path between the two clocks (0.40 ns
-for setup and 0.25 ns for hold, against 0.20 ns and 0.05 ns within one
-clock), so paths that cross are closed against it. A larger skew can break
-hold on those paths, and a slower clock does not help. In scan shift both
-clocks run at 25 MHz with the same waveform, and the same skew limit
-applies.
+Timers differ in how they treat an output delay given against a reference
+register. The sign-off timer takes the register's late clock arrival for a
+setup check. The layout tool's timer takes the early arrival with
+reconvergence credit, and read 0.185 ns less slack on the partition's scan
+outputs in shift at the slow corner. A chip timer of the second kind
+reads the port paths of the block more pessimistically than sign-off did.
 
-Both resets are synchronized inside the block. Each must be held for its
-minimum length (``rst_n`` 8 ``clk`` cycles, ``axi_aresetn`` 4 ``axi_aclk``
-cycles) with both clocks running. The block is ready 258 ``clk`` cycles
-after ``rst_n`` rises. In test mode (``test_mode`` = 1) the synchronizers
-and the boundary registers' local reset copies are bypassed, so the tester
-controls every reset pin directly.
+3 Pins
+======
 
-4 Port timing
+Samples enter on the west edge beside their partition and leave on the
+east edge, level with it. The register interface, the resets, the clocks
+and the test ports are on the north edge. No pin is on the south edge.
+The pins of the same final DEF are listed below by edge, with their spans
+along the edge.
+
+.. table:: Pins by edge
+
+   ====== ======== ===================================================== ===== ======================
+   Edge   Layer    Ports                                                 Count Span along the edge
+   ====== ======== ===================================================== ===== ======================
+   west   Metal3   rx0_* (north-most) to rx3_*, 29 each                  116   y 173.46 to 2,108.82
+   east   Metal3   bb0_* (north-most) to bb3_*, 29 each                  116   y 309.54 to 2,248.26
+   north  Metal2   scan_in[37:0] at the west end                         38    x 11.04 to 475.68
+   north  Metal2   clk, axi_aclk, rst_n, axi_aresetn, test_mode,         121   x 821.28 to 1,720.80
+                   scan_en, s_axi_*, irq
+   north  Metal2   scan_out[37:0] at the east end                        38    x 2,417.76 to 2,453.28
+   ====== ======== ===================================================== ===== ======================
+
+Signal pins are 0.2 um wide and 0.72 um deep at the outline. Their exact
+positions are in the LEF of the hand-off.
+
+4 Clocks
+========
+
+The block has two clock inputs, listed below. The chip must supply
+``axi_aclk`` as ``clk`` divided by 2, with its rising edges on rising edges
+of ``clk``, and both from one source, since paths between the two clocks
+are timed.
+
+.. table:: Clocks
+
+   ========== ====================== ====================== ==================== ====================
+   Port       Function mode          Shift mode             Uncertainty in one   Uncertainty between
+                                                            clock (setup, hold)  clocks (setup, hold)
+   ========== ====================== ====================== ==================== ====================
+   clk        156.25 MHz (6.4 ns)    25 MHz (40 ns)         0.20 ns, 0.05 ns     0.40 ns, 0.25 ns
+   axi_aclk   clk / 2 (12.8 ns)      clk's waveform (40 ns) 0.20 ns, 0.05 ns     0.40 ns, 0.25 ns
+   ========== ====================== ====================== ==================== ====================
+
+The rising edges of ``clk`` and ``axi_aclk`` may be skewed by at most
+0.2 ns either way at the block's pins, at every corner and in both modes.
+The block's constraints add this skew to the uncertainty of every path
+between the two clocks, which gives the larger figures in the table, so
+paths that cross are closed against it. A larger skew can break hold on
+those paths, and a slower clock does not help.
+
+5 Resets
+========
+
+Both resets are synchronized inside the block, each to its own clock by
+two flops, so the chip may assert and release them at any time. Both
+clocks must run while either reset is asserted. The minimum lengths below
+come from the Solano-IQC specification, section 6.3.
+
+.. table:: Resets
+
+   ============= ========= ==================== ==============================================
+   Reset         Clock     Minimum length       Effect
+   ============= ========= ==================== ==============================================
+   rst_n         clk       8 clk cycles         clears the core and the partitions; the block
+                                                is ready 258 clk cycles after rst_n rises
+   axi_aresetn   axi_aclk  4 axi_aclk cycles    clears the register interface and irq
+   ============= ========= ==================== ==============================================
+
+Inside the block each reset wire is bounded from its port, 6.0 ns in
+function mode and 20.0 ns in shift mode, with no hold check. In test mode
+(``test_mode`` = 1) the synchronizers and the boundary registers' local
+reset copies are bypassed, so the tester controls every reset pin
+directly.
+
+6 Port timing
 =============
 
-Port budgets count from the mean clock arrival at the block's registers,
-with the driver ``sg13g2_buf_4`` and a load of 30 fF on every port.
+Port budgets count from the mean clock arrival at the block's registers.
+Every input is driven by ``sg13g2_buf_4`` and every output has a load of
+30 fF. The budgets of the block's constraints are listed below.
 
 .. table:: Port budgets
 
    ============================== ============ ========== =============================
    Ports                          Clock        Mode       Outside delay (min, max)
    ============================== ============ ========== =============================
-   rxN_*                          clk          func       0.1 ns, 2.6 ns
-   bbN_*                          clk          func       0.0 ns, 2.9 ns
-   s_axi_*, irq                   axi_aclk     func       0.1 (0.0) ns, 7.0 ns
-   scan_in, scan_out              clk          shift      0.1 (0.0) ns, 8.0 ns
+   rxN_*                          clk          both       0.1 ns, 2.6 ns
+   bbN_*                          clk          both       0.0 ns, 2.9 ns
+   s_axi_* inputs                 axi_aclk     both       0.1 ns, 7.0 ns
+   s_axi_* outputs, irq           axi_aclk     both       0.0 ns, 7.0 ns
+   scan_in                        clk          func       0.1 ns, 0.5 ns
+   scan_out                       clk          func       0.0 ns, 0.5 ns
+   scan_in                        clk          shift      0.1 ns, 8.0 ns
+   scan_out                       clk          shift      0.0 ns, 8.0 ns
    rst_n, axi_aresetn             none         both       bounded wire, no hold check
+   test_mode, scan_en             none         both       held constant in each mode
    ============================== ============ ========== =============================
 
-Samples enter on the west edge beside their partition and leave on the
-east edge, level with it. The register interface, the resets, the clocks
-and the test ports are on the north edge.
-
-5 Test
+7 Test
 ======
 
-Every flop is a scan flop. The block has 38 scan chains of at most 1,000
-flops, each on one clock: chains 8N to 8N+7 run through partition N and
-chains 32 to 37 lie in the top level, 32 to 36 on ``clk`` and 37 on
-``axi_aclk``. No chain needs a lockup latch. In shift mode ``test_mode``
-and ``scan_en`` are 1. Clock gates take their test enable from
-``scan_en``.
+Every flop is a scan flop. In shift mode ``test_mode`` and ``scan_en`` are
+1, both clocks run at 25 MHz with the same waveform, and every chain
+shifts. In function mode both are 0. Clock gates take their test enable
+from ``scan_en``. Each chain keeps to one clock, so no chain needs a
+lockup latch. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The
+chain reports of the final layouts of both levels give the lengths below.
 
-6 Power
+.. table:: Scan chains
+
+   =========== ===================== ========== ========================
+   Chains      Place                 Clock      Flops per chain
+   =========== ===================== ========== ========================
+   8N to 8N+7  partition N (0 to 3)  clk        803
+   32          top level             axi_aclk   111
+   33 to 37    top level             clk        842, 842, 842, 842, 838
+   =========== ===================== ========== ========================
+
+The longest chain, 842 flops, shifts in 33.7 us at 25 MHz. Only the
+function and shift modes are signed off. Capture with ``test_mode`` at 1
+and ``scan_en`` at 0 has no constraints of its own, and ``scan_en`` is not
+timed as a signal in either mode.
+
+8 Power
 =======
 
-The block is fed on TopMetal2 from the chip's core ring by five taps per
-rail, on the north and south edges (VDD three north and two south, VSS two
-north and three south). The static IR drop limit of 2% per rail at 1.25
-times peak power is 1.6% at the workload's peak. Because the drops of the
-two levels add, it is shared out as 0.8% in each partition's grid and 0.8%
-in the top's grid, counted from the taps. The drop in the chip's ring is
-outside this limit. TopMetal2 lines wider than 5 um keep 5 um apart where
-they run side by side for more than 50 um, at the block's edge too.
+The block is fed on TopMetal2 from the chip's core ring. Each rail has a
+10 um strap along the north edge and one along the south edge, running the
+full width of the block, and the straps are the supply pins of the LEF.
+The static IR drop was analysed with the rails fed at five taps each, 10 x
+10 um squares on those straps, which the sign-off configuration of the top
+lists as its power sources. The taps are listed below, with y the centre
+line of the strap on an outline 2,925.72 um high.
+
+.. table:: Supply taps
+
+   ====== ======= ============================== =========
+   Rail   Edge    Tap centres, x in um           y in um
+   ====== ======= ============================== =========
+   VDD    north   423.68, 1,271.04, 2,118.40     2,915.72
+   VDD    south   847.36, 1,694.72               26.00
+   VSS    north   847.36, 1,694.72               2,899.72
+   VSS    south   423.68, 1,271.04, 2,118.40     10.00
+   ====== ======= ============================== =========
+
+The ring must reach every tap. The drop figures hold for feeds at these
+points only, and each tap carries about 52 mA at 1.25 times peak power.
+The peak power is estimated at 0.25 W at 1.2 V, and sign-off measured
+249.8 mW on the workload (run solano_iqc_signoff_01).
+
+The limit is a static IR drop of 2% per rail at 1.25 times peak power,
+which is 1.6% at the workload's peak. The drops of the two levels add, so
+the limit is split as 0.8% in each partition's grid and 0.8% in the top's
+grid, counted from the taps. The whole limit lies inside the block. The
+drop in the chip's ring and package comes on top of it and is the chip's
+own. The drops measured so far are listed below.
+
+.. table:: Static IR drop at the workload's power
+
+   ====== ========== ========== =========== ======================
+   Rail   Partition  Top        Sum         Sum at 1.25 times
+   ====== ========== ========== =========== ======================
+   VDD    0.105%     0.690%     0.795%      0.99% (limit 2%)
+   VSS    0.078%     0.697%     0.775%      0.97% (limit 2%)
+   ====== ========== ========== =========== ======================
+
+The partition's figures come from run iqc_channel_signoff_03 and the top's
+from the IR run of solano_iqc_signoff_01, on the layouts of those runs.
+The checklist of the hand-off gives the figures of the layouts handed off.
+
+9 Keep-outs and routing layers
+==============================
+
+The block's signals route on Metal1 to TopMetal1, and its grid uses
+TopMetal1 and TopMetal2 over the whole outline. The LEF therefore
+obstructs Metal1 to TopMetal2 over the whole outline, and the chip can
+route nothing over the block. Chip wires reach the signal pins at the
+outline on Metal2 (north edge) and Metal3 (west and east edges).
+
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
+side for more than 50 um. The block's edge straps are 10 um wide and end
+at the outline, so a wide TopMetal2 line of the chip's ring that runs along
+the north or south edge must keep 5 um from them.
+
+10 Fill and core ring
+=====================
+
+The block's GDS is filled on every metal layer, Activ and GatPoly, and
+its density meets the kit's rules on the merged GDS. The checklist of the
+hand-off gives the density of each layer. The chip's fill must leave the
+outline out, and keep the kit's fill-to-metal spaces from the pins and
+edge straps, which reach the outline. The block's own fill stays 1 um
+inside the outline on Metal1 to Metal5 and 3 um inside on TopMetal1 and
+TopMetal2. Density windows that straddle the outline are judged on the
+chip's GDS.
+
+The core ring must feed each rail at the taps of section 8 on TopMetal2.
+The block has no supply ring of its own and no supply pad.
