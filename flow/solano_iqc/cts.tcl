@@ -191,9 +191,9 @@ set_dont_touch [get_nets $partition_clock_nets]
 # while the top's tree is about 1.1 ns deep. Delay cells go between the
 # port and the top's tree until the top's registers' mean is within a
 # tenth of a nanosecond of the partitions' registers. A delay gate
-# (about 0.7 ns) at a gap of 0.45 ns left the top 0.38 ns late, which the
-# reset into the partitions missed by as much, so buffers take gaps under
-# 0.8 ns.
+# (0.7 to 1.3 ns at the root's load) at gaps of 0.45 and 0.85 ns left the
+# top 0.38 and 0.46 ns late, which the reset into the partitions and the
+# reset port's bound missed by as much, so buffers take gaps under 1.4 ns.
 proc partition_tree_delay {corner} {
   set stream [open [partition_view iqc_channel_$corner.lib]]
   set text [read $stream]
@@ -217,7 +217,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 set root_delays 0
 while {[set root_gap [expr {[partition_register_arrival slow] - [mean_clock_arrival clk slow]}]] > 0.1} {
-  set delay_cell [expr {$root_gap > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set delay_cell [expr {$root_gap > 1.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
   set tree_pins {}
   foreach iterm [$clock_port_net getITerms] {
     if {[$iterm getInst] ni $partition_clock_buffers} {
@@ -401,6 +401,79 @@ foreach entry $sram_report {
     [expr {$register_arrival - $arrival}]]
 }
 close $stream
+
+# =============================================================================
+# Port registers near the mean
+# =============================================================================
+
+# Sign-off holds every register on a port path within 0.5 ns of the
+# registers' mean clock arrival. The tree builder spent skew on the band's
+# paths and left the boundary registers' branches 0.77 ns ahead of the
+# mean, so the boundary registers more than port_register_early ahead get
+# buffers of their own, leaf net by leaf net, up to port_register_aim.
+set port_register_early 0.25
+set port_register_aim   0.10
+set port_register_step  0.14
+
+# The boundary registers take every sample and reset port path of clk
+proc port_register_clock_pins {} {
+  set clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_boundary.* [$inst getName]] && [is_flop $inst]} {
+      dict set clock_pins "[$inst getName]/CLK" [$inst findITerm CLK]
+    }
+  }
+  return $clock_pins
+}
+
+set port_pins [port_register_clock_pins]
+set port_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set register_arrival [mean_clock_arrival clk slow]
+  set groups [dict create]
+  dict for {pin_name iterm} $port_pins {
+    set arrival [rise_arrival $pin_name]
+    if {$arrival eq "" || $register_arrival - $arrival <= $port_register_early} continue
+    dict lappend groups [[$iterm getNet] getName] [list $pin_name $iterm $arrival]
+  }
+  puts [format "port registers, pass %d: %d leaf nets more than %.2f ns ahead of the mean %.3f ns" \
+    $pass [dict size $groups] $port_register_early $register_arrival]
+  if {[dict size $groups] == 0} break
+  dict for {net_name members} $groups {
+    set sum 0.0
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member pin_name iterm arrival
+      set sum [expr {$sum + $arrival}]
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    set count [llength $members]
+    set gap [expr {$register_arrival - $sum / $count - $port_register_aim}]
+    set stages [expr {max(1, int(round($gap / $port_register_step)))}]
+    set load_pins [lmap member $members {get_pins [lindex $member 0]}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load_pins \
+        -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] \
+        -buffer_name port_clock_delay_$port_buffers -net_name port_clock_$port_buffers
+      incr port_buffers
+    }
+  }
+  detailed_placement
+  route_estimate
+}
+set register_arrival [mean_clock_arrival clk slow]
+set worst_early 0.0
+dict for {pin_name iterm} $port_pins {
+  set arrival [rise_arrival $pin_name]
+  if {$arrival ne ""} {
+    set worst_early [expr {max($worst_early, $register_arrival - $arrival)}]
+  }
+}
+puts [format "port registers: %d, %d delay buffers, earliest %.3f ns ahead of the mean %.3f ns" \
+  [dict size $port_pins] $port_buffers $worst_early $register_arrival]
 global_route -end_incremental
 
 # =============================================================================
