@@ -92,6 +92,7 @@ module iqc_core_regs (
 
     state_t       state;
     logic         request_seen;
+    logic         request_dropped;
     logic         ready_seen;
     logic [31:0]  byte_mask;
     logic         memory_access;
@@ -187,9 +188,17 @@ module iqc_core_regs (
             memory_write_strobe <= '0;
             term_req            <= 1'b0;
             term_captured       <= '0;
+            request_dropped     <= 1'b0;
         end else begin
             memory_request <= 1'b0;
             term_req       <= 1'b0;
+
+            // A request that falls before it is answered was dropped by a reset
+            // of the register interface, and a later request must not take its answer.
+            if (state != IDLE && state != ACKNOWLEDGE && !request_seen) begin
+                request_dropped <= 1'b1;
+            end
+
             case (state)
                 IDLE: begin
                     if (request_seen && !host_acknowledge) begin
@@ -246,7 +255,11 @@ module iqc_core_regs (
                 end
 
                 ACKNOWLEDGE: begin
-                    host_acknowledge <= request_seen;
+                    host_acknowledge <= request_seen && !request_dropped;
+                    if (request_dropped) begin
+                        request_dropped <= 1'b0;
+                        state           <= IDLE;
+                    end
                     if (host_acknowledge && !request_seen) begin
                         host_acknowledge <= 1'b0;
                         state            <= IDLE;
