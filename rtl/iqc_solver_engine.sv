@@ -528,7 +528,10 @@ module iqc_solver_engine (
     // Issue
     // -------------------------------------------------------------------------
 
-    logic       age_valid [1:9];
+    // Ages and register words are packed arrays: the bit order of an
+    // unpacked array is left to each reader, and two readers named these
+    // flops differently.
+    logic [9:1] age_valid;
     result_t    age_result [1:9];
     operand_t   age1_operand;
     operand_t   age2_operand;
@@ -820,7 +823,7 @@ module iqc_solver_engine (
     // Operands
     // -------------------------------------------------------------------------
 
-    logic [31:0] registers [16];
+    logic [15:0][31:0] registers;
     logic [31:0] store_value;
     logic [31:0] a_raw;
     logic [31:0] a_value;
@@ -942,7 +945,12 @@ module iqc_solver_engine (
                 registers[r] <= '0;
             end
         end else if (age_valid[9] && age_result[9].write_reg) begin
-            registers[age_result[9].rd] <= fma_result;
+            // Decoded per word, as for the coefficient slots
+            for (int r = 0; r < 16; r++) begin
+                if (age_result[9].rd == 4'(r)) begin
+                    registers[r] <= fma_result;
+                end
+            end
         end
     end
 
