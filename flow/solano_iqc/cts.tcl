@@ -271,12 +271,13 @@ puts [format "axi_aclk: %d delay cells at the root, %.3f ns from clk" $aclk_dela
 # least sram_clock_lead ahead of the registers' mean at the slow corner.
 # The leaf buffers left without loads are removed. A tree level is worth
 # 0.2 to 0.3 ns, so a pin that comes out more than sram_clock_most ahead
-# gets buffers of its own until it is back in the window. The leads grew
-# by 0.07 to 0.15 ns from here to the extracted wires, so they are set
-# below the 0.3 to 0.5 ns window by about that much.
-set sram_clock_lead 0.27
-set sram_clock_most 0.34
-set sram_clock_aim  0.30
+# gets buffers of its own until it is back in the window. From here to the
+# extracted wires the leads moved by -0.01 to +0.15 ns, so they are set
+# near the lower third of the 0.3 to 0.5 ns window. At 0.27 ns, coefficient
+# macro 1 came out 0.252 ns ahead.
+set sram_clock_lead 0.32
+set sram_clock_most 0.38
+set sram_clock_aim  0.35
 
 # The leads are taken on global routes: on placed wires they came out
 # 0.15 to 0.2 ns larger than on the routes.
