@@ -34,6 +34,7 @@
   logic [11:0] cap_q     [4][RING];
   logic [3:0]  cap_gain  [4][RING];
   logic [95:0] cap_hist  [4][RING];
+  bit          cap_known [4][RING];
   longint      cap_edge  [4][RING];
 
   logic [95:0] i_history [4];
@@ -223,6 +224,39 @@
                    ch, $signed(out), moment, $signed(q), set_text(sb_use[ch]), $signed(correct_q(sb_use[ch], q, hist))));
   endfunction
 
+  logic [131:0] idle_last [4];
+  coef_set_t    idle_set  [4];
+
+  // An output with its valid low: any set that the design may be using
+  // explains it, and none is adopted
+  function automatic void sb_check_idle(int ch, longint moment, logic [11:0] q, logic [95:0] hist, logic [11:0] out);
+    bit known;
+
+    // With the sources stopped the same output repeats for many cycles
+    if (pend_n[ch] == 0 && idle_last[ch] === {q, hist, out} && idle_set[ch] == sb_use[ch]) return;
+    known = correct_q(sb_use[ch], q, hist) == out || correct_q(sb_fetch[ch], q, hist) == out;
+    for (int k = 0; k < sb_cand_n[ch]; k++)
+      if (correct_q(sb_cand[ch][k], q, hist) == out) known = 1'b1;
+    if (known && pend_n[ch] == 0) begin
+      if (correct_q(sb_use[ch], q, hist) == out) begin
+        idle_last[ch] = {q, hist, out};
+        idle_set[ch]  = sb_use[ch];
+      end
+      return;
+    end
+    if (pend_n[ch] > 0 || sb_unknown_ok[ch]) begin
+      if (pend_n[ch] == PEND_MAX) return;
+      pend_q[ch][pend_n[ch]]    = q;
+      pend_hist[ch][pend_n[ch]] = hist;
+      pend_out[ch][pend_n[ch]]  = out;
+      pend_edge[ch][pend_n[ch]] = moment;
+      pend_n[ch]++;
+      return;
+    end
+    fail($sformatf("channel %0d: bb_q %0d with bb_valid low (moment %0d, q %0d) matches no coefficient set; the set in use%s gives %0d",
+                   ch, $signed(out), moment, $signed(q), set_text(sb_use[ch]), $signed(correct_q(sb_use[ch], q, hist))));
+  endfunction
+
   // The solver's set, as read back from the memory, explains what was kept
   function automatic void sb_resolve(int ch, coef_set_t set);
     int bad = 0;
@@ -256,6 +290,7 @@
     longint c;
     int     slot;
     bit     live;
+    bit     path_live;
     bit     expect_valid;
     bit     dont_care;
     coef_set_t set;
@@ -282,12 +317,14 @@
           sb_reset(ch);
           est_reset(ch);
         end
-      end else if (rx_valid[ch] === 1'b1) begin
-        i_history[ch]      = {i_history[ch][83:0], rx_i[ch]};
+      end else begin
         cap_i[ch][slot]    = rx_i[ch];
         cap_q[ch][slot]    = rx_q[ch];
         cap_gain[ch][slot] = rx_gain[ch];
-        cap_hist[ch][slot] = i_history[ch];
+        cap_hist[ch][slot] = {i_history[ch][83:0], rx_i[ch]};
+      end
+      if (live && rx_valid[ch] === 1'b1) begin
+        i_history[ch] = cap_hist[ch][slot];
         valid_in[ch]++;
         // The design's gain before the first sample after reset is not
         // specified, so a fetch of the first sample's gain is allowed.
@@ -307,6 +344,7 @@
         if (lat_probe && lat_in[ch] < 0) lat_in[ch] = e;
         if (model_on && e >= core_ready_edge) est_sample(ch, rx_i[ch], rx_q[ch], rx_gain[ch]);
       end
+      cap_known[ch][slot] = have_gain[ch];
 
       // Output of the sample presented LATENCY cycles before
       a = e - 1;
@@ -314,13 +352,25 @@
       if (c >= 2) begin
         slot = int'(c % RING);
         dont_care = !core_port_at(a - 1) && core_port_at(a - 2);
-        expect_valid = cap_valid[ch][slot] && cap_edge[ch][slot] == c;
+        path_live = cap_edge[ch][slot] == c;
         for (longint k = c - 2; k <= a - 2; k++)
-          if (!core_port_at(k)) expect_valid = 1'b0;
+          if (!core_port_at(k)) path_live = 1'b0;
+        expect_valid = path_live && cap_valid[ch][slot];
         if (!dont_care) begin
           if (bb_valid[ch] !== expect_valid) begin
             fail($sformatf("channel %0d: bb_valid %b in cycle %0d, expected %b (rx_valid of cycle %0d)",
                            ch, bb_valid[ch], a, expect_valid, c));
+          end else if (path_live && !expect_valid) begin
+            // The corrector runs on invalid cycles too, with the I line held.
+            // Before the first sample after a reset the design's gain, and so
+            // its set, is not known.
+            if (bb_i[ch] !== cap_i[ch][slot] || bb_gain[ch] !== cap_gain[ch][slot])
+              fail($sformatf("channel %0d: bb_i/bb_gain %h/%h with bb_valid low in cycle %0d, expected %h/%h",
+                             ch, bb_i[ch], bb_gain[ch], a, cap_i[ch][slot], cap_gain[ch][slot]));
+            else if ($isunknown(bb_q[ch]))
+              fail($sformatf("channel %0d: unknown bb_q with bb_valid low in cycle %0d", ch, a));
+            else if (cap_known[ch][slot])
+              sb_check_idle(ch, c, cap_q[ch][slot], cap_hist[ch][slot], bb_q[ch]);
           end else if (expect_valid) begin
             valid_out[ch]++;
             if (bb_i[ch] !== cap_i[ch][slot] || bb_gain[ch] !== cap_gain[ch][slot])

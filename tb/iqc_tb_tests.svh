@@ -177,7 +177,7 @@
       gain_switch_burst(n % 4, 1 + n, 3 + n);
     end
     gs_on = 1'b0;
-    $display("FIGURE gain_switch_cycles %0d", gs_worst);
+    note($sformatf("worst gain switch %0d cycles over the bursts", gs_worst));
 
     // Sustained estimation on imbalanced noise, one gain per channel.
     // Channels 0 to 2 are placed on gains 8, 13 and 14, which the bursts
@@ -325,7 +325,12 @@
       int m  = rand_range(0, 1);
       int ch = rand_range(0, 3);
       if (rand_range(0, 1) == 0) begin
-        axi_read(coef_address(m, ch, rand_range(0, 15), rand_range(0, 3)), data, resp);
+        int g = rand_range(0, 15);
+        int w = rand_range(0, 3);
+        axi_read(coef_address(m, ch, g, w), data, resp);
+        if (resp != RESP_OKAY || data !== coef_mem[m][coef_word_index(ch, g, w)])
+          fail($sformatf("coefficient read %0d/%0d word %0d macro %0d answered %s 0x%08h, expected 0x%08h",
+                         ch, g, w, m, resp_name(resp), data, coef_mem[m][coef_word_index(ch, g, w)]));
       end else begin
         int g = rand_range(14, 15);
         int w = rand_range(0, 3);
@@ -365,11 +370,287 @@
     for (int n = 0; n < 8; n++) begin /*verilator unroll_disable*/
       gain_switch_burst(n % 4, 2 + n, 7 + n);
     end
-    gs_on = 1'b0;
     if (gs_measured < 100) fail($sformatf("only %0d gain switches measured", gs_measured));
+    note($sformatf("worst gain switch %0d cycles with host traffic", gs_worst));
+
+    // Every word that the traffic wrote, as the memory holds it now
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      for (int g = 14; g < 16; g++) begin /*verilator unroll_disable*/
+        for (int w = 0; w < 4; w++) begin /*verilator unroll_disable*/
+          for (int m = 0; m < 2; m++) begin /*verilator unroll_disable*/
+            reg_expect(coef_address(m, ch, g, w), coef_mem[m][coef_word_index(ch, g, w)],
+                       "coefficient word after the host traffic");
+          end
+        end
+      end
+    end
+
+    commit_burst_switches();
+    solver_burst_switches();
+    gs_on = 1'b0;
     $display("FIGURE gain_switch_cycles %0d", gs_worst);
+    fit_after_reset();
     sources_off();
     wait_cycles(20);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Gain switches behind bursts
+  // ---------------------------------------------------------------------------
+  // Every channel changes gain in one cycle, between first and other, and
+  // second_ch once more second_delay cycles later, during its fetch
+  task automatic change_all_gains(int second_ch, int second_delay, int first, int other);
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_gain[ch] = 4'((src_gain[ch] == 4'(first)) ? other : first);
+    end
+    if (second_ch >= 0) begin
+      wait_cycles(second_delay);
+      src_gain[second_ch] = 4'((src_gain[second_ch] == 4'(first)) ? other : first);
+    end
+  endtask
+
+  task automatic check_switches_seen();
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      if (gs_armed[ch]) begin
+        fail($sformatf("channel %0d: the new gain's set was never seen in use", ch));
+        gs_armed[ch] = 1'b0;
+      end
+    end
+  endtask
+
+  // A COMMIT of channel 1 with a staged set, and all four gains changing at
+  // every offset from its issue. The burst holds channel 1's fetches from
+  // the cycle after COMMIT reaches the coefficient store to its last write.
+  task automatic commit_burst_switches();
+    int     earlier_worst = gs_worst;
+    longint start;
+    uniform_sources(100);
+    gs_worst = -1;
+    for (int offset = 0; offset < 36; offset++) begin /*verilator unroll_disable*/
+      coef_write(offset % 2, 1, 14 + offset % 2, offset % 3, 32'(rng_next()));
+      start = cycle;
+      fork
+        commit(1);
+        begin
+          while (axi_issue_cycle < start) @(posedge clk);
+          wait_until_cycle(axi_issue_cycle + offset);
+          change_all_gains((offset % 3 == 0) ? -1 : 1, 1 + offset % 5, 2, 5);
+        end
+      join
+      wait_cycles(80);
+      check_switches_seen();
+    end
+    note($sformatf("worst gain switch %0d cycles behind a host burst", gs_worst));
+    if (earlier_worst > gs_worst) gs_worst = earlier_worst;
+  endtask
+
+  // One set on channel 2, stepping through span gains from base every 64
+  // samples
+  task automatic solver_stream(int base, int span);
+    src_gain[2]      = 4'(base);
+    src_mode[2]      = SRC_NOISE;
+    src_sigma[2]     = 400.0;
+    src_q_gain[2]    = 1.05;
+    src_q_skew[2]    = 0.05;
+    src_valid_pct[2] = 100;
+    src_hop[2]       = (span > 1) ? 64 : 0;
+    src_hop_left[2]  = 64;
+    src_hop_base[2]  = base;
+    src_hop_span[2]  = span;
+    src_burst[2]     = windows << 10;
+    while (src_burst[2] > 0) @(posedge clk);
+  endtask
+
+  // One switch of every gain, with a host burst of channel 2 on odd turns
+  task automatic switch_turn(int n);
+    longint issued;
+    if (n % 2 == 1) begin
+      coef_write(0, 2, n % 4 / 2, 0, coef_mem[0][coef_word_index(2, n % 4 / 2, 0)]);
+      issued = cycle;
+      fork
+        commit(2);
+        begin
+          while (axi_issue_cycle < issued) @(posedge clk);
+          wait_until_cycle(axi_issue_cycle + rand_range(0, 24));
+          change_all_gains(2, 1 + n % 5, 0, 1);
+        end
+      join
+    end else begin
+      change_all_gains((n % 4 == 0) ? -1 : n % 4, 2, 0, 1);
+    end
+  endtask
+
+  // Cycles from the first write of a solver burst to the first sample
+  // corrected with the set it wrote, with the memory otherwise idle
+  localparam int LAND_LEAD = 19;
+
+  // Channel 2 streams one set on gains 6 to 13 in turn, so that its round
+  // fits eight gains and writes each passing set as a solver burst. During
+  // the round every channel switches between gains 0 and 1 every 70 to 78
+  // cycles, every other switch behind a host burst of channel 2, and some
+  // switches are placed just ahead of the solver's bursts.
+  task automatic solver_burst_switches();
+    int          earlier_worst = gs_worst;
+    int          switches = 0;
+    logic [31:0] data;
+    longint      start;
+    longint      landed [2];
+    longint      period;
+    longint      target;
+    coef_set_t   set;
+
+    sources_off();
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_burst[ch] = 0;
+    end
+    wait_cycles(16);
+    reg_write(A_THRESHOLD, 32'd40);
+    start_estimation(1'b0, 10);
+    model_on = 1'b0;
+    solver_stream(6, 8);
+    set_control(1'b0, 1'b0, 10);
+
+    // Gains 0 and 1 hold sets that the bench knows and the round never fits
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_gain[ch]      = 4'(ch % 2);
+      src_hop[ch]       = 0;
+      src_mode[ch]      = SRC_UNIFORM;
+      src_valid_pct[ch] = 100;
+      src_q_min[ch]     = 256;
+      src_burst[ch]     = -1;
+    end
+    start = cycle;
+    do reg_read(A_STATUS, data); while (!data[4] && cycle - start < 2000);
+    if (!data[4]) fail("solver never busy after the set of channel 2");
+
+    // Channel 2 waits on gains 6 and 7 until the solver's sets show in its
+    // output. The fits take equal time, so the later bursts follow at the
+    // same spacing.
+    gs_worst = -1;
+    sb_unknown_ok[2] = 1'b1;
+    for (int g = 6; g < 8; g++) begin /*verilator unroll_disable*/
+      src_gain[2] = 4'(g);
+      start = cycle;
+      while (pend_n[2] == 0 && cycle - start < 5000) @(posedge clk);
+      landed[g - 6] = (pend_n[2] > 0) ? pend_edge[2][0] : -1;
+      read_set(2, g, set);
+      sb_resolve(2, set);
+    end
+    sb_unknown_ok[2] = 1'b0;
+    src_gain[2] = 4'd0;
+    wait_cycles(80);
+    period = landed[1] - landed[0];
+    if (landed[0] < 0 || landed[1] < 0) begin
+      fail("the solver's sets of gains 6 and 7 never showed on channel 2");
+      period = 2000;
+    end
+    note($sformatf("solver sets of gains 6 and 7 in use from moments %0d and %0d", landed[0], landed[1]));
+
+    // Switches from 16 to 4 cycles before the first write of the bursts of
+    // gains 8 to 11, each behind a host burst of channel 2 as well, with
+    // ordinary switches in between
+    for (int k = 2; k < 6; k++) begin /*verilator unroll_disable*/
+      target = landed[0] + k * period - LAND_LEAD - 16 + 4 * (k - 2);
+      while (cycle + 160 < target) begin
+        start = cycle + rand_range(70, 78);
+        switch_turn(switches);
+        switches++;
+        wait_until_cycle(start);
+      end
+      coef_write(0, 2, 0, 0, coef_mem[0][coef_word_index(2, 0, 0)]);
+      wait_until_cycle(target - 10 + 4 * (k % 2));
+      fork
+        commit(2);
+        begin
+          wait_until_cycle(target);
+          change_all_gains(2, 2, 0, 1);
+        end
+      join
+      switches++;
+      wait_cycles(75);
+    end
+    wait_cycles(80);
+    check_switches_seen();
+    reg_read(A_FIT_FAIL + 16'd8, data);
+    note($sformatf("worst gain switch %0d cycles over %0d switches during the round (FIT_FAIL_2 0x%04h)",
+                   gs_worst, switches, data[15:0]));
+    if (earlier_worst > gs_worst) gs_worst = earlier_worst;
+
+    // Core reset while the fit of gain 13 converts its coefficients to fixed
+    // point, 15 to 7 cycles before its burst. A host burst in the way of a
+    // solver burst delays the fits after it, so the set of gain 12 is timed
+    // again first.
+    sb_unknown_ok[2] = 1'b1;
+    src_gain[2] = 4'd12;
+    start = cycle;
+    while (pend_n[2] == 0 && cycle - start < 5000) @(posedge clk);
+    landed[0] = (pend_n[2] > 0) ? pend_edge[2][0] : -1;
+    if (landed[0] < 0) fail("the solver's set of gain 12 never showed on channel 2");
+    read_set(2, 12, set);
+    sb_resolve(2, set);
+    sb_unknown_ok[2] = 1'b0;
+    sources_off();
+    reg_read(A_STATUS, data);
+    if (!data[4]) fail("solver idle before the fit of gain 13 ended");
+    wait_until_cycle(landed[0] + period - LAND_LEAD - 15);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    check_core_recovery(RESET_CORE, core_rise_edge, 1'b0);
+    reg_expect(A_STATUS, 32'h0, "STATUS after a core reset during a fit");
+    reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after a core reset during a fit");
+    reg_expect(A_ROUNDS + 16'd8, 32'h0, "ROUNDS_2 after a core reset during a fit");
+    reg_expect(A_FIT_FAIL + 16'd8, 32'h0, "FIT_FAIL_2 after a core reset during a fit");
+    for (int g = 6; g < 14; g++) begin /*verilator unroll_disable*/
+      reg_expect(coef_address(0, 2, g, 0), 32'h0000_4000, "word 0 of channel 2 after a core reset during a fit");
+      reg_expect(coef_address(1, 2, g, 2), 32'h0, "word 2 of channel 2 after a core reset during a fit");
+    end
+  endtask
+
+  // ===========================================================================
+  // Fit after a core reset
+  // ===========================================================================
+  // One set on gain 6 alone after the reset in the middle of a fit, and its
+  // fit against the bench's own fit of the reference terms
+  task automatic fit_after_reset();
+    coef_set_t   set;
+    coef_set_t   bench_set;
+    longint      sums [4][16];
+    int          counts [16];
+    real         bench_a;
+    real         bench_h [8];
+    int          rounds [4] = '{0, 0, 0, 0};
+
+    sources_off();
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      src_burst[ch] = 0;
+    end
+    sb_unknown_ok[2] = 1'b1;
+    reg_write(A_THRESHOLD, 32'd512);
+    start_estimation(1'b0, 10);
+    solver_stream(6, 1);
+    rounds[2] = 1;
+    wait_rounds(rounds, 40000);
+    wait_solver_idle(20000);
+    reg_expect(A_FIT_FAIL + 16'd8, 32'h0, "FIT_FAIL_2 after the fit that followed the reset");
+    read_set(2, 6, set);
+    sb_resolve(2, set);
+    for (int y = 0; y < 4; y++) begin
+      for (int k = 0; k < 16; k++) sums[y][k] = est_sum[2][6][y][k];
+    end
+    for (int w = 0; w < 16; w++) counts[w] = (w < windows) ? est_count[2][6][w] : 0;
+    if (fit_double(sums, counts, 512, bench_a, bench_h) != 0) begin
+      fail("the bench's fit of the set after the reset fails");
+    end else begin
+      bench_set = fit_to_set(bench_a, bench_h);
+      for (int c = 0; c < 9; c++) begin
+        int got  = int'($signed(set[16 * c +: 16]));
+        int want = int'($signed(bench_set[16 * c +: 16]));
+        /*verilator unroll_disable*/
+        if (got - want > 8 || want - got > 8)
+          fail($sformatf("fit after the reset: coefficient %0d is %0d, the bench's fit gives %0d", c, got, want));
+      end
+    end
+    check_bank(2, 6, "set after a core reset during a fit");
+    sb_unknown_ok[2] = 1'b0;
   endtask
 
   // ===========================================================================

@@ -334,6 +334,15 @@
     bb_capture = 1'b1;
     stim_index = 0;
     stim_run   = 1'b1;
+
+    // Without a spectrum to take, the first 1,536 cycles of the case will do
+    if (image == IMAGE_NONE) begin
+      wait_cycles(1536);
+      stim_run = 1'b0;
+      for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+        src_mode[ch] = SRC_OFF;
+      end
+    end
     while (stim_run) @(posedge clk);
     wait_cycles(16);
     bb_capture = 1'b0;

@@ -292,7 +292,55 @@
     end
     note($sformatf("%s reset swept over %0d offsets", name, span + 4));
     sources_off();
+    if (which == RESET_CORE) readiness_probe();
     wait_cycles(20);
+  endtask
+
+  // ===========================================================================
+  // Readiness probe
+  // ===========================================================================
+  // The register interface takes a read at the edge after the master's
+  // issue edge, decodes it and raises its request 6 cycles after the issue,
+  // and the core samples the request one edge later. The interface leaves
+  // this delay to the design, so it is fixed here as measured.
+  localparam int REQUEST_LEAD = 7;
+
+  // One read of CONTROL after each core reset, issued in a different cycle
+  // each time, across the end of the sweeps. The reset is released on both
+  // phases of axi_aclk, so that the issue cycles cover every cycle.
+  task automatic readiness_probe();
+    logic [31:0] data;
+    int          resp;
+    int          offset;
+    int          first_okay = 1 << 20;
+    int          last_error = -1;
+    int          seen [int];
+
+    for (int trial = 0; trial < 24; trial++) begin /*verilator unroll_disable*/
+      if (trial % 2 == 1) @(posedge clk);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      wait_until_cycle(core_rise_edge + 240 + trial / 2 * 2);
+      axi_read(A_CONTROL, data, resp);
+      offset = int'(axi_issue_cycle - core_rise_edge);
+      seen[offset] = resp;
+      if (resp == RESP_OKAY && offset < first_okay) first_okay = offset;
+      if (resp != RESP_OKAY && offset > last_error) last_error = offset;
+      if (resp != RESP_OKAY && resp != RESP_SLVERR)
+        fail($sformatf("read issued %0d cycles after the core reset answered %s", offset, resp_name(resp)));
+      wait_until_cycle(core_rise_edge + SWEEP_CYCLES + 20);
+    end
+
+    for (int n = 241; n <= 262; n++) begin /*verilator unroll_disable*/
+      if (!seen.exists(n)) fail($sformatf("readiness probe issued no read %0d cycles after the reset", n));
+    end
+    note($sformatf("readiness probe: last SLVERR issued at %0d, first OKAY at %0d cycles after the reset",
+                   last_error, first_okay));
+    if (last_error >= first_okay)
+      fail($sformatf("core answered OKAY to a read issued %0d cycles after the reset and SLVERR to one at %0d",
+                     first_okay, last_error));
+    if (first_okay != SWEEP_CYCLES - REQUEST_LEAD)
+      fail($sformatf("core first answered OKAY to a read issued %0d cycles after the reset, expected %0d (ready at %0d)",
+                     first_okay, SWEEP_CYCLES - REQUEST_LEAD, SWEEP_CYCLES));
   endtask
 
   // ===========================================================================
