@@ -153,6 +153,7 @@ module solano_iqc_tb;
   `include "iqc_tb_tests.svh"
   `include "iqc_tb_tests_fit.svh"
   `include "iqc_tb_tests_reset.svh"
+  `include "iqc_tb_tests_review.svh"
 
   // ===========================================================================
   // Test selection and watchdog
@@ -215,6 +216,9 @@ module solano_iqc_tb;
   `IQC_TEST(reset_config,   test_reset_config())
   `IQC_TEST(fit_band,       test_fit_band())
   `IQC_TEST(commit_staging, test_commit_staging())
+  `IQC_TEST(fetch_restart,  test_fetch_restart())
+  `IQC_TEST(commit_rules,   test_commit_rules())
+  `IQC_TEST(reset_axi_wait, test_reset_axi_wait())
 
   initial begin : unknown_test
     #2;
