@@ -274,9 +274,10 @@ yet has no run on record.
      - No RTL change is needed, because word 0 of the newer fetch restarts
        the transfer and drops the older commit, so only the newest set
        commits. Stated in section 5.2.
-     - None yet. ``gain_switch`` (run) still passes with the restart
-       removed, because there the second fetch waits behind other
-       channels and is merged.
+     - ``fetch_restart``, which fails with the restart taken out of the
+       coefficient load. ``gain_switch`` alone still passes without it,
+       because there the second fetch waits behind other channels and is
+       merged.
    * - F3
      - The 0.2 ns skew between the clock ports, added to the uncertainty
        between the clocks, was not in the specification.
@@ -350,8 +351,9 @@ yet has no run on record.
        purpose. The RTL has no discard, so section 5.3 gives host
        software a procedure that finds the staged set and commits the
        memory's own words.
-     - ``reset_axi`` (run) for the buffer across the reset. The
-       procedure: none yet.
+     - ``commit_rules``, which keeps a staged set across the reset and
+       runs the procedure, and fails on a coefficient store that ignores
+       the strobes in its conflict test.
    * - F12
      - Sections 5.2 and 5.3 gave different starts and ends of the time
        a burst holds its channel's fetch.
@@ -378,13 +380,13 @@ yet has no run on record.
        the dropped read's response, 0, and is not performed. A directed
        simulation of the RTL failed so in 16 of 16 tries.
      - serious
-     - Design fault in the core's request service, which answers the
-       request pending when it finishes, though the request it served
-       fell meanwhile. It needs an RTL change that does not answer a
-       request that fell before its answer. Until then section 6.3 tells
-       host software to discard its first core read after that reset.
-     - None yet. ``reset_axi`` (run) passes because no request is in
-       service long enough.
+     - Design fault in the core's request service, which answered the
+       request pending when it finished, though the request it served
+       fell meanwhile. The core now marks a request that falls before its
+       answer and answers nothing for it (RTL change, section 6.3).
+     - ``reset_axi_wait``, failing 16 of 16 on the RTL before the change
+       and passing after it; ``reset_axi``, ``reset_core``,
+       ``reset_both`` and ``reset_config`` pass with the change.
 
 The readings also worked the outline and chain arithmetic, the side
 synchronizers released a cycle apart either way, the load's derivation,

@@ -526,7 +526,7 @@ runs its burst, though the host never sees its response. Host software
 that restarts without knowing what it left staged therefore clears the
 buffer as follows:
 
-#. After the discarded read of section 6.3, write each set's word 0 of
+#. Write each set's word 0 of
    macro 0 with every strobe low. The staged set answers OKAY and every
    other set SLVERR, and with the buffer empty every set answers OKAY.
 #. Read words 0 to 2 of both macros of the staged set and write each back
@@ -634,18 +634,14 @@ register interface leaves reset no earlier than 3 axi_aclk cycles, or 6 clk
 cycles, after A, so it never sees a stale acknowledge, with 4 cycles to
 spare.
 
-That count holds only for a request that the core has already answered.
 The core finishes a request that is still in service when the register
 interface is reset: a term read can wait for a snapshot of its channel
 (about 200 cycles), and ``COMMIT`` or a coefficient access for a solver
-burst. A new request that reaches the core before it has finished is
-answered with the dropped request's response and is not performed, so a
-read returns 0 with OKAY and a write is lost with OKAY. A request issued
-as soon as the reset ends reaches the core about 13 cycles after A at the
-earliest. This is a design fault (design review, finding F14). Until it is
-mended, host software makes its first access to a core resource after a
-reset of the register interface alone a read of a core register, and
-discards its answer.
+burst. It gives that request no answer, because the request fell before
+its answer. A new request that reaches the core meanwhile waits until the
+old one is finished and is then served and answered on its own. A request
+issued as soon as the reset ends reaches the core about 13 cycles after A
+at the earliest (design review, finding F14).
 
 After ``rst_n`` rises, the synchronizer releases the core reset 2 cycles
 later and the sweeps take 256 cycles, so the core is ready 258 ``clk``
