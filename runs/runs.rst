@@ -11,8 +11,9 @@ Each run that decided something is listed below, newest last, with a
 short record of its own beside this file. Slack is at the slow corner with
 5% OCV and 0.2 ns setup uncertainty. Area is the standard-cell area.
 A run with no commit was built from a tree with uncommitted changes, and
-its figures stand nowhere else; every run from iqc_channel_route_03 on was
-built from the commit named.
+its figures stand nowhere else. From iqc_channel_route_03 on, every run
+names the commit whose files it was built from, except 05b, a trial of a
+clock-tree change that was amended before it was committed.
 
 .. table:: Runs
 
@@ -58,8 +59,8 @@ built from the commit named.
    iqc_channel_route_03   routed, ECO    +0.506   0.000      +0.095    0          0     724,726      9404916
    solano_iqc_route_05a   routed, ECO    +0.367   0.000      +0.083    0 edges    0     -            79f2fc7
    solano_iqc_eco_01      ECO trial      +0.355   0.000      +0.158    -          0     -            06e52f0
-   solano_iqc_route_05b   global route   -0.152   -0.435     +0.085    -          -     -            c6579ec
-   solano_iqc_route_05c   routed, ECO    +0.246   0.000      +0.151    0 edges    0     -            c6579ec
+   solano_iqc_route_05b   global route   -0.152   -0.435     +0.085    -          -     -            -
+   solano_iqc_route_05c   routed, ECO    +0.246   0.000      +0.151    0 edges    0     -            a95d2ff
    solano_iqc_route_05d   routed, ECO    +0.491   0.000      +0.152    0 edges    0     -            21819ad
    solano_iqc_route_05e   routed, ECO    +0.397   0.000      +0.155    0 edges    0     465,983      f0bf851
    ====================== ============== ======== ========== ========= ========== ===== ============ =======

@@ -39,8 +39,7 @@ routes.
    ============================== ========== ========== =========== =========== ===========
    Figure                         05a        05b        05c         05d         05e
    ============================== ========== ========== =========== =========== ===========
-   scripts, commit                79f2fc7    c6579ec    c6579ec     c6579ec     f0bf851
-   RTL                            ca36b7f    a95d2ff    a95d2ff     21819ad     21819ad
+   files of commit                79f2fc7    -          a95d2ff     21819ad     f0bf851
    root delay cells               1 gate     1 gate     5 buffers   -           7 buffers
    top after partitions' regs     0.138 ns   0.461 ns   -0.018 ns   -           -0.006 ns
    boundary regs, most early      0.774 ns   -          0.240 ns    -           0.218 ns
