@@ -183,6 +183,31 @@ set_dont_touch [get_cells partition_clock_buffer_*]
 set_dont_touch [get_nets $partition_clock_nets]
 
 # =============================================================================
+# Weak tree buffers
+# =============================================================================
+
+# The tree builder left a buf_1 on a long wire to a margin's leaves (0.80 ns
+# of slew once extracted), and the boundary registers below it came 0.6 ns
+# after the mean, against sign-off's 0.5 ns for port registers. A tree
+# buffer whose output slew at the slow corner passes 0.35 ns takes four
+# times its drive, up to 16.
+set weak_slew 0.35
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set strengthened {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
+  if {$size >= 16} continue
+  set output [expr {$kind eq "buf" ? "X" : "Y"}]
+  if {[get_property [get_pins [$inst getName]/$output] slew_max] <= $weak_slew} continue
+  lappend strengthened "[$inst getName] [[$inst getMaster] getName]"
+  $inst swapMaster [$db findMaster sg13g2_${kind}_[expr {min(16, $size * 4)}]]
+}
+detailed_placement
+puts "tree buffers strengthened: [llength $strengthened] ([join $strengthened {, }])"
+
+# =============================================================================
 # Top tree behind the partitions' own
 # =============================================================================
 
