@@ -19,6 +19,7 @@
     src_mode[0]      = SRC_UNIFORM;
     src_valid_pct[0] = 100;
     src_q_min[0]     = 256;
+    src_burst[0]     = -1;
     wait_cycles(32);
     for (int g = 0; g < 14; g++) begin /*verilator unroll_disable*/
       load_set(0, g, random_set(0.3));
@@ -165,6 +166,7 @@
     src_mode[0]      = SRC_UNIFORM;
     src_valid_pct[0] = 100;
     src_q_min[0]     = 0;
+    src_burst[0]     = -1;
 
     // No gain is seen, so each round is 16 snapshots back to back
     reg_write(A_THRESHOLD, 32'h0FFF_FFFF);
