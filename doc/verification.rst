@@ -50,6 +50,7 @@ The files are listed below.
    iqc_tb_tests_fit.svh       cases of the reference model, image rejection,
                               fit_band
    iqc_tb_tests_reset.svh     reset_core, reset_axi, reset_both, reset_config
+   iqc_tb_tests_review.svh    fetch_restart, commit_rules, reset_axi_wait
    ========================== ===================================================
 
 2 Structure
@@ -90,9 +91,11 @@ The checks below run in every cycle of every run, whatever the test.
    ========================== ==================================================================
    sample valid               ``bbN_valid`` repeats ``rxN_valid`` 7 cycles later while the core
                               is out of reset, and is low in reset
-   sample pass-through        ``bbN_i`` and ``bbN_gain`` equal the input 7 cycles before
+   sample pass-through        ``bbN_i`` and ``bbN_gain`` equal the input 7 cycles before, in
+                              every cycle out of reset, with ``bbN_valid`` high or low
    corrected sample           ``bbN_q`` equals the interface formula, bit for bit, with one
-                              whole set that the design may be using
+                              whole set that the design may be using, in every cycle out of
+                              reset from the first valid sample on
    set order                  fetch requests (gain changes, COMMIT, solver updates) are served
                               in order; a waiting request may merge into a later one
    gain switch                the new gain's set is in use within 64 cycles of the first sample
@@ -109,6 +112,15 @@ buffer, tagged with their set, and reach the memory model only when the
 bench commits that channel. Every host write to the coefficient memory is
 checked against the response that the buffer's state gives, OKAY or
 SLVERR. Reads before the commit must return the old word.
+
+The interface gives ``bbN_*`` for every cycle, 7 cycles after its input,
+whatever the valid pattern, so outputs with ``bbN_valid`` low are judged
+too. Such an output takes q and i of its own cycle and the last seven valid
+I samples. Any set that the design may be using explains it, and it is never
+taken as the set in use. Before the first valid sample after a reset the
+design's gain, and so its set, is not known, and ``bbN_q`` is judged only
+from that sample on. In ``gain_switch`` every host read of the coefficient
+memory is compared with the model of the memory.
 
 The scoreboard keeps every fetch request in order, one entry per gain
 change or commit even where a set repeats (gains 2, 3, 2, 3), and drops an
@@ -139,9 +151,11 @@ design is judged.
 3 Runs
 ======
 
-The twelve runs are listed below with what each drives and checks. The
-simulated time is as the two-state simulator printed it at the end of each
-run at commit 6f430fa, and for ``halving`` at commit d864aca (one core
+The twelve runs are listed below with what each drives and checks. Three
+of them also hold a test from the review of the changes (``reset_axi_wait``,
+``fetch_restart`` and ``commit_rules``). The simulated time is as the
+two-state simulator printed it at the end of each run in the sign-off's
+bench check with the review tests in the runs, 5,673 us in all (one core
 cycle is 6.4 ns).
 
 .. table:: Runs
@@ -159,9 +173,19 @@ cycle is 6.4 ns).
                 ``set_cycles`` exactly one set; estimation stopped early in the third
                 set, then each stored set within 8 units of the bench's fit of the
                 terms read back, at load shift 3
-   gain_switch  32 bursts of gain changes on all channels, 24 with random host reads and     76 us
+   gain_switch  32 bursts of gain changes on all channels, 24 with random host reads and     304 us
                 writes to the sets of gains 14 and 15 and a COMMIT after every fourth
-                write, every third burst at 70% valid; at least 100 switches measured
+                write, every third burst at 70% valid; every host read compared with the
+                memory model and every word of gains 14 and 15 read back after; at least
+                100 switches measured. All four gains changed at each of 36 offsets from
+                the issue of a COMMIT whose burst holds channel 1. Channel 2 streams one
+                set on gains 6 to 13 and its round fits them; the sets of gains 6 and 7
+                coming into use give the spacing of the fits, and switches of all channels
+                every 70 to 78 cycles, every other one behind a host burst of channel 2,
+                include four placed 16 to 4 cycles ahead of the solver bursts of gains 8
+                to 11. Core reset while the fit of gain 13 converts to fixed point: reset
+                values and identity sets of channel 2, then one set on gain 6 whose fit
+                lies within 8 units of the bench's fit, 16 of its terms read exactly
    registers    reset values, read-only registers, every field, window_log2 limits, byte     345 us
                 strobes, DECERR outside the map; every coefficient address line both ways
                 and 64 random byte writes, each read back before and after COMMIT;
@@ -169,28 +193,48 @@ cycle is 6.4 ns).
                 COMMIT without wstrb[0]; COMMIT; 24 term reads during accumulation
                 against the reference; round bits, enable mask and write-one-to-clear;
                 clear; dropped blocks in DROPS_N and block_dropped
-   reset_core   random host traffic, then the reset alone in mid-traffic and in every        74 us
+   reset_core   random host traffic, then the reset alone in mid-traffic and in every        118 us
                 cycle of a register transfer; SLVERR during the sweeps, ID OKAY, reset
                 values, identity set until COMMIT, a gain change and a host access in
-                the first cycle after the sweeps
-   reset_axi    as reset_core for the register-interface reset; core settings, counts and    47 us
-                coefficient words unchanged, a write either done or not done
+                the first cycle after the sweeps. Readiness probe: 24 core resets
+                released on both phases of ``axi_aclk``, each followed by one read of
+                CONTROL issued 241 to 264 cycles after the reset; every read issued
+                before cycle 251 answers SLVERR and every later one OKAY
+   reset_axi    run ``+test=reset_axi,reset_axi_wait``. ``reset_axi``: as reset_core for     100 us
+                the register-interface reset; core settings, counts and coefficient words
+                unchanged, a write either done or not done. ``reset_axi_wait``: channel 0
+                streams with THRESHOLD above every count, so that each round is 16
+                snapshots back to back. In 16 rounds a term read of channel 0 waits for
+                a snapshot, and ``axi_aresetn`` falls for 4 cycles 12 cycles after the
+                read is issued. The first access after the reset (a read of CONTROL and a
+                write of THRESHOLD in turn) must be performed and answered on its own
    reset_both   as reset_core with both resets together                                      74 us
    fit_offdc    cases offdc_balanced and offdc_imbalanced: terms, counts, verdicts and       492 us
                 sets; replay with estimation off; probe tone image rejection on the
                 balanced case
-   fit_reject   cases single_tone and window_only (THRESHOLD 0)                              442 us
-   window_grid  case window_grid, gain changes off the 1,024 grid: every term of every       456 us
+   fit_reject   cases single_tone and window_only (THRESHOLD 0)                              407 us
+   window_grid  case window_grid, gain changes off the 1,024 grid: every term of every       436 us
                 gain with samples, one term of every other gain
-   halving      constant input on channel 0 (I 2,040, which rounds to 510, Q -2,048)         393 us
-                and, for the first two rounds, on channels 1 to 3 (channel 3 on gain 0,
-                the first snapshot of its round); sums of every channel after a
-                snapshot with decay off and with decay on, then counts of channel 0
-                through THRESHOLD, once above the largest count and once at it
-   latching     window_log2 written in mid-set; a set-done while its channel is pending;     494 us
-                decay raised and lowered in mid-round; THRESHOLD lowered after the fit of
-                gain 4
-   reset_config run ``+test=reset_config,commit_staging,fit_band``. ``reset_config``:        493 us
+   halving      run ``+test=halving,fetch_restart``. ``halving``: constant input on          476 us
+                channel 0 (I 2,040, which rounds to 510, Q -2,048) and, for the first two
+                rounds, on channels 1 to 3 (channel 3 on gain 0, the first snapshot of its
+                round); sums of every channel after a snapshot with decay off and with
+                decay on, then counts of channel 0 through THRESHOLD, once above the
+                largest count and once at it. ``fetch_restart``: channel 0 alone, with
+                sets on gains 0 to 13. Two gain changes 1 to 24 cycles apart, 24 times,
+                the newest gain's set in use after each pair; then 25 host bursts to the
+                set of the gain being entered, with the gain change 0 to 24 cycles after
+                the COMMIT is issued and the committed set in use after each burst
+   latching     run ``+test=latching,commit_rules``. ``latching``: window_log2 written in    510 us
+                mid-set; a set-done while its channel is pending; decay raised and
+                lowered in mid-round; THRESHOLD lowered after the fit of gain 4.
+                ``commit_rules``: a COMMIT with nothing staged leaves the stored set as it
+                is, and a COMMIT of another channel leaves a staged part set in the
+                buffer; the staged set is kept across ``axi_aresetn`` alone; the recovery
+                procedure of the Solano-IQC specification, section 5.3, then finds it (of
+                64 writes without strobes only its own answers OKAY) and empties it with
+                the memory's own words, after which another set can be staged
+   reset_config run ``+test=reset_config,commit_staging,fit_band``. ``reset_config``:        476 us
                 window_log2 12 and decay written, then ``rst_n`` alone; SLVERR while it is
                 low and during the sweeps, CONTROL at its reset value, and 2^13 + 1,024
                 samples leave every term of windows 1 to 3 at 0; window_log2 12 written,
@@ -214,19 +258,40 @@ Q.I at lags 0 to 7) of every gain with samples, and ``window_grid`` reads
 all 64 terms of those gains. Gains without samples keep the identity set
 and are read at word 0 of both macros.
 
+After the fit of a case, the replay with estimation off covers the whole
+case where a spectrum is taken (``fit_offdc``) and its first 1,536 cycles
+otherwise, with every output judged against the sets now stored.
+
 In ``latching`` channel 0 streams the first two sets alone, so its rounds
 never wait behind another. In the merge part channels 1 and 2 stream one
 set and channel 0 two. Channel 0 was served last, so its round starts
 after those of channels 1 and 2, which is after its second set-done, and
 the rounds must read 3, 1, 1 and 0.
 
+The readiness probe needs the delay of the register path, which the
+interface leaves to the design. The AXI4-Lite slave takes a read at the
+edge after the master issues it, raises its request to the core 6 cycles
+after the issue, and the core samples the request one edge later. A core
+that is ready 258 cycles after ``rst_n`` rises must therefore first answer
+OKAY to a read issued 251 cycles after it. The probe issues reads at every
+cycle from 241 to 262 at least, so a core that turns ready one cycle early
+or late is caught.
+
+``fetch_restart`` fails with the restart taken out of the coefficient
+load, and ``commit_rules`` fails on a coefficient store that ignores the
+byte strobes in its conflict test. ``reset_axi_wait`` failed 16 of 16 tries on the RTL
+before commit a95d2ff, where the first access after the reset took the
+answer of the dropped request, and passes after it.
+
 4 Figures
 =========
 
-The workload run prints the figures below. The specification, section 11,
-gives their limits.
+The workload run prints the figures below, except ``gain_switch_cycles``,
+which comes from ``gain_switch``. The values are those of the sign-off's
+bench check of the testbench of commit 100182b. The Solano-IQC
+specification, section 11, gives their limits.
 
-.. table:: Figures of the workload run
+.. table:: Bench figures
 
    ========================== ============ =============================================
    Figure                     Value        Measured as
@@ -236,10 +301,11 @@ gives their limits.
                                            channel 3 after the first and second sets
    corrector_latency          7            cycles from a probe sample at the input to
                                            its corrected sample at the output
-   gain_switch_cycles         30           worst cycles from a gain change to the first
-                                           sample corrected with the new set
-   power_from_ns              75,952.0     solver first seen busy after the first set
-   power_to_ns                199,395.2    solver last seen busy in that round
+   gain_switch_cycles         33           worst cycles from a gain change to the first
+                                           sample corrected with the new set, in the
+                                           ``gain_switch`` run
+   power_from_ns              78,870.4     solver first seen busy after the first set
+   power_to_ns                202,313.6    solver last seen busy in that round
    ========================== ============ =============================================
 
 The first set of the workload is short (window_log2 10), and window_log2 16,
@@ -254,8 +320,15 @@ counted samples in the first set, so it is seen under THRESHOLD 400 and not
 under 512. Gain 10 takes 32,793 in the second set, so it is seen in the
 second round only through bit 15 of its count. Each round then holds one
 fit that fails the count test, ``FIT_FAIL_1`` must read 0x0C00, and a count
-register that loses bit 15 leaves gain 10 unseen. ``gain_switch`` prints
-``gain_switch_cycles`` 30 as well.
+register that loses bit 15 leaves gain 10 unseen.
+
+The workload's own bursts reach 30 cycles, which it prints as a note. The
+figure comes from ``gain_switch``, where a gain change behind a host burst
+of its channel reaches 33 cycles. Switches placed just ahead of a solver
+burst, with a host burst of the same channel in the way as well, reach 29
+cycles, because the other channels' reads go on while the two bursts hold
+the channel. The worst case of 58 cycles that the Solano-IQC specification,
+section 5.2, derives was not reached by any switch of the run.
 
 The fitting cases run at window_log2 10, where every used count is below
 2,048 and the load shift is 0. The workload's second round is fitted at
@@ -340,6 +413,16 @@ The checks below are not made by the testbench, for the reason given.
   samples, which tells window_log2 16 from 13 and below (the 12 written
   before the reset included) but not from 14 or 15. A whole set at 16 would
   take 262,144 cycles.
+- The snapshot stream of the partition sends the 2W words of the counts in
+  consecutive cycles, so the solver's handling of a pause between the two
+  words of a count is not reached from the chip's ports. The top-level
+  testbench holds the partition as built and cannot replace it.
+- The solver's rounding to fixed point is judged only within the tolerance
+  of 8 units, because the FP32 value before the rounding is known only to
+  the design.
+- A reset pulse with no clock edge in it is not driven, because the
+  interface requires both clocks to run through a reset of at least 8
+  cycles.
 
 7 Results
 =========
@@ -380,7 +463,8 @@ The twelfth run adds 493 us of simulated time to 4,731 us, about 10%.
 
 Coverage and mutants are listed below. The partition's figures are taken
 with the same testbench, through ``dut.u_channel0`` to ``u_channel3``.
-Coverage was not run again at commit befccb3.
+Coverage was not run again at commit befccb3. The top's mutant figures are
+from a later check, given after the partition's survivors.
 
 .. table:: Coverage and mutants
 
@@ -389,7 +473,7 @@ Coverage was not run again at commit befccb3.
    ============================ ======================= =======================
    lines and branches           pass at 89ab55c         pass at 89ab55c
    mutants over all modules     25 of 30 (26 needed)    26 of 30 (26 needed)
-   mutants in control logic     13 of 20 (14 needed)    20 of 20 (14 needed)
+   mutants in control logic     14 of 20 (14 needed)    20 of 20 (14 needed)
    ============================ ======================= =======================
 
 What coverage does not reach is the saturating add and the forced halving,
@@ -427,69 +511,121 @@ figures of the partition above are from the run of section 8.3. At a
 release only the design's own testbench counts, and it catches 25 of 30,
 one short of the bar.
 
-The top's mutant figures are from the sign-off's bench and mutant checks
-(``--only bench,mutants -j 4``) at commit d864aca. Every run passed with no
-mutant on. The bench stage reported ``rtl_simulation_s`` 54.2 s against the
-40 s limit, while another simulator build ran beside it. The same runs took
-28.4 s at commit ca36b7f, and of the two runs changed since, only
-``halving`` simulates longer (393 us instead of 231 us).
+The top's mutant figures are from the sign-off's mutant check
+(``--only mutants -j 4``) on the testbench of commit ebddd14 and the RTL of
+commit 21819ad, with the twelve runs as they stood before the review tests
+of commit e31af20 joined them. Every run passed with no mutant on. The
+solver engine's text changed in commit 21819ad, so the draw in control
+logic now holds mutant 109.
 
 The ``workload`` run catches mutant 32, which inverts bit 3 of the load
 shift less one, because 26 coefficients of its fits at load shift 3 then
-differ from the bench's fit by more than 8 units, by up to 219. The ``halving`` run catches mutant 107,
-which keeps the decay from a channel's snapshots, and mutant 94, which
-makes channel 3's snapshot take the decay of the request before it, both at
-the decay-on check. The survivors of the top are listed below. The reasons
-marked "by reading" come from the RTL and were not simulated.
+differ from the bench's fit by more than 8 units, by up to 219. The
+``halving`` run catches mutant 107, which keeps the decay from a channel's
+snapshots, and mutant 94, which makes channel 3's snapshot take the decay of
+the request before it, both at the decay-on check. The readiness probe of
+``reset_core`` catches mutant 96, which makes the core ready without the
+partitions' sweeps: the first OKAY comes to a read issued 250 cycles after
+the reset instead of 251. The read check of ``gain_switch`` catches mutant
+103, which lets a host access take the memory in the cycle of a fetch read,
+so that from cycle 8,813 on reads return the word of the fetch.
+
+The survivors are listed below. The reasons marked "by reading" come from
+the RTL and were not simulated beyond the runs of the bench.
 
 .. table:: Surviving mutants of the top
 
    ====== ===================================== ==============================================
    No.    Change                                Reason
    ====== ===================================== ==============================================
-   9      corrector partial product of channel  The register is loaded in every cycle, so a
-          2 not reset                           stale value reaches ``bb2_q`` only in the
-                                                first cycles after the reset, while
-                                                ``bb2_valid`` is low and the interface gives
-                                                ``bb2_q`` no value (by reading)
-   10     sticky bit of the fixed-point         Changes a coefficient by 1 unit, inside the
-          conversion stuck at 0                 specification's tolerance of 8. In the
-                                                workload, 9 of 36 coefficients moved by 1
-   12     FMA product stage not reset           A stale product is used only under the
-                                                stage's valid bit, which is reset (by reading)
+   9      corrector partial product of channel  Loaded in every cycle from the input register
+          2 not reset                           and the I line, which the reset clears, and
+                                                the clocks run through every reset of at least
+                                                8 cycles (Solano-IQC interface, section 2.2).
+                                                It holds 0 when the reset ends, as with its
+                                                reset. All twelve runs pass with it, with
+                                                ``bbN_q`` judged while the valid is low too
+   10     sticky bit of the fixed-point         Moves a negative coefficient by 1 unit toward
+          conversion stuck at 0                 0, inside the tolerance of 8 units of the
+                                                Solano-IQC specification, section 4.3. A test
+                                                needs the FP32 value before the rounding,
+                                                which only the design holds
+   12     FMA product stage not reset           Loaded in every cycle from the first stage,
+                                                which the reset clears (by reading).
+                                                ``gain_switch`` passes with it across a core
+                                                reset during a fit
    15     leading-zero count, node 1 of the     The bits below the 48-bit value are padded
           lowest level                          with ones, so the changed input is always 1
                                                 and the mutant changes nothing (by reading)
-   29     flush-ready flag of channel 2 not     A stale flag after a core reset drains the
-          reset                                 cleared flush registers, which add nothing
+   29     flush-ready flag of channel 2 not     A flag left set by a reset drains the cleared
+          reset                                 flush register after the sweeps, which adds 0
+                                                to the sums and the count of gain 0, window 0
                                                 (by reading)
    92     counts taken without their valid      Acts only if the snapshot stream pauses
-                                                between the two words of a count (by reading)
-   95     batch test of the reciprocal phase    Round timing unchanged: ``power_from_ns`` and
-          inverted                              ``power_to_ns`` equal those without the
-                                                mutant, and every fit passes
-   96     core ready without the partitions'    The core turns ready about one cycle earlier
-          sweeps                                (by reading). Reads issued 237 and 251 or 238
-                                                and 252 cycles after the reset
-                                                rose answered alike with and without it. A
-                                                read at every cycle between was not tried
+                                                between the two words of a count. The
+                                                interface allows gaps, but the partition sends
+                                                the counts in consecutive cycles (by reading)
+   95     batch flag of the reciprocal phase    Only the flag changes. It is set after the
+          set after every normalization         normalization of each fit, where no later
+                                                step reads it, and cleared when the next fit
+                                                starts (by reading). ``power_from_ns`` and
+                                                ``power_to_ns`` equal those without it
    97     channel 3's request index loaded in   The index changes only with a request, so the
           every cycle                           register holds the same value from the cycle
                                                 after each request on (by reading)
    100    saturation test of one term word      Needs a saturated 48-bit sum, about 2^28
                                                 full-scale samples (section 6)
-   101    fixed-point valid not reset           Acts only if a core reset falls while a
-                                                conversion is in flight, and the reset runs
-                                                reset the core with the solver idle
-   103    host access beside a fetch read       Needs a host or solver access to the
-                                                coefficient memory in the cycle of a fetch
-                                                read, which the ``gain_switch`` traffic did
-                                                not produce. Not examined further
+   101    fixed-point valid not reset           Loaded in every cycle from the pipeline's
+                                                valid, which the reset clears. ``gain_switch``
+                                                resets the core while a conversion is in
+                                                flight, and the recovery and the fit after it
+                                                pass with the mutant
+   109    store hazard taken on a different     Fits wait where they need not, and no read of
+          address instead of the same one       the working store meets a write of its own
+                                                address. The sets of two fits of
+                                                ``gain_switch`` come into use 1,652 cycles
+                                                apart instead of 1,604, inside the budget of
+                                                2,048 cycles a fit (Solano-IQC specification,
+                                                section 4.4), and every result is unchanged
    ====== ===================================== ==============================================
 
-Both bars are missed by one mutant. Mutants 15 and 97 change no output,
-and 9, 10 and 100 change only what the specification leaves open or more
-than the run time can reach.
+The control-logic bar is met, 14 of 20, with mutants 96 and 103 caught. The
+bar over all modules is missed by one mutant, 25 of 30. Of its survivors,
+9, 12, 15 and 29 change no output under the interface's reset rules, and 10
+changes only what the tolerance of the Solano-IQC specification, section
+4.3, allows.
+
+The figures were not taken again with the review tests in the runs. Contrary
+to the message of commit ebddd14, the bench has no test of a pause inside a
+snapshot count, because mutant 92 cannot be reached from the chip's ports,
+and its check of outputs held while the valid is low is the scoreboard's
+check of idle outputs, which does not catch mutant 9.
+
+The sign-off's bench check of the same testbench reported
+``rtl_simulation_s`` 31.0 s for the twelve runs on a quiet machine. With
+the review tests of commit e31af20 in the runs, 5,673 us of simulated time,
+the same check reported 44.2 s against the bench's 40 s with the load
+average near 10, and noted that a bench over 40 s slows the gate-level
+simulation and the mutant checks. The bench is therefore over 40 s with the
+review tests on a loaded machine, and it was not measured on a quiet
+machine with them.
+
+Continuous integration was run end to end at commit 7b6dda6 from a fresh
+clone, with an empty ``HOME`` and an empty build folder. The mutant checks
+of both levels ran beside the other steps, and the miss of the top's mutant
+bar counted as a listed open item. The figures of the run are listed below.
+
+.. table:: Continuous integration at commit 7b6dda6
+
+   ============================ ====================
+   Measure                      Value
+   ============================ ====================
+   steps passed                 18
+   steps failed                 0
+   wall-clock time              3,038 s (50.6 min)
+   partition mutant check       1,439 s
+   top mutant check             1,962 s
+   ============================ ====================
 
 8 Partition testbench
 =====================
