@@ -15,7 +15,7 @@ Solano-IQC is delivered as one hard block, ``solano_iqc``, with its four
 level's ports, which are given in the Solano-IQC interface, section 2, and
 its supply taps. Everything inside the outline, partitions included, is the
 block's own. The outline is 2,542.08 x 2,925.72 um in the final DEF of the
-top built with the floorplan of commit 79f2fc7, and the LEF of the
+top of run solano_iqc_route_05e (commit f0bf851), and the LEF of the
 hand-off gives the outline of the build handed off.
 
 2 Hand-off views
@@ -210,7 +210,7 @@ line of the strap on an outline 2,925.72 um high.
 The ring must reach every tap. The drop figures hold for feeds at these
 points only, and each tap carries about 52 mA at 1.25 times peak power.
 The peak power is estimated at 0.25 W at 1.2 V, and sign-off measured
-249.8 mW on the workload (run solano_iqc_signoff_01).
+246.3 mW on the workload (run solano_iqc_signoff_02).
 
 The limit is a static IR drop of 2% per rail at 1.25 times peak power,
 which is 1.6% at the workload's peak. The drops of the two levels add, so
@@ -224,12 +224,12 @@ own. The drops measured so far are listed below.
    ====== ========== ========== =========== ======================
    Rail   Partition  Top        Sum         Sum at 1.25 times
    ====== ========== ========== =========== ======================
-   VDD    0.105%     0.690%     0.795%      0.99% (limit 2%)
-   VSS    0.078%     0.697%     0.775%      0.97% (limit 2%)
+   VDD    0.176%     0.701%     0.877%      1.10% (limit 2%)
+   VSS    0.078%     0.700%     0.778%      0.97% (limit 2%)
    ====== ========== ========== =========== ======================
 
-The partition's figures come from run iqc_channel_signoff_03 and the top's
-from the IR run of solano_iqc_signoff_01, on the layouts of those runs.
+The partition's figures come from run iqc_channel_signoff_04 and the top's
+from run solano_iqc_signoff_02, on the layouts of those runs.
 The checklist of the hand-off gives the figures of the layouts handed off.
 
 9 Keep-outs and routing layers
