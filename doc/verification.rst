@@ -606,9 +606,10 @@ The sign-off's bench check of the same testbench reported
 the review tests of commit e31af20 in the runs, 5,673 us of simulated time,
 the same check reported 44.2 s against the bench's 40 s with the load
 average near 10, and noted that a bench over 40 s slows the gate-level
-simulation and the mutant checks. The bench is therefore over 40 s with the
-review tests on a loaded machine, and it was not measured on a quiet
-machine with them.
+simulation and the mutant checks. A later bench check of commit 100182b,
+with the same runs and one other sign-off run beside it, reported 35.2 s.
+The bench thus stays under 40 s only on a machine that is not heavily
+loaded, and it was not measured on a quiet machine with the review tests.
 
 Continuous integration was run end to end at commit 7b6dda6 from a fresh
 clone, with an empty ``HOME`` and an empty build folder. The mutant checks
