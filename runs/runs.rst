@@ -63,4 +63,5 @@ clock-tree change that was amended before it was committed.
    solano_iqc_route_05c   routed, ECO    +0.246   0.000      +0.151    0 edges    0     -            a95d2ff
    solano_iqc_route_05d   routed, ECO    +0.491   0.000      +0.152    0 edges    0     -            21819ad
    solano_iqc_route_05e   routed, ECO    +0.397   0.000      +0.155    0 edges    0     465,983      f0bf851
+   solano_iqc_route_05f   routed, ECO    +0.459   0.000      +0.144    0 edges    0     -            e846e7c
    ====================== ============== ======== ========== ========= ========== ===== ============ =======

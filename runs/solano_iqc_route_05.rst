@@ -52,6 +52,12 @@ routes.
 
 The boundary registers' figure of 05a is sign-off's (its timing check on
 that layout); the rest are the flow's, and a dash marks a figure whose log
-a later run overwrote. Run 05e is the final top. Its
-project checks are in checks_03, and its whole sign-off run in
-solano_iqc_signoff_02.
+a later run overwrote. The project checks of run 05e are in checks_03, and
+its whole sign-off run in solano_iqc_signoff_02, which failed its port
+skew on one boundary register below a buf_1 of the tree.
+
+Run 05f (commit e846e7c) gives a tree buffer with more than 0.35 ns of
+output slew four times its drive. One buffer was changed, every boundary
+register lies within 0.261 ns of the mean (sign-off's limit is 0.5 ns),
+the SRAM leads are 0.334 to 0.392 ns, and the ECO took hold from +0.022 to
++0.144 ns with setup at +0.459 ns. Run 05f is the final top.
