@@ -58,3 +58,25 @@ on a scan input, while sign-off's own timing of the top passed.
 
 The top's ECO stage took hold from +0.007 to +0.155 ns in the flow's
 session, with setup unchanged at +0.397 ns (report 5_eco).
+
+3 Final top
+===========
+
+The top checks were run again on run solano_iqc_route_05f (commit
+e846e7c), whose tree differs in one buffer, with the same scripts. Every
+check passed. The figures that moved are listed below; the rest are those
+of the table above.
+
+.. table:: Top checks on run 05f
+
+   ============================== ================================== ======================= ======
+   Check                          Figure                             Limit                   Result
+   ============================== ================================== ======================= ======
+   decap share, top               90.6% of the free row area         at least 50%            pass
+   spare share, top               320 of 30,141 instances, 1.06%     at least 1%             pass
+   SRAM clock lead, top           0.334 to 0.392 ns, 3 macros        0.3 to 0.5 ns           pass
+   flat timing, func, slow        setup +0.458 ns, hold +0.222 ns    0 ns                    pass
+   flat timing, func, fast        setup +3.681 ns, hold +0.095 ns    0 ns                    pass
+   flat timing, shift, slow       setup +33.712 ns, hold +0.222 ns   0 ns                    pass
+   flat timing, shift, fast       setup +37.311 ns, hold +0.095 ns   0 ns                    pass
+   ============================== ================================== ======================= ======
