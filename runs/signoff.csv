@@ -1,6 +1,6 @@
 name,figure,value
 iqc_channel,bench_corrector_latency,7
-iqc_channel,bench_gain_switch_cycles,30
+iqc_channel,bench_gain_switch_cycles,33
 iqc_channel,bench_lanes,16
 iqc_channel,bench_power_from_ns,78870.4
 iqc_channel,bench_power_to_ns,202314
