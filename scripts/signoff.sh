@@ -32,9 +32,10 @@ step() {
   fi
 }
 
-# Only a whole run that ends in SIGNOFF PASS counts here
+# Only a whole run that ends in SIGNOFF PASS counts here. Each run writes
+# its figures to runs/signoff.csv, on SIGNOFF_JOBS cores (default: all).
 signoff_pass() {
-  signoff run "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
+  signoff run "$@" --record -j "${SIGNOFF_JOBS:-$(nproc)}" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 }
 
 # -----------------------------------------------------------------------------
