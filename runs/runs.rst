@@ -64,4 +64,6 @@ clock-tree change that was amended before it was committed.
    solano_iqc_route_05d   routed, ECO    +0.491   0.000      +0.152    0 edges    0     -            21819ad
    solano_iqc_route_05e   routed, ECO    +0.397   0.000      +0.155    0 edges    0     465,983      f0bf851
    solano_iqc_route_05f   routed, ECO    +0.459   0.000      +0.144    0 edges    0     -            e846e7c
+   outline_01_iqc_channel routed, ECO    +0.356   0.000      +0.085    0          0     725,722      d7dfaef
+   outline_01_solano_iqc  routed, ECO    +0.491   0.000      +0.150    0 edges    0     465,747      d7dfaef
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
