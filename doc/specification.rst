@@ -753,8 +753,12 @@ The floorplan script applies the same rule to the synthesized netlist.
 The frozen RTL has 443,349 um2 of top cells with their scan flops, which
 grew by 5.2% to the routed layout in run solano_iqc_route_04b. With that
 growth the band is 309.96 um (82 rows) and the die is
-2,542.08 x 2,925.72 um (7.437 mm2, 1:1.15) at commit 79f2fc7, which has not
-yet been routed. The top-facing buses run down the side margins and along
+2,542.08 x 2,925.72 um (7.437 mm2, 1:1.15), routed in run
+solano_iqc_route_05f. A partition of 3.85:1 (2,375.52 x 616.14 um) gives
+a die of 2,494.08 x 2,974.86 um (1:1.193, 0.24% smaller). It was built to
+routing at both levels and not taken, since the partition lost 0.15 ns of
+setup margin and the top's clock tree left the solver store outside its
+lead window (run record outline_01). The top-facing buses run down the side margins and along
 the channel above each partition. The top routes on TopMetal1 over the
 partitions, between their straps, where a margin runs short.
 
