@@ -23,17 +23,17 @@ solano_iqc,bench_lanes,16
 solano_iqc,bench_power_from_ns,78870.4
 solano_iqc,bench_power_to_ns,202314
 solano_iqc,bench_set_cycles,262144
-solano_iqc,cell_area_um2,507517
+solano_iqc,cell_area_um2,507290
 solano_iqc,core_area_um2,7.41259e+06
 solano_iqc,die_area_um2,7.43741e+06
 solano_iqc,excepted_endpoints,8544
 solano_iqc,exceptions,6
-solano_iqc,hold_slack_ns,0.118433
+solano_iqc,hold_slack_ns,0.126623
 solano_iqc,max_delays_ns,26
 solano_iqc,period_ns,6.4
-solano_iqc,power_mw,246.277
+solano_iqc,power_mw,246.384
 solano_iqc,set_throughput,4.1943e+06
-solano_iqc,setup_slack_ns,0.276113
+solano_iqc,setup_slack_ns,0.067218
 solano_iqc,synth_cells,23106
 solano_iqc,timed_endpoints,27138
-solano_iqc,wire_length_um,2.32285e+06
+solano_iqc,wire_length_um,2.29421e+06
