@@ -210,27 +210,27 @@ line of the strap on an outline 2,925.72 um high.
 The ring must reach every tap. The drop figures hold for feeds at these
 points only, and each tap carries about 52 mA at 1.25 times peak power.
 The peak power is estimated at 0.25 W at 1.2 V, and sign-off measured
-246.3 mW on the workload (run solano_iqc_signoff_02).
+246.4 mW on the workload (run make_signoff_01).
 
 The limit is a static IR drop of 2% per rail at 1.25 times peak power,
 which is 1.6% at the workload's peak. The drops of the two levels add, so
 the limit is split as 0.8% in each partition's grid and 0.8% in the top's
 grid, counted from the taps. The whole limit lies inside the block. The
 drop in the chip's ring and package comes on top of it and is the chip's
-own. The drops measured so far are listed below.
+own. The drops of the layouts handed off are listed below.
 
 .. table:: Static IR drop at the workload's power
 
    ====== ========== ========== =========== ======================
    Rail   Partition  Top        Sum         Sum at 1.25 times
    ====== ========== ========== =========== ======================
-   VDD    0.176%     0.701%     0.877%      1.10% (limit 2%)
-   VSS    0.078%     0.700%     0.778%      0.97% (limit 2%)
+   VDD    0.176%     0.682%     0.857%      1.072% (limit 2%)
+   VSS    0.078%     0.687%     0.765%      0.957% (limit 2%)
    ====== ========== ========== =========== ======================
 
-The partition's figures come from run iqc_channel_signoff_04 and the top's
-from run solano_iqc_signoff_02, on the layouts of those runs.
-The checklist of the hand-off gives the figures of the layouts handed off.
+The figures come from the sign-off runs of both levels in one clean
+``make signoff`` at commit 74830de (run make_signoff_01), on the layouts
+handed off; the hand-off checklist repeats them.
 
 9 Keep-outs and routing layers
 ==============================
@@ -260,3 +260,31 @@ chip's GDS.
 
 The core ring must feed each rail at the taps of section 8 on TopMetal2.
 The block has no supply ring of its own and no supply pad.
+
+11 Tapeout checklist
+====================
+
+``make handoff`` writes a checklist per level from the sign-off reports
+and the project's check logs. The lines of the layouts handed off, from
+run make_signoff_01 (commit 74830de), are summarized below.
+
+.. table:: Checklist summary
+
+   ============================== ===================== ===================== ==================
+   Item                           iqc_channel           solano_iqc            Limit
+   ============================== ===================== ===================== ==================
+   sign-off verdict               PASS                  OPEN (mutants)        PASS
+   antennas                       0 nets                0 nets                0 nets
+   fill density, every layer      on the merged GDS     passing, 0 markers    kit's rules
+   DRC, filled GDS                0 items               0 items               no marker
+   LVS, filled GDS                clean                 clean                 clean
+   decap share of free row area   64.4%                 90.6%                 at least 50%
+   spare cells, share             1.39% (552 of 39,580) 1.06% (320 of 30,141) about 1%
+   spare cells, farthest point    148.1 um              -                     at most 150 um
+   static IR drop, VDD / VSS      0.176% / 0.078%       0.682% / 0.687%       0.8% per level
+   both levels, VDD / VSS, peak   0.857% / 0.765%                             1.6%
+   both levels, at 1.25 x peak    1.072% / 0.957%                             2.0%
+   ============================== ===================== ===================== ==================
+
+The block is not signed off while the top's verdict is OPEN; the open
+item and its reason stand in the README and the verification document.
