@@ -518,6 +518,16 @@ of commit e31af20 joined them. Every run passed with no mutant on. The
 solver engine's text changed in commit 21819ad, so the draw in control
 logic now holds mutant 109.
 
+The clean ``make signoff`` at commit 74830de (run record make_signoff_01),
+with the twelve runs including the review tests, gave the same counts in
+its whole sign-off runs: the top 25 of 30 over all modules (survivors 9,
+10, 12, 15 and 29) and 14 of 20 in control logic; the partition 26 of 30
+and 20 of 20, of which its design testbench alone catches 25 of 30 and 19
+of 20. Coverage there was 99.0% of lines and 97.6% of branches at the top
+and 99.1% and 96.8% in the partition. The bench check's runs took 44 s at
+the top and 42 s in the partition, with other sign-off runs on the machine,
+against the sign-off command's 40 s, which it gives as a note.
+
 The ``workload`` run catches mutant 32, which inverts bit 3 of the load
 shift less one, because 26 coefficients of its fits at load shift 3 then
 differ from the bench's fit by more than 8 units, by up to 219. The
