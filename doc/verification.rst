@@ -526,7 +526,12 @@ and 20 of 20, of which its design testbench alone catches 25 of 30 and 19
 of 20. Coverage there was 99.0% of lines and 97.6% of branches at the top
 and 99.1% and 96.8% in the partition. The bench check's runs took 44 s at
 the top and 42 s in the partition, with other sign-off runs on the machine,
-against the sign-off command's 40 s, which it gives as a note.
+against the sign-off command's 40 s, which it gives as a note. Measured
+again on its own with no other run on the machine (``--only bench -j 8``,
+load average 1.6, after the release runs), the top's bench runs took 48 s.
+So the bench is over the 40 s at the final testbench; it was not split or
+shortened, since every testbench change would need both levels' whole
+sign-off again.
 
 The ``workload`` run catches mutant 32, which inverts bit 3 of the load
 shift less one, because 26 coefficients of its fits at load shift 3 then
