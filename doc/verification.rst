@@ -643,6 +643,11 @@ bar counted as a listed open item. The figures of the run are listed below.
    top mutant check             1,962 s
    ============================ ====================
 
+It was run again the same way at commit 639f101, the release's documents
+in place: 18 steps passed and none failed in 4,215 s (70.3 min), with the
+partition's mutant check taking 1,435 s and the top's 1,923 s in the
+background.
+
 8 Partition testbench
 =====================
 
