@@ -186,6 +186,46 @@ verdict keep_outs [expr {$intruders == 0}] \
   "[llength $macros] macros, $intruders cells inside a keep-out of [format %.0f $sram_halo] um around the SRAMs"
 
 # -----------------------------------------------------------------------------
+# Channels between partitions
+# -----------------------------------------------------------------------------
+
+# Each partition's nearest neighbour above it, among those that overlap it
+# in x, must lie no more than the channel limit away.
+if {$level eq "solano_iqc"} {
+  set channel_limit 40.0
+  set partition_boxes {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "iqc_channel"} {
+      lappend partition_boxes [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  set channels {}
+  foreach lower $partition_boxes {
+    lassign $lower lower_name lower_box
+    set gap ""
+    foreach upper $partition_boxes {
+      lassign $upper upper_name upper_box
+      if {[$upper_box yMin] < [$lower_box yMax] ||
+          [$upper_box xMax] <= [$lower_box xMin] || [$upper_box xMin] >= [$lower_box xMax]} {
+        continue
+      }
+      set space [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+      if {$gap eq "" || $space < $gap} {
+        set gap $space
+        set neighbour $upper_name
+      }
+    }
+    if {$gap ne ""} {
+      lappend channels [list $lower_name $neighbour $gap]
+    }
+  }
+  set wide [lmap channel $channels {expr {[lindex $channel 2] > $channel_limit ? $channel : [continue]}}]
+  set widths [lsort -real -unique [lmap channel $channels {format %.2f [lindex $channel 2]}]]
+  verdict partition_channels [expr {[llength $channels] == [llength $partition_boxes] - 1 && [llength $wide] == 0}] \
+    "[llength $channels] channels between [llength $partition_boxes] partitions, widths $widths um, limit [format %.0f $channel_limit] um"
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 

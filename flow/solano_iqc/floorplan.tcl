@@ -16,6 +16,10 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
 # =============================================================================
 # Outline
 # =============================================================================
@@ -52,7 +56,9 @@ set partition_x     [snap_up $west_margin $site_width]
 set die_width       [snap_up [expr {$partition_x + $partition_width + $east_margin}] $site_width]
 set row_west_end    [snap_up [expr {$core_inset_x + $margin_row_width}] $site_width]
 set row_east_start  [expr {$die_width - $row_west_end}]
-set partition_pitch [snap_up [expr {$partition_height + $channel_space}] $row_height]
+# The channels between partitions may be at most 40 um wide, so the pitch
+# is taken down to the row grid: 37.80 um for a partition of 160 rows.
+set partition_pitch [snap_down [expr {$partition_height + $channel_space}] $row_height]
 set partition_south [snap_up $south_margin $row_height]
 set band_y [snap_up [expr {$partition_south + 3 * $partition_pitch + $partition_height + $channel_space}] $row_height]
 
