@@ -241,11 +241,14 @@ dict for {clock chains} $domain_chains {
     lassign [[lindex $flops end] getLocation] tail_x tail_y
     set forward [expr {abs($head_x - $in_x) + abs($head_y - $in_y) + abs($tail_x - $out_x) + abs($tail_y - $out_y)}]
     set backward [expr {abs($tail_x - $in_x) + abs($tail_y - $in_y) + abs($head_x - $out_x) + abs($head_y - $out_y)}]
-    if {$backward < $forward} {
+    # A chain that starts on a synchronizer's first stage keeps its
+    # direction, since reversed it would drive the scan output from that
+    # stage.
+    if {$backward < $forward && [lindex $flops 0] ni $first_stages} {
       set flops [lreverse $flops]
-      if {[lindex $flops end] in $first_stages} {
-        error "chain $chain would end on a synchronizer's first stage"
-      }
+    }
+    if {[lindex $flops end] in $first_stages} {
+      error "chain $chain would end on a synchronizer's first stage"
     }
 
     set previous [port_net scan_in\[$chain\]]
