@@ -44,8 +44,14 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # band's tree is not strung out along the margins. The branches are kept
 # from repair, which had strung up to 36 buffers on the placed estimate of
 # a branch that is 4 mm of TopMetal1 and needs none.
-proc split_reset {net prefix x y} {
-  set branches {partitions {} west {} east {}}
+#
+# The core reset's own band loads get a branch too, so that its root drives
+# only the branch buffers and stays out of repair. Left on the root, the
+# band's slew tree took the partitions' buffer as one of its far loads, 20
+# buffers and 2.6 ns down a chain (sign-off setup slack +0.067 ns at
+# partition 0's rst_n in run make_signoff_01).
+proc split_reset {net prefix x y {band_branch 0}} {
+  set branches {partitions {} west {} east {} band {}}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -59,6 +65,8 @@ proc split_reset {net prefix x y} {
       dict lappend branches west $pin
     } elseif {[lindex [$inst getLocation] 1] < $::band_bottom && $x > $::partition_east} {
       dict lappend branches east $pin
+    } elseif {$band_branch} {
+      dict lappend branches band $pin
     }
   }
   dict for {branch pins} $branches {
@@ -67,9 +75,14 @@ proc split_reset {net prefix x y} {
     }
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [um $x] [um $y]] \
       -buffer_name ${prefix}_$branch -net_name ${prefix}_$branch
-    set_dont_touch [get_cells ${prefix}_${branch}*]
-    set_dont_touch [get_nets ${prefix}_${branch}*]
+    if {$branch ne "band"} {
+      set_dont_touch [get_cells ${prefix}_${branch}*]
+      set_dont_touch [get_nets ${prefix}_${branch}*]
+    }
     puts "$prefix branch $branch: [llength $pins] sinks"
+  }
+  if {$band_branch} {
+    set_dont_touch [get_nets [$net getName]]
   }
 }
 
@@ -80,7 +93,7 @@ set partition_east [$partition_box xMax]
 set band_bottom [$partition_box yMax]
 set reset_net [[[$block findInst u_channel0] findITerm rst_n] getNet]
 set reset_driver [[$reset_net getFirstOutput] getInst]
-split_reset $reset_net reset {*}[$reset_driver getLocation]
+split_reset $reset_net reset {*}[$reset_driver getLocation] 1
 
 # Nets from the reset region to the margins' bypasses
 set core_reset [$block findGroup core_reset]
