@@ -21,12 +21,19 @@ set_clock_uncertainty -hold  0.250 -from [get_clocks axi_aclk] -to [get_clocks c
 # Shift mode: scan test on
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode: every flop shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # In test mode the synchronizers are bypassed, so the reset ports reach
 # every flop's reset pin directly and need the longer bound.
 set scan_port_delay  8.0
 set reset_port_delay 20.0
 
 source constraints/solano_iqc_common.sdc
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# The tester moves scan_en within the scan inputs' window after the test
+# clock's edge (integration notes, section 7), so its tree is timed at the
+# shift clock with both values: shifting and capture.
+set_input_delay {*}$core_outside -max $scan_port_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.1 [get_ports scan_en]

@@ -156,8 +156,10 @@ Every input is driven by ``sg13g2_buf_4`` and every output has a load of
    scan_out                       clk          func       0.0 ns, 0.5 ns
    scan_in                        clk          shift      0.1 ns, 8.0 ns
    scan_out                       clk          shift      0.0 ns, 8.0 ns
+   scan_en                        clk          shift      0.1 ns, 8.0 ns
    rst_n, axi_aresetn             none         both       bounded wire, no hold check
-   test_mode, scan_en             none         both       held constant in each mode
+   test_mode                      none         both       held constant in each mode
+   scan_en                        none         func       held at 0
    ============================== ============ ========== =============================
 
 7 Test
@@ -181,9 +183,17 @@ chain reports of the final layouts of both levels give the lengths below.
    =========== ===================== ========== ========================
 
 The longest chain, 842 flops, shifts in 33.7 us at 25 MHz. Only the
-function and shift modes are signed off. Capture with ``test_mode`` at 1
-and ``scan_en`` at 0 has no constraints of its own, and ``scan_en`` is not
-timed as a signal in either mode.
+function and shift modes are signed off.
+
+In shift mode ``scan_en`` is timed as an input of the 25 MHz clock with
+the scan inputs' budget. The tester must move it no earlier than 0.1 ns
+and no later than 8.0 ns after the test clock's rising edge at the pins,
+counted from the mean clock arrival. Its tree is then timed with both of
+its values, shifting at 1 and capture at 0, against the 40 ns period at
+every corner. The partition's shift constraints give the top 12.0 ns of
+each scan_en path, the scan ports' share. The partition's timing views
+carry ``scan_en``'s arcs, so that the top's shift mode times the tree
+into each partition. Capture at the 156.25 MHz clock is not constrained.
 
 8 Power
 =======

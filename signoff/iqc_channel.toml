@@ -33,6 +33,12 @@ output_ns = [0.0, 3.4]
 driver    = "sg13g2_buf_4"
 load_ff   = 30
 
+# Scan enable in shift takes the scan ports' share
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.1, 12.0]
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------

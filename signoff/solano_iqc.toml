@@ -63,6 +63,12 @@ name      = "irq"
 modes     = ["shift"]
 output_ns = [0.0, 7.0]
 
+# Scan enable in shift: the scan inputs' window (integration notes, section 7)
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.1, 8.0]
+
 # -----------------------------------------------------------------------------
 # Macros and the hardened partition
 # -----------------------------------------------------------------------------

@@ -50,6 +50,10 @@ if {$routed} {
   set ::clock_tree_built 1
 }
 read_sdc $view_sdc
+
+# The view keeps scan_en's arcs, so that the top's shift mode times its
+# tree into the partition. The top's functional mode holds it at 0.
+unset_case_analysis [get_ports scan_en]
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
