@@ -441,6 +441,11 @@ set port_register_early 0.25
 set port_register_aim   0.10
 set port_register_step  0.14
 
+# A leaf net's registers are split into groups 100 um square, each with its
+# own buffers. One group that held a synchronizer stage 300 um from the
+# rest gave 0.186 ns of clock slew at the typical corner (limit 0.150 ns).
+set port_register_span  100.0
+
 # The boundary registers take every sample and reset port path of clk
 proc port_register_clock_pins {} {
   set clock_pins {}
@@ -460,7 +465,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {pin_name iterm} $port_pins {
     set arrival [rise_arrival $pin_name]
     if {$arrival eq "" || $register_arrival - $arrival <= $port_register_early} continue
-    dict lappend groups [[$iterm getNet] getName] [list $pin_name $iterm $arrival]
+    set box [[$iterm getInst] getBBox]
+    set cell_x [expr {int(floor([um [$box xCenter]] / $port_register_span))}]
+    set cell_y [expr {int(floor([um [$box yCenter]] / $port_register_span))}]
+    dict lappend groups "[[$iterm getNet] getName] $cell_x $cell_y" [list $pin_name $iterm $arrival]
   }
   puts [format "port registers, pass %d: %d leaf nets more than %.2f ns ahead of the mean %.3f ns" \
     $pass [dict size $groups] $port_register_early $register_arrival]
