@@ -26,7 +26,7 @@ set eco_hold_margin  [expr {$eco_hold_target + 0.03}]
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
-read_spef  $build_dir/5_route.spef
+read_corner_spefs $build_dir/5_route.spef
 set before [eco_figures]
 eco_worst_paths $report_dir/5_eco_before.rpt
 
@@ -60,6 +60,6 @@ write_stage 5_eco
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_eco.spef
-read_spef  $build_dir/5_eco.spef
+read_corner_spefs $build_dir/5_eco.spef
 eco_worst_paths $report_dir/5_eco_after.rpt
 eco_report $report_dir/5_eco.rpt $before [eco_figures] $counts

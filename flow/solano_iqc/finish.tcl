@@ -31,7 +31,7 @@ file copy -force $build_dir/6_finish.def $build_dir/final.def
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef  $build_dir/final.spef
+read_corner_spefs $build_dir/final.spef
 
 source [file dirname [info script]]/stage_timing.tcl
 report_stage_timing 6_final

@@ -224,6 +224,20 @@ proc read_corners {} {
   }
 }
 
+# Extracted parasitics by corner
+# The kit's extraction rules are nominal. The slow corner takes their
+# capacitance times 1.12 and the fast corner times 0.88, the spread that
+# sign-off times with. Read nominal at every corner, the routed top missed
+# sign-off's setup by 0.26 ns and its hold by 0.13 ns at the boundary
+# registers (run record solano_iqc_route_06).
+proc read_corner_spefs {spef} {
+  foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
 # A stage behind the tree: propagated clocks and the budgets counted from
 # the registers' mean arrival. Scan enable is left free, so that repair
 # sees the shift paths and pads their hold. Sign-off holds it in each mode.
