@@ -58,12 +58,12 @@ proc split_reset {net prefix x y {band_branch 0}} {
     }
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set x [lindex [$inst getLocation] 0]
+    lassign [$inst getLocation] load_x load_y
     if {[[$inst getMaster] getName] eq "iqc_channel"} {
       dict lappend branches partitions $pin
-    } elseif {[lindex [$inst getLocation] 1] < $::band_bottom && $x < $::partition_west} {
+    } elseif {$load_y < $::band_bottom && $load_x < $::partition_west} {
       dict lappend branches west $pin
-    } elseif {[lindex [$inst getLocation] 1] < $::band_bottom && $x > $::partition_east} {
+    } elseif {$load_y < $::band_bottom && $load_x > $::partition_east} {
       dict lappend branches east $pin
     } elseif {$band_branch} {
       dict lappend branches band $pin
