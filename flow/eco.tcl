@@ -130,14 +130,14 @@ proc eco_restore_decap {removed moved_boxes} {
 # One round: repair on the extracted parasitics, legalize only the new and
 # resized cells, put the decap back, and reroute the nets whose pins
 # changed or moved. Returns the count of rerouted nets.
-proc eco_repair {setup_margin hold_margin decap_pattern} {
+proc eco_repair {setup_margin hold_margin decap_pattern {slew_margin 0}} {
   set block [ord::get_db_block]
   set cells_before [eco_snapshot]
   set nets_before [eco_signal_nets]
 
   global_route -start_incremental
   set decap [eco_remove_decap $decap_pattern]
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 

@@ -24,6 +24,7 @@ set eco_hold_margin  [expr {$eco_hold_target + 0.03}]
 # Timing before
 # =============================================================================
 
+kit_cut_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 read_corner_spefs $build_dir/5_route.spef
@@ -41,7 +42,9 @@ if {![eco_needed $before $eco_setup_target $eco_hold_target]} {
   exit
 }
 
-set counts [eco_repair $eco_setup_margin $eco_hold_margin sg13g2_decap_*]
+# Slews are repaired 5% inside their limits: an SRAM data pin came out at
+# 0.597 ns against its 0.595 ns in sign-off's extraction.
+set counts [eco_repair $eco_setup_margin $eco_hold_margin sg13g2_decap_* 5]
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
 source_hook detailed_route
 check_antennas -report_file $report_dir/5_eco_antenna.rpt
@@ -58,6 +61,7 @@ write_stage 5_eco
 # Timing after
 # =============================================================================
 
+kit_cut_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_eco.spef
 read_corner_spefs $build_dir/5_eco.spef

@@ -29,6 +29,7 @@ file copy -force $build_dir/6_finish.def $build_dir/final.def
 # Extracted timing
 # =============================================================================
 
+kit_cut_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_corner_spefs $build_dir/final.spef

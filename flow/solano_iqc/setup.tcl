@@ -224,6 +224,33 @@ proc read_corners {} {
   }
 }
 
+# Via resistance for extraction
+# The flow's RC setup gives each via a tenth of the resistance that the
+# kit's technology LEF states (2 against 20 ohms a cut on Via1 to Via4),
+# which put the clock tree's stacked vias 0.16 ns early at the fast corner
+# against sign-off (run record solano_iqc_route_06). Extraction takes the
+# LEF's figures.
+proc kit_cut_resistance {} {
+  set stream [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set tech [ord::get_db_tech]
+  set name ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer ne "NULL"} {
+        $layer setResistance $ohms
+      }
+    }
+  }
+}
+
 # Extracted parasitics by corner
 # The kit's extraction rules are nominal. The slow corner takes their
 # capacitance times 1.12 and the fast corner times 0.88, the spread that
