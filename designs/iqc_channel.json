@@ -25,49 +25,27 @@
     "sync": false
   },
   "bench": {
-    "top": "solano_iqc_tb",
+    "top": "iqc_channel_tb",
     "files": [
-      "rtl/iqc_reset_sync.sv",
-      "rtl/iqc_sram_256x32.sv",
-      "rtl/iqc_sram_64x64.sv",
-      "rtl/iqc_fp_lzc.sv",
-      "rtl/iqc_fp_from_int.sv",
-      "rtl/iqc_fp_seed.sv",
-      "rtl/iqc_fp_to_fixed.sv",
-      "rtl/iqc_fma.sv",
-      "rtl/iqc_solver_collect.sv",
-      "rtl/iqc_solver_engine.sv",
-      "rtl/iqc_solver.sv",
-      "rtl/iqc_boundary_regs.sv",
-      "rtl/iqc_axi_regs.sv",
-      "rtl/iqc_core_regs.sv",
-      "rtl/iqc_coef_load.sv",
-      "rtl/iqc_coef_store.sv",
-      "rtl/iqc_channel_capture.sv",
-      "rtl/solano_iqc.sv",
-      "tb/solano_iqc_tb.sv"
+      "tb/iqc_channel_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_channel0",
+    "data": [],
+    "seconds": 25,
     "plusargs": [
-      "+test=workload",
-      "+test=gain_switch",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both",
-      "+test=fit_offdc",
-      "+test=fit_reject",
-      "+test=window_grid",
-      "+test=halving",
-      "+test=latching",
-      "+test=reset_config,commit_staging,fit_band"
+      "+test=coef_order +seed=1",
+      "+test=coef_order +seed=2",
+      "+test=coef_reset",
+      "+test=estimate +seed=1",
+      "+test=estimate +seed=2",
+      "+test=decay",
+      "+test=windows",
+      "+test=long_counts",
+      "+test=reset_traffic",
+      "+test=clear",
+      "+test=terms"
     ]
   },
   "spec": "doc/specification.rst",

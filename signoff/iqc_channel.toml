@@ -40,24 +40,6 @@ load_ff   = 30
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The bench runs the partition inside the whole chip, whose solver and
-# register file hold these memories.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# -----------------------------------------------------------------------------
-# Partition testbench
-# -----------------------------------------------------------------------------
-
-# Drives the coefficient port in ways that the top's loader never does
-[[extra_bench]]
-top      = "iqc_channel_tb"
-files    = ["tb/iqc_channel_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # -----------------------------------------------------------------------------
 # Scan and test
 # -----------------------------------------------------------------------------

@@ -2,7 +2,17 @@
 // iqc_tb_scoreboard.svh : sample-path checks and coefficient set tracking
 // =============================================================================
 
-  localparam int LATENCY  = 7;
+  // The chip adds an input and an output register and a two-flop reset
+  // synchronizer around each partition.
+`ifdef IQC_TB_PARTITION
+  localparam int LATENCY     = 5;
+  localparam int RESET_DELAY = 0;
+  localparam int CHANNELS    = 1;
+`else
+  localparam int LATENCY     = 7;
+  localparam int RESET_DELAY = 2;
+  localparam int CHANNELS    = 4;
+`endif
   localparam int RING     = 32;
   localparam int PEND_MAX = 65536;
   localparam int CAND_MAX = 8;
@@ -23,7 +33,7 @@
   endfunction
 
   function automatic bit core_live_at(longint moment);
-    return core_port_at(moment - 2);
+    return core_port_at(moment - RESET_DELAY);
   endfunction
 
   // ===========================================================================
@@ -296,14 +306,14 @@
     coef_set_t set;
     e = cycle;
     core_port[e % 64] = rst_n;
-    if (core_port_at(e) && !core_port_at(e - 1)) core_ready_edge = e + 258;
+    if (core_port_at(e) && !core_port_at(e - 1)) core_ready_edge = e + RESET_DELAY + 256;
     if (!core_live_at(e) && core_live_at(e - 1)) begin
       mem_identity();
       stage_empty();
       model_wlog = 16;
     end
 
-    for (int ch = 0; ch < 4; ch++) begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
 
       // Capture
       live = core_live_at(e);
@@ -351,10 +361,10 @@
       c = a - LATENCY;
       if (c >= 2) begin
         slot = int'(c % RING);
-        dont_care = !core_port_at(a - 1) && core_port_at(a - 2);
+        dont_care = !core_live_at(a + 1) && core_live_at(a);
         path_live = cap_edge[ch][slot] == c;
-        for (longint k = c - 2; k <= a - 2; k++)
-          if (!core_port_at(k)) path_live = 1'b0;
+        for (longint k = c; k <= a; k++)
+          if (!core_live_at(k)) path_live = 1'b0;
         expect_valid = path_live && cap_valid[ch][slot];
         if (!dont_care) begin
           if (bb_valid[ch] !== expect_valid) begin
@@ -393,6 +403,6 @@
 
   // Outputs that stay unexplained too long
   always @(posedge clk)
-    for (int ch = 0; ch < 4; ch++)
+    for (int ch = 0; ch < CHANNELS; ch++)
       if (pend_n[ch] > 0 && cycle - pend_edge[ch][0] == 200000)
         fail($sformatf("channel %0d: outputs from moment %0d on match no set read back since", ch, pend_edge[ch][0]));
