@@ -45,7 +45,8 @@
       "+test=long_counts",
       "+test=reset_traffic",
       "+test=clear",
-      "+test=terms"
+      "+test=terms",
+      "+test=snap_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -171,6 +171,7 @@ module iqc_channel_tb;
       "reset_traffic": test_reset_traffic();
       "clear":         test_clear();
       "terms":         test_terms();
+      "snap_race":     test_snap_race();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();

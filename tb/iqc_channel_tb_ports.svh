@@ -255,6 +255,11 @@
     src_hop[0]  = 0;
   endtask
 
+  longint last_sample_edge = -1;
+
+  always @(posedge clk)
+    if (rst_n && rx_valid[0] === 1'b1) last_sample_edge = cycle;
+
   // Partition samples reach the banks a few cycles after the port
   task automatic settle();
     repeat (12) @(negedge clk);

@@ -315,3 +315,23 @@
     end
     set_enable(1'b0);
   endtask
+
+  // ===========================================================================
+  // snap_race: a request right behind the block that ends a stream
+  // ===========================================================================
+  // The last sample of a block reaches the window control two edges after
+  // the port, so a request taken up to 4 edges after that sample may start
+  // before the block has ended. From 5 edges on the snapshot must hold it.
+  task automatic test_snap_race();
+    int gain;
+    wait_ready("reset");
+    start_estimation(10);
+    for (int k = 5; k < 17; k++) begin
+      gain        = rand_range(0, 15);
+      src_gain[0] = 4'(gain);
+      stream(1024 - est_pos[0] % 1024 + 1024 * rand_range(0, 1), 100);
+      while (cycle + 1 < last_sample_edge + k) @(negedge clk);
+      snapshot(gain, 1'b0, $sformatf("taken %0d edges after the last sample", k));
+    end
+    set_enable(1'b0);
+  endtask
