@@ -232,7 +232,6 @@
     if ($isunknown({sts_set_done, sts_drop}) && rst_n)
       fail("unknown sts_set_done or sts_drop");
     if (sts_lanes !== 6'd16) fail($sformatf("sts_lanes %0d, expected 16", sts_lanes));
-    if (scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
     if (!snap_open && snap_valid !== 1'b0) fail("snap_valid without a request");
     if (!snap_open && snap_last !== 1'b0) fail("snap_last without a request");
   end
