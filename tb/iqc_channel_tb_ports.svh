@@ -217,23 +217,29 @@
   // Status monitor
   // ===========================================================================
   bit clear_seen = 1'b0;
+  bit reset_seen = 1'b0;
 
+  // A netlist from a random start takes its reset at the first edge with
+  // rst_n low, so the outputs are judged from the edge after it.
   always @(posedge clk) begin : status
     if (!rst_n) clear_seen = 1'b0;
     if (rst_n && cfg_clear === 1'b1) clear_seen = 1'b1;
     if (!rst_n || clear_seen) ready_edge = -1;
-    if (clear_seen && sts_ready === 1'b0) clear_seen = 1'b0;
-    if (rst_n && !clear_seen && sts_ready === 1'b1 && ready_edge < 0) ready_edge = cycle;
-    if (rst_n && !clear_seen && sts_ready === 1'b0 && ready_edge >= 0)
-      fail("sts_ready fell without a reset or clear");
-    if (!rst_n && sts_ready !== 1'b0) fail($sformatf("sts_ready %b in reset", sts_ready));
-    if (sts_set_done === 1'b1) done_pulses++;
-    if (sts_drop === 1'b1) drop_pulses++;
-    if ($isunknown({sts_set_done, sts_drop}) && rst_n)
-      fail("unknown sts_set_done or sts_drop");
-    if (sts_lanes !== 6'd16) fail($sformatf("sts_lanes %0d, expected 16", sts_lanes));
-    if (!snap_open && snap_valid !== 1'b0) fail("snap_valid without a request");
-    if (!snap_open && snap_last !== 1'b0) fail("snap_last without a request");
+    if (reset_seen) begin
+      if (clear_seen && sts_ready === 1'b0) clear_seen = 1'b0;
+      if (rst_n && !clear_seen && sts_ready === 1'b1 && ready_edge < 0) ready_edge = cycle;
+      if (rst_n && !clear_seen && sts_ready === 1'b0 && ready_edge >= 0)
+        fail("sts_ready fell without a reset or clear");
+      if (!rst_n && sts_ready !== 1'b0) fail($sformatf("sts_ready %b in reset", sts_ready));
+      if (sts_set_done === 1'b1) done_pulses++;
+      if (sts_drop === 1'b1) drop_pulses++;
+      if ($isunknown({sts_set_done, sts_drop}) && rst_n)
+        fail("unknown sts_set_done or sts_drop");
+      if (sts_lanes !== 6'd16) fail($sformatf("sts_lanes %0d, expected 16", sts_lanes));
+      if (!snap_open && snap_valid !== 1'b0) fail("snap_valid without a request");
+      if (!snap_open && snap_last !== 1'b0) fail("snap_last without a request");
+    end
+    if (!rst_n) reset_seen = 1'b1;
   end
 
   // ===========================================================================
