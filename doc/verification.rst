@@ -20,8 +20,8 @@ that the reference model generates supply the expected fits.
 
 The testbench runs in the four-state simulator and in the two-state
 simulator that the sign-off uses, from the project's root, once for each
-``+test=NAME`` argument. The partition has a testbench of its own for its
-coefficient port, described in section 8. Several names separated by commas run one after
+``+test=NAME`` argument. The partition has a testbench of its own at its
+ports, its design testbench, described in section 8. Several names separated by commas run one after
 another in one run, each from its own reset. A run prints ``BENCH PASS`` as its last line when
 it counted no error, and ``BENCH FAIL (N errors)`` otherwise. It stops
 early after 40 errors, and a watchdog fails it after 3,000,000 core cycles
@@ -506,10 +506,12 @@ Mutants 5 and 24 cannot change an output that the chip's ports show, and
 15 and 23 need more samples than the limit allows. Mutants 21 (shadow
 coefficient 1 loaded without its valid) and 93 (shadow coefficient 8
 loaded by every word) change only what the partition's own coefficient port
-shows, and the partition testbench of section 8 catches both. The mutant
-figures of the partition above are from the run of section 8.3. At a
-release only the design's own testbench counts, and it catches 25 of 30,
-one short of the bar.
+shows, and the partition testbench of that time, then run beside the
+top-level testbench for the coefficient port alone, caught both. The
+mutant figures of the partition above are from those two testbenches
+together. At a release only the design's own testbench counts, which was
+then the top-level testbench, with 25 of 30, one short of the bar. The
+partition testbench of section 8 has since replaced it.
 
 The top's mutant figures are from the sign-off's mutant check
 (``--only mutants -j 4``) on the testbench of commit ebddd14 and the RTL of
@@ -652,66 +654,116 @@ background.
 =====================
 
 The self-checking testbench ``iqc_channel_tb`` holds one ``iqc_channel`` as
-``dut`` and drives its ports as the Solano-IQC interface, section 6, gives
-them. The top's loader sends the nine coefficients in order, each with its
-valid, and commits after the last one, so the partition's handling of any
-other order is not reached from the chip's ports. This testbench loads the
-shadow set in every order that the interface allows and judges every output
-sample with a bit-exact model of the corrector.
+``dut`` and drives it only at its ports, as the Solano-IQC interface,
+section 6, gives them. It is the design testbench of the partition, so the
+partition's bench, coverage and mutant checks, and a release of the
+partition, judge the partition by this testbench alone. The top-level
+testbench of section 1 still runs the four partitions inside the chip at
+the top's own sign-off. It cannot be given to the partition's sign-off as
+a second testbench, because such a testbench must hold the partition as
+its own top.
 
-It runs from the project's root with ``+seed=1`` and ``+seed=2``, in the
-partition's coverage and mutant checks as an extra bench. The sign-off's
-bench check runs only the top-level testbench, so that check does not
-judge it. It prints ``BENCH PASS`` or ``BENCH FAIL (N errors)`` as its last
-line as the top-level testbench does, stops after 40 errors, and fails on a
-watchdog after 100,000 cycles. The sample source and the stimulus draw
-from two xorshift streams, so both simulators give the same stimulus.
+The testbench takes the sample source, the reference of the corrector and
+of the estimator and the scoreboard from the top-level testbench, and adds
+the drivers and monitors of the partition's ports and its own tests. Its
+files are listed below.
+
+.. table:: Partition testbench files
+
+   ============================= ===================================================
+   File                          Content
+   ============================= ===================================================
+   iqc_channel_tb.sv             clock, the design, test selection, watchdog
+   iqc_channel_tb_ports.svh      coefficient, configuration and snapshot drivers,
+                                 status and snapshot monitors, set tracking
+   iqc_channel_tb_tests.svh      the tests of table "Partition testbench runs"
+   iqc_tb_util.svh               verdict, random numbers, waits (shared)
+   iqc_tb_reference.svh          corrector and estimator reference (shared)
+   iqc_tb_source.svh             sample source, channel 0 only (shared)
+   iqc_tb_scoreboard.svh         sample-path checks (shared)
+   ============================= ===================================================
+
+The shared scoreboard is compiled with ``IQC_TB_PARTITION`` defined. It
+then judges one channel, with the partition's latency of 5 cycles and its
+reset taking effect at the edge that samples ``rst_n`` low, where the chip
+has a latency of 7 cycles and a two-flop synchronizer.
 
 8.1 Stimulus
 ------------
 
-All inputs change on the falling edge of ``clk``. ``rst_n`` falls after
-time 0, because a reset that is low from the start gives no edge and the
-registers on gated clocks would keep their start values. The steps are
-listed below in the order in which they run.
+The sample source changes ``in_*`` at a rising edge of ``clk``, and every
+other input changes on the falling edge. ``rst_n`` falls after time 0,
+because a reset that is low from the start gives no edge and the registers
+on gated clocks would keep their start values. A reset holds ``rst_n`` low
+for 8 to 12 cycles and drops ``cfg_enable``, which the tests raise again
+after ``sts_ready``, as the top does. ``cfg_window_log2`` and
+``cfg_enable`` change only while the source is idle. ``test_mode``,
+``scan_en`` and ``scan_in`` are held at 0.
 
-.. table:: Partition testbench steps
-
-   ==================== ==================================================================
-   Step                 Stimulus
-   ==================== ==================================================================
-   reset                ``rst_n`` low for 10 cycles, then 256 cycles of samples with the
-                        identity set
-   whole sets           400 sets, each as nine words in a random order; a word is written
-                        first with a random value in 20% of cases and twice in 10%; 0 to 3
-                        idle cycles between words and 0 to 7 between the last word and
-                        ``coef_commit``
-   part sets            60 sets of 1 to 8 words in a random order, so that the other
-                        words keep the shadow set's value; 30% followed by a second commit
-                        with no word
-   reset during a load  a whole set committed, five words written without a commit, then
-                        ``rst_n`` low for 8 cycles; a commit with no word, then nine loads
-                        of one word each over the identity set
-   clear sweep          one ``cfg_clear`` pulse
-   snapshot port        one term read and one snapshot of a random gain and index
-   ==================== ==================================================================
-
-In an idle cycle ``coef_valid`` is low and the bus either keeps its index
-with new data, takes a random index (0 to 15) and data, or holds both. The
-commit is never in the same cycle as a word. Samples are valid in 75% of
-cycles at first, at 20% to 100% in some stretches of the whole sets, at
-100% in the part sets and at 60% from the reset during a load on. I and Q
-are uniform over 12 bits, with -2,048 and 2,047 in one draw in eight, and
-the gain changes in 3% of cycles. Invalid cycles carry random data and
-gain. Of every 16 sets, 10 lie near the identity (a from 0x2800 to 0x5800,
-taps within 0x2000 of 0), 2 hold halves (a = 0x2000, taps 0 or 0x4000 with
+Samples are uniform over 12 bits in I and Q and valid in 20% to 100% of
+cycles. In the estimation runs the gain changes to a random value after
+100 to 700 valid samples, and a change that would fall within 40 samples
+of the 1,024-sample block grid is moved 40 samples away from it. In the
+coefficient runs the gain steps through 0 to 15 every 30 or 40 valid
+samples.
+The coefficient port writes the nine words of a set in a random order, a
+word first with a random value in 20% of cases and twice in 10%, with 0 to
+3 idle cycles between words. In an idle cycle ``coef_valid`` is low and the
+bus keeps its index with new data, takes a random index and data, or holds
+both. Before some commits every index from 0 to 15 is driven once without
+its valid, with data that differs from the shadow set. Of every 16 sets, 10
+lie near the identity, 2 hold halves (a = 0x2000, taps 0 or 0x4000 with
 either sign, so that every other sum lies exactly half-way), 3 are random
-over 16 bits and 1 holds only 0x8000 and 0x7FFF.
+and 1 holds only 0x8000 and 0x7FFF.
+
+The runs are listed below, with the cycles that each took in the bench
+check of section 8.3. Each ends with ``BENCH PASS`` when it counted no
+error, stops after 40 errors, and fails on a watchdog after 400,000 cycles.
+
+.. table:: Partition testbench runs
+
+   ====================== ============================================================== =================
+   Run                    Stimulus                                                       Cycles
+   ====================== ============================================================== =================
+   coef_order, seed 1, 2  300 whole sets in random orders, 60 part sets of 1 to 8 words, 16,362 and
+                          some committed twice, and 40 restarts (a set begun with 1 to 8 16,099
+                          random words, then written again in full), all in traffic
+   coef_reset             8 resets in the middle of a load with samples flowing; a word  2,928
+                          and a commit in the first cycles after each reset; a commit in
+                          the cycle after the release
+   estimate, seed 1, 2    three streams of 5,000 to 9,000 samples at window_log2 10,     41,277 and
+                          each followed by a snapshot of every gain and 8 term reads;    38,762
+                          every gain read a second time
+   decay                  snapshots with decay on odd gains, then of every gain without; 29,857
+                          after a second stream two snapshots of every gain with decay
+                          in a row, term reads and a snapshot of every gain without
+                          decay
+   windows                window_log2 11, changed to 10 in mid-set, then 12 and 16; a    40,504
+                          value of 7 taken as 16
+   long_counts            two sets and 5,000 samples at window_log2 14 on gain 10        143,325
+                          (counts of 2^15 and more in every window), a snapshot with
+                          decay and one after it
+   reset_traffic          ``rst_n`` in mid-stream, a second reset during the sweep, a    28,691
+                          third during a snapshot, then the first request after it
+   clear                  ``cfg_clear`` in mid-set with the source idle; ``cfg_clear``   27,804
+                          during a snapshot, which must end first
+   terms                  a term read of every index, term reads before and after        14,877
+                          snapshots, snapshots with decay before term reads
+   snap_race              12 streams that end on a block boundary, each followed by a    22,415
+                          snapshot taken 5 to 16 edges after the last sample
+   ====================== ============================================================== =================
+
+A request taken 2 to 4 edges after the last sample of a block finds the
+block still in the partition's input and lane pipeline, and the snapshot
+leaves it out. The Solano-IQC interface, section 4.2, requires only that a
+snapshot sees every block that ended before it started, and does not give
+this pipeline, so ``snap_race`` takes its requests from 5 edges on, where
+the partition includes the block.
 
 8.2 Checks
 ----------
 
-The checks are listed below. They run in every cycle unless stated.
+The checks are listed below. They run in every cycle of every run.
 
 .. table:: Partition testbench checks
 
@@ -720,66 +772,103 @@ The checks are listed below. They run in every cycle unless stated.
    ==================== ==================================================================
    sample valid         ``out_valid`` repeats ``in_valid`` 5 cycles later, and is low in
                         reset and for every sample that a reset overtakes
-   pass-through         ``out_i`` and ``out_gain`` equal the input of 5 cycles before
-   corrected sample     ``out_q`` equals the formula of the Solano-IQC interface, section
-                        2.1, bit for bit, over the last 8 valid I samples and the set that
-                        the model holds
-   set model            every word with ``coef_valid`` high replaces its coefficient of the
-                        shadow set, a commit copies the shadow set into the active set,
-                        and reset returns both to the identity
-   commit order         after each load the model's active set must be the set that the
-                        bench meant to load (a check of the bench itself)
-   ready                ``sts_ready`` low in reset, low 4 cycles after a ``cfg_clear``
-                        pulse, and high 250 to 262 cycles after the release of ``rst_n``
-                        and after the pulse
-   status               ``sts_set_done`` and ``sts_drop`` low with ``cfg_enable`` low;
-                        ``sts_lanes`` 16
-   snapshot port        no ``snap_valid`` without a request; a term read answers 3 words
-                        and a snapshot 201, with ``snap_last`` on the last word only; the
-                        header gives 4 windows and every other word is 0
-   samples              at least 5,000 valid samples judged
+   pass-through         ``out_i`` and ``out_gain`` equal the input of 5 cycles before,
+                        with ``out_valid`` high or low
+   corrected sample     ``out_q`` equals the interface formula, bit for bit, from the
+                        first valid sample after a reset on: with the set in use while
+                        ``out_valid`` is high, and with any set that may be in use while
+                        it is low
+   set in use           a commit taken at edge t changes the set from the sample taken at
+                        edge t+1 on, neither earlier nor later; a word with
+                        ``coef_valid`` low loads nothing, and a reset returns both sets to
+                        the identity
+   ready                ``sts_ready`` low in reset, high exactly 256 cycles after the
+                        first edge with ``rst_n`` high, and low after ``cfg_clear`` until
+                        the clear sweep ends; it never falls otherwise
+   snapshot             201 words: the header of 4 windows, the counts of each window
+                        and all 64 terms of the gain, each equal to the reference; after
+                        a snapshot with decay the reference halves that gain
+   term read            3 words equal to the reference term
+   snapshot port        ``snap_valid`` and ``snap_last`` only between a request and its
+                        last word; every request answered within 2,000 cycles
+   status               one ``sts_set_done`` pulse for each set that the reference ends,
+                        no ``sts_drop``, ``sts_lanes`` 16
    ==================== ==================================================================
 
-The partition registers its coefficient port, and the model expects a
-commit taken at edge c to change the set from the sample taken at edge c+1
-on. The interface does not state this cycle. The first run, which expected
-edge c, failed on exactly one sample per commit, and the model was moved to
-edge c+1 to agree with the design. The gain-switch table of the Solano-IQC
-specification, section 5.2, gives the same cycle if its ``coef_commit
-registered`` is read as the partition's own register.
+The scoreboard learns of a commit only after it has judged the sample
+taken at the commit's edge, and then requires the new set from the next
+sample on. A set that comes into use one cycle early or late is therefore
+caught, where the top-level testbench accepts any order-preserving switch
+within its 64-cycle budget.
 
 8.3 Results
 -----------
 
-The figures below are from the sign-off's bench and mutant checks of the
-partition (``--only bench,mutants -j 4``) at commit 690772a, on a machine
-whose load average stood between 6 and 15. Both runs passed with no mutant
-on, each in under 0.3 s of wall-clock time for 14,800 cycles (95 us
-simulated). The same two runs passed in the four-state simulator with the
-same stimulus, 8,894 and 9,347 samples judged.
+The figures below are from the testbench of commit 695d1ee, each from the
+sign-off check and output folder named in the table, with ``-j 4``. The
+bars are those that a release applies to the design testbench alone. The
+gate-level runs use the synthesized and the final netlist of the last
+clean sign-off.
 
-.. table:: Partition mutants with the partition testbench
+.. table:: Partition testbench results
 
-   ============================ ================= =================
-   Measure                      Before            After
-   ============================ ================= =================
-   mutants over all modules     25 of 30          26 of 30
-   mutants in control logic     19 of 20          20 of 20
-   ============================ ================= =================
+   ========================== ================ ============ ==================================
+   Measure                    Result           Bar          Run (check, output folder)
+   ========================== ================ ============ ==================================
+   bench, 12 runs             all pass, 3.0 s  under 40 s   ``--only design,bench``, s_bench3
+   gate-level, 12 runs on     24 of 24 pass    all pass     ``--only gatesim``, s_gate2
+   two netlists, 4 starts
+   lines                      99.1%            90%          ``--only coverage``, s_cov3
+   branches                   97.2%            90%          ``--only coverage``, s_cov3
+   mutants over all modules   26 of 30         26 of 30     ``--only mutants``, s_mut3
+   mutants in control logic   20 of 20         14 of 20     ``--only mutants``, s_mut3
+   ========================== ================ ============ ==================================
 
-Mutants 21 and 93 were caught by ``+seed=1`` at cycle 299, on the first
-set loaded out of order. The survivors are 5, 15, 23 and 24, for the
-reasons given in section 7. The sign-off's bench check does not run the
-partition testbench, and the top-level testbench's runs took 43 s of
-wall-clock time in that check against the 40 s limit.
+The bench time is the sign-off's ``rtl_simulation_s``. The top-level
+testbench, with the shared scoreboard as changed for the partition, passed
+its twelve runs in the top's bench check (``--only design,bench``,
+s_top_bench, ``rtl_simulation_s`` 30.8 s), with the corrector latency of 7
+and the gain switch of 33 cycles as recorded. Coverage misses the
+48-bit saturation of a sum, the default arm of the bank state decoder, and
+the forced halving and the count saturation, which need about 2^28
+full-scale samples (section 6).
 
-The testbench was seen to fail on three copies of the corrector outside
-the project: with the valid removed from the enable of shadow coefficient
-1, with every valid word loading shadow coefficient 8, and with the
-rounding constant 16,383 instead of 16,384. Each ended with ``BENCH FAIL
-(40 errors)`` on both seeds. The rounding fault was missed until the sets
-of halves were added, because random sets almost never put a sum exactly
-half-way.
+The first gate-level run (s_gate1) failed every run from some random
+starts with one error at cycle 0, ``snap_valid`` high without a request. A
+netlist flop whose reset net starts low sees no falling edge and takes its
+reset only at the first clock edge, after the monitor had sampled its
+random start value. The status and snapshot-port monitors now judge from
+the edge after the first edge with ``rst_n`` low, and every run passes.
+
+Mutant 3 (the partial product of lane 3 not reset) was proved equivalent
+in the mutant check and replaced by mutant 30, which the runs catch. The
+mutants that the top-level testbench missed as the partition's design
+testbench are all caught: 21 and 93 by ``coef_reset``, the first run that
+the check reports for them, and 14 (``flush_busy`` stuck at 0) by
+``snap_race`` alone. The survivors are listed below.
+
+.. table:: Surviving mutants with the partition testbench
+
+   ====== ===================================== ==============================================
+   No.    Change                                Reason
+   ====== ===================================== ==============================================
+   5      bank 2 read enable held during writes A captured word is used only after a read of
+                                                its own bank in the cycle before (section 7)
+   15     48-bit saturation                     Needs about 2^28 full-scale samples (section 6)
+   23     forced-halving flag                   Needs about 2^28 full-scale samples (section 6)
+   24     default arm of the bank state         Serves only states 5 to 7, which no reachable
+          decoder                               state enters (section 7)
+   ====== ===================================== ==============================================
+
+The new checks were seen to fail on the mutated design of the same check.
+The check's own repeat command for mutant 21 (``runs/21.log.cmd`` of
+s_mut3) ends with
+``BENCH FAIL (40 errors)``, the first at cycle 319, where a sample after the
+first commit is not corrected with the committed set, because the decoy
+words without their valid had loaded coefficient 1. The repeat command for
+mutant 14 fails at cycle 1,508: the snapshot taken 5 edges behind the last
+sample of a block reads a count of 0 for window 0, where the reference
+holds 1,009. The same binary with no mutant selected passes.
 
 8.4 Checks not made
 -------------------
@@ -787,16 +876,21 @@ half-way.
 The checks below are not made by the partition testbench, for the reason
 given.
 
-- Estimation is held off (``cfg_enable`` low), so the lanes, windows,
-  counts, flushes, drains and halving are judged only by the top-level
-  testbench. The snapshot port is checked only on empty banks.
-- ``sts_ready`` is held to a window of 250 to 262 cycles, because the
-  interface gives the 256-cycle sweeps but not the partition's own delay.
-- ``out_i``, ``out_q`` and ``out_gain`` are not judged while ``out_valid``
-  is low, because the interface gives them no value there.
+- The reference does not follow a dropped block, so gain changes are kept
+  40 samples from the block grid and every snapshot and term read is
+  taken with the source idle. ``sts_drop`` must stay low, and a drop is
+  never provoked. Snapshots and term reads during traffic are not driven.
+- ``cfg_clear`` is pulsed only with the source idle, because the reference
+  does not follow the blocks that a clear sweep discards.
+- The forced halving at a sum of 2^46 or a count of 2^26 and the 48-bit
+  saturation need about 2^28 full-scale samples (section 6).
 - A commit in the same cycle as a word, and a word with ``coef_valid`` high
   at an index of 9 or more, are not driven, because the interface does not
   define them.
-- ``scan_out`` is not checked, for the reason given in section 6, and
-  ``test_mode`` and ``scan_en`` are held at 0.
-
+- ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and
+  ``scan_out`` is not checked, because the chains are stitched in the
+  layout and drive it in the final netlist.
+- The runs use LANES 16 only, the value built.
+- The partition inside the chip, behind the top's input and output
+  registers and reset synchronizer, is judged only at the top's own
+  sign-off, by the top-level testbench.

@@ -197,7 +197,7 @@
   endtask
 
   // ===========================================================================
-  // long_counts: counts past 2^15 and 2^16 in every window of one gain
+  // long_counts: counts of 2^15 and more in every window of one gain
   // ===========================================================================
   task automatic test_long_counts();
     wait_ready("reset");
