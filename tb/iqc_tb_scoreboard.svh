@@ -54,10 +54,11 @@
   longint      sb_switches    [4];
 
   // Outputs that no known set explains, kept until a read-back of the
-  // memory shows the set that the solver wrote
-  logic [11:0] pend_q    [4][PEND_MAX];
-  logic [95:0] pend_hist [4][PEND_MAX];
-  logic [11:0] pend_out  [4][PEND_MAX];
+  // memory shows the set that the solver wrote. Two-state, like the
+  // stimulus, to keep the start-up of every run short.
+  bit   [11:0] pend_q    [4][PEND_MAX];
+  bit   [95:0] pend_hist [4][PEND_MAX];
+  bit   [11:0] pend_out  [4][PEND_MAX];
   longint      pend_edge [4][PEND_MAX];
   int          pend_n    [4];
 
@@ -289,31 +290,48 @@
     longint a;
     longint c;
     int     slot;
+    int     out_slot;
     bit     live;
+    bit     was_live;
+    bit     path_open;
     bit     path_live;
     bit     expect_valid;
     bit     dont_care;
     coef_set_t set;
     e = cycle;
     core_port[e % 64] = rst_n;
+    live     = core_live_at(e);
+    was_live = core_live_at(e - 1);
     if (core_port_at(e) && !core_port_at(e - 1)) core_ready_edge = e + 258;
-    if (!core_live_at(e) && core_live_at(e - 1)) begin
+    if (!live && was_live) begin
       mem_identity();
       stage_empty();
       model_wlog = 16;
     end
 
+    // Reset state along the output path, the same for every channel
+    slot      = int'(e % RING);
+    a         = e - 1;
+    c         = a - LATENCY;
+    out_slot  = int'(c % RING);
+    dont_care = !core_port_at(a - 1) && core_port_at(a - 2);
+    path_open = 1'b1;
+    for (longint k = c - 2; k <= a - 2; k++)
+      if (!core_port_at(k)) path_open = 1'b0;
+
     for (int ch = 0; ch < 4; ch++) begin
 
+      // Outputs that stay unexplained too long
+      if (pend_n[ch] > 0 && e - pend_edge[ch][0] == 200000)
+        fail($sformatf("channel %0d: outputs from moment %0d on match no set read back since", ch, pend_edge[ch][0]));
+
       // Capture
-      live = core_live_at(e);
-      slot = int'(e % RING);
       cap_edge[ch][slot]  = e;
       cap_valid[ch][slot] = live && rx_valid[ch] === 1'b1;
       if (!live) begin
         i_history[ch] = '0;
         have_gain[ch] = 1'b0;
-        if (core_live_at(e - 1)) begin
+        if (was_live) begin
           sb_reset(ch);
           est_reset(ch);
         end
@@ -347,15 +365,9 @@
       cap_known[ch][slot] = have_gain[ch];
 
       // Output of the sample presented LATENCY cycles before
-      a = e - 1;
-      c = a - LATENCY;
       if (c >= 2) begin
-        slot = int'(c % RING);
-        dont_care = !core_port_at(a - 1) && core_port_at(a - 2);
-        path_live = cap_edge[ch][slot] == c;
-        for (longint k = c - 2; k <= a - 2; k++)
-          if (!core_port_at(k)) path_live = 1'b0;
-        expect_valid = path_live && cap_valid[ch][slot];
+        path_live    = path_open && cap_edge[ch][out_slot] == c;
+        expect_valid = path_live && cap_valid[ch][out_slot];
         if (!dont_care) begin
           if (bb_valid[ch] !== expect_valid) begin
             fail($sformatf("channel %0d: bb_valid %b in cycle %0d, expected %b (rx_valid of cycle %0d)",
@@ -364,22 +376,22 @@
             // The corrector runs on invalid cycles too, with the I line held.
             // Before the first sample after a reset the design's gain, and so
             // its set, is not known.
-            if (bb_i[ch] !== cap_i[ch][slot] || bb_gain[ch] !== cap_gain[ch][slot])
+            if (bb_i[ch] !== cap_i[ch][out_slot] || bb_gain[ch] !== cap_gain[ch][out_slot])
               fail($sformatf("channel %0d: bb_i/bb_gain %h/%h with bb_valid low in cycle %0d, expected %h/%h",
-                             ch, bb_i[ch], bb_gain[ch], a, cap_i[ch][slot], cap_gain[ch][slot]));
+                             ch, bb_i[ch], bb_gain[ch], a, cap_i[ch][out_slot], cap_gain[ch][out_slot]));
             else if ($isunknown(bb_q[ch]))
               fail($sformatf("channel %0d: unknown bb_q with bb_valid low in cycle %0d", ch, a));
-            else if (cap_known[ch][slot])
-              sb_check_idle(ch, c, cap_q[ch][slot], cap_hist[ch][slot], bb_q[ch]);
+            else if (cap_known[ch][out_slot])
+              sb_check_idle(ch, c, cap_q[ch][out_slot], cap_hist[ch][out_slot], bb_q[ch]);
           end else if (expect_valid) begin
             valid_out[ch]++;
-            if (bb_i[ch] !== cap_i[ch][slot] || bb_gain[ch] !== cap_gain[ch][slot])
+            if (bb_i[ch] !== cap_i[ch][out_slot] || bb_gain[ch] !== cap_gain[ch][out_slot])
               fail($sformatf("channel %0d: bb_i/bb_gain %h/%h in cycle %0d, expected %h/%h",
-                             ch, bb_i[ch], bb_gain[ch], a, cap_i[ch][slot], cap_gain[ch][slot]));
+                             ch, bb_i[ch], bb_gain[ch], a, cap_i[ch][out_slot], cap_gain[ch][out_slot]));
             else if ($isunknown(bb_q[ch]))
               fail($sformatf("channel %0d: unknown bb_q in cycle %0d", ch, a));
             else
-              sb_check(ch, c, cap_q[ch][slot], cap_hist[ch][slot], bb_q[ch]);
+              sb_check(ch, c, cap_q[ch][out_slot], cap_hist[ch][out_slot], bb_q[ch]);
           end
         end
         if (lat_probe && lat_in[ch] >= 0 && lat_out[ch] < 0 && bb_valid[ch] === 1'b1) lat_out[ch] = a;
@@ -390,9 +402,3 @@
       end
     end
   end
-
-  // Outputs that stay unexplained too long
-  always @(posedge clk)
-    for (int ch = 0; ch < 4; ch++)
-      if (pend_n[ch] > 0 && cycle - pend_edge[ch][0] == 200000)
-        fail($sformatf("channel %0d: outputs from moment %0d on match no set read back since", ch, pend_edge[ch][0]));

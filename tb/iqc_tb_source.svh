@@ -33,8 +33,10 @@
   int          src_hop_span  [4];
   int          src_burst     [4];
 
-  // File replay, one line of all four channels per cycle
-  logic [127:0] stim [0:STIM_MAX-1];
+  // File replay, one line of all four channels per cycle. The array is
+  // two-state because the simulator would otherwise randomize its 8 MB at
+  // start-up in every run.
+  bit   [127:0] stim [0:STIM_MAX-1];
   int           stim_length = 0;
   int           stim_index  = 0;
   bit           stim_run    = 1'b0;

@@ -29,8 +29,10 @@
   endtask
 
   // Stop early on a flood of errors to keep the log readable
-  always @(posedge clk)
-    if (errors >= 40 && !finished) finish_bench();
+  initial begin : error_limit
+    wait (errors >= 40);
+    finish_bench();
+  end
 
   // ===========================================================================
   // Random numbers

@@ -228,8 +228,10 @@ module solano_iqc_tb;
     end
   end
 
+  // One timed wait instead of a wake-up on every edge
   initial begin : watchdog
-    while (cycle < watchdog_edge) @(posedge clk);
+    #1;
+    #(real'(watchdog_edge) * period_ns);
     fail($sformatf("watchdog expired after %0d cycles", cycle));
     finish_bench();
   end
