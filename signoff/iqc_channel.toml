@@ -78,5 +78,8 @@ what   = "constant_output"
 names  = ["sts_lanes*"]
 reason = "sts_lanes reports the lane count, a parameter of the RTL"
 
+# Power and IR take their activity from the estimator's run: samples with
+# gain changes and gaps through all 16 lanes and the corrector.
 [power]
-mode = "func"
+mode     = "func"
+workload = "test=estimate,seed=1"
