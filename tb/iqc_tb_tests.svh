@@ -302,6 +302,7 @@
         if (got - want > 8 || want - got > 8)
           fail($sformatf("channel %0d: coefficient %0d is %0d, the bench's fit gives %0d", ch, c, got, want));
       end
+      void'(fit_fp32_check($sformatf("channel %0d", ch), set, sums, counts, 512));
     end
     sources_off();
     wait_cycles(20);
@@ -648,6 +649,7 @@
         if (got - want > 8 || want - got > 8)
           fail($sformatf("fit after the reset: coefficient %0d is %0d, the bench's fit gives %0d", c, got, want));
       end
+      void'(fit_fp32_check("fit after the reset", set, sums, counts, 512));
     end
     check_bank(2, 6, "set after a core reset during a fit");
     sb_unknown_ok[2] = 1'b0;

@@ -144,6 +144,8 @@
     real         bench_a;
     real         bench_h     [8];
     coef_set_t   bench_set;
+    int          fp32_status;
+    coef_set_t   fp32_set;
 
     load_case(name, ok);
     if (!ok) return;
@@ -279,6 +281,15 @@
                 fail($sformatf("case %s: ch %0d gain %0d coefficient %0d is %0d in coefs.hex, %0d in the bench's fit",
                                name, ch, g, c, want, mine));
             end
+
+          // The verdict and the set exactly as the FP32 reference gives them
+          fp32_status = fit_fp32(gain_sums, gain_counts, threshold, fp32_set);
+          if ((fp32_status != 0) != fit_fail[g])
+            fail($sformatf("case %s: ch %0d gain %0d FIT_FAIL %0d, the FP32 reference gives status %0d",
+                           name, ch, g, fit_fail[g], fp32_status));
+          else if (fp32_status == 0 && set != fp32_set)
+            fail($sformatf("case %s: ch %0d gain %0d set%s, the FP32 reference gives%s",
+                           name, ch, g, set_text(set), set_text(fp32_set)));
         end
         case (status)
           0, 1: begin

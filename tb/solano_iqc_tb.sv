@@ -147,6 +147,7 @@ module solano_iqc_tb;
   `include "iqc_tb_util.svh"
   `include "iqc_tb_axi.svh"
   `include "iqc_tb_reference.svh"
+  `include "iqc_tb_fp32.svh"
   `include "iqc_tb_source.svh"
   `include "iqc_tb_scoreboard.svh"
   `include "iqc_tb_host.svh"
