@@ -238,9 +238,9 @@ when:
 - P is not positive;
 - a is not below 2, or an h_k is outside [-1, 1 - 2^-15].
 
-Otherwise it clears its FIT_FAIL bit, writes a = round(a * 2^14) and
-h_k = round(h_k * 2^15) into the coefficient memory and posts a fetch for
-the channel.
+Otherwise it clears its FIT_FAIL bit, writes a = floor(a * 2^14 + 1/2)
+and h_k = floor(h_k * 2^15 + 1/2) into the coefficient memory and posts a
+fetch for the channel. The conversion rounds halves up, not to even.
 
 The fit restores properness rather than projecting Q onto lagged I. A wanted
 signal that is not symmetric about DC has I and Q correlated at nonzero
@@ -260,7 +260,10 @@ differ from a double-precision fit of the same terms by a few units in the
 last place of the fixed-point result. The testbench accepts a difference
 of at most 8 units of Q1.15 or Q2.14 on each coefficient, and checks the
 failure verdict exactly only where the double-precision margin to each
-test above is at least 2^-10 relative.
+test above is at least 2^-10 relative. The solver's operation order, seed
+tables and iteration counts are fixed, so its result is also predicted
+exactly by a bit-true model of the sequence, which the testbench compares
+with every checked set.
 
 The reference model measures the margin of each test in the scale of the
 quantity tested, which is the precision that FP32 can resolve there. The

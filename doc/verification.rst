@@ -148,6 +148,31 @@ case must agree with that fit, and each passing set of the case must lie
 within 1 unit of it, so a case made by another rule fails before the
 design is judged.
 
+Each checked set is also compared exactly with a bit-true model of the
+solver's FP32 sequence, fitted to the same terms and counts. The model
+takes the engine's operation order: the reciprocal of each used window
+count from the seed table and two Newton steps, the terms scaled by it,
+the column Cholesky factorization with the dot terms subtracted in
+ascending order and each pivot's inverse square root from its seed and two
+steps, back substitution from row 7, the residual power P, and then a and
+h_k. Every multiply-add is formed exactly on the unpacked operands and
+rounded once to nearest even. Zero and subnormal operands read as zero, a
+result below the normal range becomes +0 and one beyond it becomes an
+infinity, as in the design. Integer-to-FP32 conversion rounds to nearest
+even, and the conversion to fixed point rounds halves up,
+floor(x + 1/2), as the specification, section 4.2, states. In the case
+fits the model's verdict must also match ``FIT_FAIL``. The 8-unit check
+against the double-precision fit stays as a second, independent check of
+accuracy.
+
+The exact check is made in ``workload`` (terms read back and the counts of
+the run), in ``gain_switch`` (the fit after a core reset) and in every case
+fit of ``fit_offdc``, ``fit_reject``, ``window_grid`` and ``fit_band``. It
+was seen to fail with mutant 10 of the top on (the fixed-point
+conversion's sticky bit stuck at 0): every one of those runs failed on a
+negative coefficient one unit nearer zero, for example ``ffe6`` expected
+against ``ffe7`` in ``workload``, while the 8-unit check passed.
+
 3 Runs
 ======
 
@@ -417,9 +442,11 @@ The checks below are not made by the testbench, for the reason given.
   consecutive cycles, so the solver's handling of a pause between the two
   words of a count is not reached from the chip's ports. The top-level
   testbench holds the partition as built and cannot replace it.
-- The solver's rounding to fixed point is judged only within the tolerance
-  of 8 units, because the FP32 value before the rounding is known only to
-  the design.
+- Fits outside the runs named in section 2.3, case gains whose verdict lies
+  near a threshold (status 0 or 3) and the sets of failed fits are not
+  compared with the FP32 model. The chip uses four windows, so the model's
+  second batch of reciprocals (more than eight used windows) is not
+  exercised.
 - A reset pulse with no clock edge in it is not driven, because the
   interface requires both clocks to run through a reset of at least 8
   cycles.
