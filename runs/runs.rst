@@ -13,7 +13,11 @@ short record of its own beside this file. Slack is at the slow corner with
 A run with no commit was built from a tree with uncommitted changes, and
 its figures stand nowhere else. From iqc_channel_route_03 on, every run
 names the commit whose files it was built from, except 05b, a trial of a
-clock-tree change that was amended before it was committed.
+clock-tree change that was amended before it was committed. From solano_iqc_route_06c
+on, the top's ECO and final timing read the slow corner's parasitics with
+1.12 times the nominal capacitance and the fast corner's with 0.88 times,
+and from 06e on with the kit LEF's via resistance, as sign-off does, so
+their slacks are lower than the earlier runs' for the same layout.
 
 .. table:: Runs
 
@@ -66,4 +70,9 @@ clock-tree change that was amended before it was committed.
    solano_iqc_route_05f   routed, ECO    +0.459   0.000      +0.144    0 edges    0     -            e846e7c
    outline_01_iqc_channel routed, ECO    +0.356   0.000      +0.085    0          0     725,722      d7dfaef
    outline_01_solano_iqc  routed, ECO    +0.491   0.000      +0.150    0 edges    0     465,747      d7dfaef
+   solano_iqc_route_06a   routed, ECO    +0.586   0.000      +0.151    -          -     -            5d5d683
+   solano_iqc_route_06b   routed, ECO    +0.153   0.000      +0.151    -          -     -            c41d1d9
+   solano_iqc_route_06c   routed, ECO    +0.061   0.000      +0.150    -          -     -            b9697bb
+   solano_iqc_route_06d   routed, ECO    +0.337   0.000      +0.146    -          -     -            4a51ef5
+   solano_iqc_route_06e   routed, ECO    +0.248   0.000      +0.152    -          0     -            98d131a
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
