@@ -14,9 +14,10 @@ Solano-IQC is delivered as one hard block, ``solano_iqc``, with its four
 ``iqc_channel`` partitions merged into its GDS. The chip sees only the top
 level's ports, which are given in the Solano-IQC interface, section 2, and
 its supply taps. Everything inside the outline, partitions included, is the
-block's own. The outline is 2,542.08 x 2,925.72 um in the final DEF of the
-top of run solano_iqc_route_05e (commit f0bf851), and the LEF of the
-hand-off gives the outline of the build handed off.
+block's own. The outline is 2,542.08 x 2,914.38 um in the final DEF of the
+top of run solano_iqc_route_06e (commit 98d131a), rebuilt unchanged in run
+make_signoff_02, and the LEF of the hand-off gives the outline of the build
+handed off.
 
 2 Hand-off views
 ================
@@ -204,16 +205,16 @@ full width of the block, and the straps are the supply pins of the LEF.
 The static IR drop was analysed with the rails fed at five taps each, 10 x
 10 um squares on those straps, which the sign-off configuration of the top
 lists as its power sources. The taps are listed below, with y the centre
-line of the strap on an outline 2,925.72 um high.
+line of the strap on an outline 2,914.38 um high.
 
 .. table:: Supply taps
 
    ====== ======= ============================== =========
    Rail   Edge    Tap centres, x in um           y in um
    ====== ======= ============================== =========
-   VDD    north   423.68, 1,271.04, 2,118.40     2,915.72
+   VDD    north   423.68, 1,271.04, 2,118.40     2,904.38
    VDD    south   847.36, 1,694.72               26.00
-   VSS    north   847.36, 1,694.72               2,899.72
+   VSS    north   847.36, 1,694.72               2,888.38
    VSS    south   423.68, 1,271.04, 2,118.40     10.00
    ====== ======= ============================== =========
 

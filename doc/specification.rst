@@ -727,8 +727,9 @@ Metal1 to Metal5.
 8.2 Top
 -------
 
-The partitions are stacked north to south with 40 um channels, which are
-routing channels with no rows. Each side margin holds a strip of rows
+The partitions are stacked north to south with channels of at most 40 um,
+which are routing channels with no rows. The partition pitch is taken down
+to the 3.78 um row grid, 642.60 um, so each channel is 37.80 um. Each side margin holds a strip of rows
 about 25 um wide along the die edge, for each channel's boundary registers
 level with its partition's pins and for the repeaters of the buses, and a
 lane without rows beside the partitions, where the partition buses run on
@@ -756,8 +757,8 @@ The floorplan script applies the same rule to the synthesized netlist.
 The frozen RTL has 443,349 um2 of top cells with their scan flops, which
 grew by 5.2% to the routed layout in run solano_iqc_route_04b. With that
 growth the band is 309.96 um (82 rows) and the die is
-2,542.08 x 2,925.72 um (7.437 mm2, 1:1.15), routed in run
-solano_iqc_route_05f. A partition of 3.85:1 (2,375.52 x 616.14 um) gives
+2,542.08 x 2,914.38 um (7.409 mm2, 1:1.146), routed in run
+solano_iqc_route_06e. A partition of 3.85:1 (2,375.52 x 616.14 um) gives
 a die of 2,494.08 x 2,974.86 um (1:1.193, 0.24% smaller). It was built to
 routing at both levels and not taken, since the partition lost 0.15 ns of
 setup margin and the top's clock tree left the solver store outside its
