@@ -677,6 +677,39 @@ in place: 18 steps passed and none failed in 4,215 s (70.3 min), with the
 partition's mutant check taking 1,435 s and the top's 1,923 s in the
 background.
 
+The bench's time was profiled on the ``workload`` run, built with the
+sign-off command's own build commands, with a sampling profiler. The
+shares are listed below. The design's own evaluation takes about 88% of
+each run, and the runs' time follows their simulated cycles.
+
+.. table:: Where the workload run's time goes
+
+   ============================================== ========
+   Part                                           Share
+   ============================================== ========
+   the four partitions                            35.3%
+   the top level (solver, registers, boundary)    18.4%
+   change detection between evaluation passes     33.7%
+   testbench processes                            5.1%
+   coroutines and scheduling                      6.6%
+   ============================================== ========
+
+About 18 of the 33.7 points of change detection are the solver's two
+leading-zero counters, whose node arrays are compared whole on every
+pass. Of the workload's 302,000 cycles, 262,144 are the set that the
+throughput figure needs, and about 31,000 more are the set-up and the two
+fits around it. The testbench was made cheaper where it could be without
+dropping a check (commit bd63471): two-state stimulus and pending-output
+arrays, which the simulator no longer randomizes at start-up, the output
+path's reset state worked out once a cycle instead of once a channel, and
+no process woken on every edge for the watchdog and the timeouts. That cut
+the runs by about 4% at the same load (33.7 s to 32.4 s, one core, load
+average about 5.5). The build of the old testbench that took 48 s on a
+quiet machine after make_signoff_01 took 33.7 s in that comparison, so the
+rest of the drop came from the machine, not from the testbench. The bit-true FP32 model added little (its calls are kept
+out of line, which keeps the simulator's build to about 12 minutes). The
+bench's figure in run make_signoff_02 is given in section 9.
+
 8 Partition testbench
 =====================
 
