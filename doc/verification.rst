@@ -447,6 +447,11 @@ The checks below are not made by the testbench, for the reason given.
   compared with the FP32 model. The chip uses four windows, so the model's
   second batch of reciprocals (more than eight used windows) is not
   exercised.
+- By reading the solver's collect logic for the FP32 model: with an odd
+  number of used windows below 9, the last used count is not written to
+  the working store. No configuration of this chip uses an odd number of
+  windows (16 lanes use 4), so no run reaches it, and the model would
+  disagree with the design there.
 - A reset pulse with no clock edge in it is not driven, because the
   interface requires both clocks to run through a reset of at least 8
   cycles.
