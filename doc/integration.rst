@@ -220,8 +220,10 @@ line of the strap on an outline 2,914.38 um high.
 
 The ring must reach every tap. The drop figures hold for feeds at these
 points only, and each tap carries about 52 mA at 1.25 times peak power.
-The peak power is estimated at 0.25 W at 1.2 V, and sign-off measured
-246.4 mW on the workload (run make_signoff_01).
+The peak power is estimated at 0.25 W at 1.2 V. Sign-off measured
+195.1 mW on the workload (run make_signoff_02), counting each partition at
+the 38.8 mW of its own testbench's estimator run, and 246.9 mW with each
+partition at the 51.7 mW that it draws under the chip's workload.
 
 The limit is a static IR drop of 2% per rail at 1.25 times peak power,
 which is 1.6% at the workload's peak. The drops of the two levels add, so
@@ -232,16 +234,23 @@ own. The drops of the layouts handed off are listed below.
 
 .. table:: Static IR drop at the workload's power
 
-   ====== ========== ========== =========== ======================
-   Rail   Partition  Top        Sum         Sum at 1.25 times
-   ====== ========== ========== =========== ======================
-   VDD    0.176%     0.682%     0.857%      1.072% (limit 2%)
-   VSS    0.078%     0.687%     0.765%      0.957% (limit 2%)
-   ====== ========== ========== =========== ======================
+   ====== ================== ========== ========== =========== ======================
+   Rail   Partitions counted Partition  Top        Sum         Sum at 1.25 times
+   ====== ================== ========== ========== =========== ======================
+   VDD    at 38.8 mW         0.109%     0.588%     0.697%      0.871% (limit 2%)
+   VSS    at 38.8 mW         0.058%     0.593%     0.651%      0.814% (limit 2%)
+   VDD    at 51.7 mW         0.176%     0.711%     0.887%      1.109% (limit 2%)
+   VSS    at 51.7 mW         0.078%     0.726%     0.804%      1.005% (limit 2%)
+   ====== ================== ========== ========== =========== ======================
 
-The figures come from the sign-off runs of both levels in one clean
-``make signoff`` at commit 74830de (run make_signoff_01), on the layouts
-handed off; the hand-off checklist repeats them.
+The first two rows are the sign-off runs of both levels in one clean
+``make signoff`` at commit d23a2a1 (run make_signoff_02), on the layouts
+handed off; the hand-off checklist repeats them. The partition's own
+testbench drives samples in 20% to 100% of cycles, so it draws less than
+under the chip's workload. The last two rows take the partition's drop at
+51.7 mW from run make_signoff_01, on the same partition layout, and the
+top's from its IR check run once more on the layout handed off with each
+partition counted at 51.7 mW. They are the figures to hold the ring to.
 
 9 Keep-outs and routing layers
 ==============================
@@ -277,25 +286,28 @@ The block has no supply ring of its own and no supply pad.
 
 ``make handoff`` writes a checklist per level from the sign-off reports
 and the project's check logs. The lines of the layouts handed off, from
-run make_signoff_01 (commit 74830de), are summarized below.
+run make_signoff_02 (commit d23a2a1), are summarized below.
 
 .. table:: Checklist summary
 
    ============================== ===================== ===================== ==================
    Item                           iqc_channel           solano_iqc            Limit
    ============================== ===================== ===================== ==================
-   sign-off verdict               PASS                  OPEN (mutants)        PASS
+   sign-off verdict               PASS                  PASS                  PASS
    antennas                       0 nets                0 nets                0 nets
    fill density, every layer      on the merged GDS     passing, 0 markers    kit's rules
    DRC, filled GDS                0 items               0 items               no marker
    LVS, filled GDS                clean                 clean                 clean
-   decap share of free row area   64.4%                 90.6%                 at least 50%
-   spare cells, share             1.39% (552 of 39,580) 1.06% (320 of 30,141) about 1%
+   decap share of free row area   64.4%                 89.6%                 at least 50%
+   spare cells, share             1.39% (552 of 39,580) 1.06% (320 of 30,326) about 1%
    spare cells, farthest point    148.1 um              -                     at most 150 um
-   static IR drop, VDD / VSS      0.176% / 0.078%       0.682% / 0.687%       0.8% per level
-   both levels, VDD / VSS, peak   0.857% / 0.765%                             1.6%
-   both levels, at 1.25 x peak    1.072% / 0.957%                             2.0%
+   static IR drop, VDD / VSS      0.109% / 0.058%       0.588% / 0.593%       0.8% per level
+   both levels, VDD / VSS, peak   0.697% / 0.651%                             1.6%
+   both levels, at 1.25 x peak    0.871% / 0.814%                             2.0%
    ============================== ===================== ===================== ==================
 
-The block is not signed off while the top's verdict is OPEN; the open
-item and its reason stand in the README and the verification document.
+The checklists hold 36 passing lines, none failing and 2 not applicable
+(the partition's density, judged at the top, and the top's spare reach,
+which binds the partition only). The IR lines count the partitions at
+their own testbench's power; section 8 gives the drops under the chip's
+workload.
