@@ -959,3 +959,44 @@ given.
 - The partition inside the chip, behind the top's input and output
   registers and reset synchronizer, is judged only at the top's own
   sign-off, by the top-level testbench.
+
+9 Results of the release rebuild
+================================
+
+The figures below come from the clean ``make signoff`` at commit d23a2a1
+(run record make_signoff_02), with the testbenches of that commit: the
+chip testbench with the FP32 model of section 2.3 for the top, and the
+partition testbench of section 8 for the partition. Both whole runs and
+both release runs passed (run record release_1_1).
+
+.. table:: Function checks in make_signoff_02
+
+   ============================ ======================= =======================
+   Measure                      solano_iqc              iqc_channel
+   ============================ ======================= =======================
+   bench runs                   12 of 12 pass           12 of 12 pass
+   bench runs, all together     38.9 s                  4.5 s
+   gate-level runs              24 of 24 pass           24 of 24 pass
+   lines                        99.0% (2,100 of 2,121)  99.1% (538 of 543)
+   branches                     97.6% (803 of 823)      97.2% (212 of 218)
+   mutants over all modules     26 of 30 (26 needed)    26 of 30 (26 needed)
+   mutants in control logic     14 of 20 (14 needed)    20 of 20 (14 needed)
+   ============================ ======================= =======================
+
+The top's bench time was taken with the partition's release run on the
+machine; the same testbench's runs took 39.3 s in a bench check on a
+lightly loaded machine, load average under 4 (the testbench of commit
+fe562f7, unchanged since), so the 40 s holds, but not with the margin
+that was aimed at. The design's
+own evaluation takes most of it (section 7).
+
+At the top, mutant 10 (the fixed-point conversion's sticky bit stuck at 0)
+is now caught, first by ``fit_reject``, through the exact comparison with
+the FP32 model. The survivors over all modules are 9, 12, 15 and 29, and
+in control logic 92, 95, 97, 100, 101 and 109, each with the reason of the
+table "Surviving mutants of the top" in section 7. Mutants 21 and 22 were
+set aside by the sign-off command's rule for RAM pins and redrawn.
+
+The partition's own testbench catches 26 of 30 over all modules, with
+survivors 5, 15, 23 and 24 as in section 8, and 20 of 20 in control logic,
+at the whole run and at the release alike.
