@@ -596,9 +596,9 @@ the RTL and were not simulated beyond the runs of the bench.
                                                 ``bbN_q`` judged while the valid is low too
    10     sticky bit of the fixed-point         Moves a negative coefficient by 1 unit toward
           conversion stuck at 0                 0, inside the tolerance of 8 units of the
-                                                Solano-IQC specification, section 4.3. A test
-                                                needs the FP32 value before the rounding,
-                                                which only the design holds
+                                                Solano-IQC specification, section 4.3. Caught
+                                                since by the exact check against the FP32
+                                                model (sections 2.3 and 9)
    12     FMA product stage not reset           Loaded in every cycle from the first stage,
                                                 which the reset clears (by reading).
                                                 ``gain_switch`` passes with it across a core
