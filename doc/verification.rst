@@ -986,8 +986,9 @@ both release runs passed (run record release_1_1).
 The top's bench time was taken with the partition's release run on the
 machine; the same testbench's runs took 39.3 s in a bench check on a
 lightly loaded machine, load average under 4 (the testbench of commit
-fe562f7, unchanged since), so the 40 s holds, but not with the margin
-that was aimed at. The design's
+fe562f7, unchanged since), and 48 s in the top's release run on a loaded
+machine, which the sign-off command noted. So the bench is not under 40 s
+with margin; its time follows the machine's load. The design's
 own evaluation takes most of it (section 7).
 
 At the top, mutant 10 (the fixed-point conversion's sticky bit stuck at 0)
