@@ -186,6 +186,28 @@ verdict keep_outs [expr {$intruders == 0}] \
   "[llength $macros] macros, $intruders cells inside a keep-out of [format %.0f $sram_halo] um around the SRAMs"
 
 # -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Height over width: the top about 1:1.2, taller than wide, and the
+# partition 3.8:1 to 4.0:1, wider than tall, which sets the top's.
+set die_box [$block getDieArea]
+set die_width  [um [$die_box dx]]
+set die_height [um [$die_box dy]]
+if {$level eq "solano_iqc"} {
+  set aspect [expr {$die_height / $die_width}]
+  set aspect_range {1.18 1.22}
+  set aspect_text [format "1:%.3f" $aspect]
+} else {
+  set aspect [expr {$die_width / $die_height}]
+  set aspect_range {3.8 4.0}
+  set aspect_text [format "%.3f:1" $aspect]
+}
+lassign $aspect_range aspect_low aspect_high
+verdict outline [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+  [format "%.2f x %.2f um, %s, range %s to %s" $die_width $die_height $aspect_text $aspect_low $aspect_high]
+
+# -----------------------------------------------------------------------------
 # Channels between partitions
 # -----------------------------------------------------------------------------
 

@@ -59,7 +59,7 @@ if {[llength $pins] == 0} {
   incr failures
 }
 
-puts [format "SRAM clock check of %s: %d pins, lead window %.2f to %.2f ns, %d failed" \
+puts [format "SRAM clock check of %s: %d pins, lead window %.3f to %.3f ns, %d failed" \
   $level [llength $pins] $min_lead $max_lead $failures]
 if {$failures > 0} {
   exit 1

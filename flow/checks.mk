@@ -135,9 +135,10 @@ check-spares-solano_iqc:
 
 .PHONY: check-sram-clock-iqc_channel check-sram-clock-solano_iqc
 
-# Window of the specification's SRAM read path, at the slow corner, against
-# the registers' mean clock arrival
-SRAM_LEAD_NS := 0.3 0.5
+# Window of the specification's SRAM read path, 0.3 to 0.5 ns at the slow
+# corner against the registers' mean clock arrival, held 25 ps inside its
+# edges
+SRAM_LEAD_NS := 0.325 0.475
 
 # $(call sram_clock_check,level,database,spef,sdc,extra libraries)
 define sram_clock_check
