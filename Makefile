@@ -98,7 +98,7 @@ CHANNEL_STAGES  := floorplan scan_swap pdn place scan_stitch detail_place cts ro
 
 # Scripts that a stage sources besides the common ones
 CHANNEL_detail_place_SOURCES := flow/iqc_channel/spares.tcl
-CHANNEL_eco_SOURCES          := flow/eco.tcl
+CHANNEL_eco_SOURCES          := flow/eco.tcl flow/sram_clock_trim.tcl
 
 # One stamp per stage, named by the hash of its inputs and of the stage before
 define channel_stage

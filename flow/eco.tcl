@@ -129,17 +129,30 @@ proc eco_restore_decap {removed moved_boxes} {
 
 # One round: repair on the extracted parasitics, legalize only the new and
 # resized cells, put the decap back, and reroute the nets whose pins
-# changed or moved. Returns the count of rerouted nets.
+# changed or moved. Returns the counts of changed cells, rerouted nets and
+# decap restored and lost.
 proc eco_repair {setup_margin hold_margin decap_pattern {slew_margin 0}} {
-  set block [ord::get_db_block]
-  set cells_before [eco_snapshot]
-  set nets_before [eco_signal_nets]
-
-  global_route -start_incremental
-  set decap [eco_remove_decap $decap_pattern]
+  eco_begin $decap_pattern
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  return [eco_end]
+}
+
+# An edit session: cells, nets and decap as they stood, and the router's
+# incremental mode, until eco_end legalizes and reroutes what changed.
+proc eco_begin {decap_pattern} {
+  set ::eco_cells_before [eco_snapshot]
+  set ::eco_nets_before [eco_signal_nets]
+  global_route -start_incremental
+  set ::eco_decap [eco_remove_decap $decap_pattern]
+}
+
+proc eco_end {} {
+  set block [ord::get_db_block]
+  set cells_before $::eco_cells_before
+  set nets_before $::eco_nets_before
+  set decap $::eco_decap
 
   # Unchanged cells are locked, so that only new and resized ones move
   set locked {}

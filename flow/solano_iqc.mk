@@ -62,7 +62,7 @@ $(eval $(call top_stage_rule,scan_stitch,3_2_scan_stitch,$(TOP_global_place_STAM
 $(eval $(call top_stage_rule,place,3_place,$(TOP_scan_stitch_STAMP),$(TOP_scan_stitch_HASH),$(TOP_SCRIPTS)/timing.tcl))
 $(eval $(call top_stage_rule,cts,4_cts,$(TOP_place_STAMP),$(TOP_place_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
 $(eval $(call top_stage_rule,route,5_route,$(TOP_cts_STAMP),$(TOP_cts_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
-$(eval $(call top_stage_rule,eco,5_eco,$(TOP_route_STAMP),$(TOP_route_HASH),flow/eco.tcl))
+$(eval $(call top_stage_rule,eco,5_eco,$(TOP_route_STAMP),$(TOP_route_HASH),flow/eco.tcl flow/sram_clock_trim.tcl))
 $(eval $(call top_stage_rule,finish,6_finish,$(TOP_eco_STAMP),$(TOP_eco_HASH),$(TOP_SCRIPTS)/stage_timing.tcl))
 
 floorplan-solano_iqc:    $(TOP_floorplan_STAMP)
