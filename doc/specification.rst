@@ -691,16 +691,22 @@ The outline was derived again from the first synthesis, in run
 iqc_channel_place_01 (run d). The placed cells, repair buffers and spares
 included, take 687,980 um2, and 1,118,300 um2 of rows hold them at 61.5%.
 The banks, their halos and the blocked channel between the banks of a pair
-add 326,300 um2, so the core is 2,418.72 x 597.24 um and the outline
-2,423.52 x 604.80 um (1.466 mm2, 4.0:1), with 158 rows of 5,039 sites. The
-routed partition measures 62.1% (run iqc_channel_route_02).
+add 326,300 um2, which gave an outline of 2,423.52 x 604.80 um (1.466 mm2,
+4.0:1), with 158 rows of 5,039 sites.
+
+The partition's aspect sets the top's, as section 8.2 derives, and at 4.0:1
+the top came out at 1:1.146. The partition therefore keeps its area and
+takes an aspect of 3.81:1. Its outline is 2,364.48 x 619.92 um (1.466 mm2),
+with 162 rows of 4,916 sites, and the placed cells fill 62.2% of the rows
+(run outline_02).
 
 The four banks form a 2x2 block at the east end, 1,213 um wide with a
 blocked 20 um channel between the banks of a pair, 100 um in from the
 core's east edge. The north pair lies against the north edge and the south
 pair against the south edge, and both are oriented with their pin edges
-facing the 357 um band between them, where the bank controller sits. The input stage, the lag line and the lanes fill the west
-part, about 1,100 um wide with about 650,000 um2 of rows, and the lanes lie
+facing the band of about 372 um between them, where the bank controller
+sits. The input stage, the lag line and the lanes fill the west part,
+about 1,050 um wide with about 650,000 um2 of rows, and the lanes lie
 nearest the banks. Their 17,400 cells need about 420,000 to 470,000 um2 of
 rows at 62%. The corrector runs along the band from the west edge to the
 east edge, and its output stage and the snapshot readout lie in the strip
@@ -729,11 +735,12 @@ Metal1 to Metal5.
 
 The partitions are stacked north to south with channels of at most 40 um,
 which are routing channels with no rows. The partition pitch is taken down
-to the 3.78 um row grid, 642.60 um, so each channel is 37.80 um. Each side margin holds a strip of rows
+to the 3.78 um row grid, 657.72 um for a partition of 619.92 um, so each
+channel is 37.80 um. Each side margin holds a strip of rows
 about 25 um wide along the die edge, for each channel's boundary registers
 level with its partition's pins and for the repeaters of the buses, and a
 lane without rows beside the partitions, where the partition buses run on
-Metal2 to Metal5. The margins are 56.16 um at the west and 61.92 um at the
+Metal2 to Metal5. The margins are 56.16 um at the west and 62.40 um at the
 east, because the east strip of the partition carries more pins. A 30 um
 margin lies along the south edge, with rows only in the strips, and the
 band lies along the north edge.
@@ -755,14 +762,29 @@ the height is 30 + 4 x 604.80 + 4 x 40 + 344 = 2,953 um.
 
 The floorplan script applies the same rule to the synthesized netlist.
 The frozen RTL has 443,349 um2 of top cells with their scan flops, which
-grew by 5.2% to the routed layout in run solano_iqc_route_04b. With that
-growth the band is 309.96 um (82 rows) and the die is
-2,542.08 x 2,914.38 um (7.409 mm2, 1:1.146), routed in run
-solano_iqc_route_06e. A partition of 3.85:1 (2,375.52 x 616.14 um) gives
-a die of 2,494.08 x 2,974.86 um (1:1.193, 0.24% smaller). It was built to
-routing at both levels and not taken, since the partition lost 0.15 ns of
-setup margin and the top's clock tree left the solver store outside its
-lead window (run record outline_01). The top-facing buses run down the side margins and along
+grew by 5.2% to the routed layout in run solano_iqc_route_04b.
+
+The top's aspect follows from the partition's. For a partition of area A
+and aspect r, the partition is sqrt(A r) wide and sqrt(A / r) high. The
+top is 118.56 um wider, the two margins. Its height is four partitions
+and three channels of 37.80 um, plus the south margin (30.24 um), the
+channel above the north partition and the band, about 385 um together.
+With A = 1.466 mm2 the table below gives the top for three aspects.
+
+.. table:: Top outline against the partition's aspect
+
+   ============= ===================== ===================== =========
+   Partition     Partition (um)        Top (um)              Top
+   ============= ===================== ===================== =========
+   4.0:1         2,423.52 x 604.80     2,542.08 x 2,914.38   1:1.146
+   3.85:1        2,375.52 x 616.14     2,494.08 x 2,974.86   1:1.193
+   3.81:1        2,364.48 x 619.92     2,483.04 x 2,978.64   1:1.200
+   ============= ===================== ===================== =========
+
+The first two rows are routed layouts (runs solano_iqc_route_06e and
+outline_01). The partition of 3.81:1 is the product's: its band is
+313.74 um (83 rows) and the die is 2,483.04 x 2,978.64 um (7.396 mm2,
+1:1.200), routed in run outline_02. The top-facing buses run down the side margins and along
 the channel above each partition. The top routes on TopMetal1 over the
 partitions, between their straps, where a margin runs short.
 

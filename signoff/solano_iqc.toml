@@ -124,12 +124,13 @@ reason = "the partition ties sts_lanes to its lane count, so its view gives the 
 # Power: five TopMetal2 taps per rail at the die edge
 # -----------------------------------------------------------------------------
 
-# Tap centres as the grid script reports them (2_pdn_taps.rpt); the north
-# straps follow the die's height, 2,914.38 um.
+# Tap centres as the grid script reports them (2_pdn_taps.rpt), at sixths
+# of the die's width, 2,483.04 um; the north straps follow its height,
+# 2,978.64 um.
 
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 423.68, 2904.38], ["TopMetal2", 1271.04, 2904.38], ["TopMetal2", 2118.40, 2904.38],
-               ["TopMetal2", 847.36, 26.00], ["TopMetal2", 1694.72, 26.00]]
-sources.VSS = [["TopMetal2", 847.36, 2888.38], ["TopMetal2", 1694.72, 2888.38],
-               ["TopMetal2", 423.68, 10.00], ["TopMetal2", 1271.04, 10.00], ["TopMetal2", 2118.40, 10.00]]
+sources.VDD = [["TopMetal2", 413.84, 2968.64], ["TopMetal2", 1241.52, 2968.64], ["TopMetal2", 2069.20, 2968.64],
+               ["TopMetal2", 827.68, 26.00], ["TopMetal2", 1655.36, 26.00]]
+sources.VSS = [["TopMetal2", 827.68, 2952.64], ["TopMetal2", 1655.36, 2952.64],
+               ["TopMetal2", 413.84, 10.00], ["TopMetal2", 1241.52, 10.00], ["TopMetal2", 2069.20, 10.00]]

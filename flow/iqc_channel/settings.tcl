@@ -17,10 +17,11 @@ file mkdir $report_dir
 
 # Outline in um: the placed cells (synthesized area with scan flops, 651,600
 # um2, plus 5.5% of repair buffers and spares) fill 62% of the row area with
-# 1% to spare, the banks and halos take 326,300 um2 more, and the core keeps
-# about 4:1 with whole rows (158) and sites (5,039).
-set die_width          2423.52
-set die_height         604.80
+# 1% to spare, and the banks and halos take 326,300 um2 more. At 3.81:1
+# with whole rows (162) and sites (4,916), four partitions, their channels
+# and the band give a top of about 1:1.2.
+set die_width          2364.48
+set die_height         619.92
 set core_margin_x      2.40
 set core_margin_y      3.78
 
