@@ -14,10 +14,17 @@ Solano-IQC is delivered as one hard block, ``solano_iqc``, with its four
 ``iqc_channel`` partitions merged into its GDS. The chip sees only the top
 level's ports, which are given in the Solano-IQC interface, section 2, and
 its supply taps. Everything inside the outline, partitions included, is the
-block's own. The outline is 2,542.08 x 2,914.38 um in the final DEF of the
-top of run solano_iqc_route_06e (commit 98d131a), rebuilt unchanged in run
-make_signoff_02, and the LEF of the hand-off gives the outline of the build
-handed off.
+block's own. The outline is 2,483.04 x 2,978.64 um in the final DEF of the
+top of run make_signoff_03, and the LEF of the hand-off gives the outline
+of the build handed off.
+
+The block is taller than wide, at 1:1.200. Its width is one partition and
+the two side margins (56.16 and 62.40 um), and its height is four
+partitions with their channels of 37.80 um, the south margin and the band
+along the north edge. Each partition keeps its area of 1.466 mm2 at an
+aspect of 3.81:1 (2,364.48 x 619.92 um), which gives the top's aspect. At
+4.0:1 the same partition gave a top of 1:1.146. The derivation is in the
+Solano-IQC specification, section 8.2.
 
 2 Hand-off views
 ================
@@ -77,12 +84,12 @@ along the edge.
    ====== ======== ===================================================== ===== ======================
    Edge   Layer    Ports                                                 Count Span along the edge
    ====== ======== ===================================================== ===== ======================
-   west   Metal3   rx0_* (north-most) to rx3_*, 29 each                  116   y 173.46 to 2,108.82
-   east   Metal3   bb0_* (north-most) to bb3_*, 29 each                  116   y 309.54 to 2,248.26
-   north  Metal2   scan_in[37:0] at the west end                         38    x 11.04 to 475.68
-   north  Metal2   clk, axi_aclk, rst_n, axi_aresetn, test_mode,         121   x 821.28 to 1,720.80
+   west   Metal3   rx0_* (north-most) to rx3_*, 29 each                  116   y 170.00 to 2,288.68
+   east   Metal3   bb0_* (north-most) to bb3_*, 29 each                  116   y 321.20 to 2,294.56
+   north  Metal2   scan_in[37:0] at the west end                         38    x 10.94 to 475.78
+   north  Metal2   clk, axi_aclk, rst_n, axi_aresetn, test_mode,         121   x 792.38 to 1,690.18
                    scan_en, s_axi_*, irq
-   north  Metal2   scan_out[37:0] at the east end                        38    x 2,417.76 to 2,453.28
+   north  Metal2   scan_out[37:0] at the east end                        38    x 2,358.14 to 2,450.50
    ====== ======== ===================================================== ===== ======================
 
 Signal pins are 0.2 um wide and 0.72 um deep at the outline. Their exact
@@ -205,17 +212,18 @@ full width of the block, and the straps are the supply pins of the LEF.
 The static IR drop was analysed with the rails fed at five taps each, 10 x
 10 um squares on those straps, which the sign-off configuration of the top
 lists as its power sources. The taps are listed below, with y the centre
-line of the strap on an outline 2,914.38 um high.
+line of the strap on an outline 2,978.64 um high. They lie at sixths of
+the block's width.
 
 .. table:: Supply taps
 
    ====== ======= ============================== =========
    Rail   Edge    Tap centres, x in um           y in um
    ====== ======= ============================== =========
-   VDD    north   423.68, 1,271.04, 2,118.40     2,904.38
-   VDD    south   847.36, 1,694.72               26.00
-   VSS    north   847.36, 1,694.72               2,888.38
-   VSS    south   423.68, 1,271.04, 2,118.40     10.00
+   VDD    north   413.84, 1,241.52, 2,069.20     2,968.64
+   VDD    south   827.68, 1,655.36               26.00
+   VSS    north   827.68, 1,655.36               2,952.64
+   VSS    south   413.84, 1,241.52, 2,069.20     10.00
    ====== ======= ============================== =========
 
 The ring must reach every tap. The drop figures hold for feeds at these
