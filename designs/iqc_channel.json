@@ -45,8 +45,8 @@
       "+test=long_counts",
       "+test=reset_traffic",
       "+test=clear",
-      "+test=terms",
-      "+test=snap_race"
+      "+test=terms,snap_race",
+      "+test=peak"
     ]
   },
   "spec": "doc/specification.rst",

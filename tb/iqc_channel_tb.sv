@@ -146,22 +146,11 @@ module iqc_channel_tb;
   // Test selection and watchdog
   // ===========================================================================
   string  test_name     = "coef_order";
+  string  test_list [$];
   longint watchdog_edge = 400_000;
 
-  initial begin : stimulus
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed)) rng_seed(seed);
-    void'($value$plusargs("watchdog=%d", watchdog_edge));
-    $display("TEST %s period %0.3f ns", test_name, period_ns);
-
-    // rst_n falls after time 0, because a reset that is low from the start
-    // gives no edge, and registers on gated clocks would keep their start
-    // values.
-    #1;
-    reset_partition(10);
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "coef_order":    test_coef_order();
       "coef_reset":    test_coef_reset();
       "estimate":      test_estimate();
@@ -172,9 +161,36 @@ module iqc_channel_tb;
       "clear":         test_clear();
       "terms":         test_terms();
       "snap_race":     test_snap_race();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "peak":          test_peak();
+      default:         fail($sformatf("unknown test %s", name));
     endcase
-    final_checks();
+  endtask
+
+  // +test takes one name or several separated by commas, each run from its
+  // own reset
+  initial begin : stimulus
+    int seed;
+    int start;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) rng_seed(seed);
+    void'($value$plusargs("watchdog=%d", watchdog_edge));
+    start = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        test_list.push_back(test_name.substr(start, n - 1));
+        start = n + 1;
+      end
+    $display("TEST %s period %0.3f ns", test_name, period_ns);
+
+    // rst_n falls after time 0, because a reset that is low from the start
+    // gives no edge, and registers on gated clocks would keep their start
+    // values.
+    #1;
+    foreach (test_list[n]) begin
+      reset_partition(10);
+      run_test(test_list[n]);
+      final_checks();
+    end
     finish_bench();
   end
 

@@ -260,6 +260,20 @@
     src_hop[0]  = 0;
   endtask
 
+  // Full scale with random signs on I and Q, for the constant source
+  bit peak_on = 1'b0;
+
+  function automatic logic [11:0] full_scale();
+    int magnitude = rand_range(1920, 2047);
+    return 12'(rand_range(0, 1) ? magnitude : -magnitude);
+  endfunction
+
+  always @(negedge clk)
+    if (peak_on) begin
+      src_const_i[0] = full_scale();
+      src_const_q[0] = full_scale();
+    end
+
   longint last_sample_edge = -1;
 
   always @(posedge clk)

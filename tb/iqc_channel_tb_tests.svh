@@ -335,3 +335,105 @@
     end
     set_enable(1'b0);
   endtask
+
+  // ===========================================================================
+  // peak: full-scale samples in every cycle, a gain change every 64
+  // ===========================================================================
+  // Each gain change lands 32 samples off the block grid, so the block it
+  // closes is drained before the grid closes the next one. After the
+  // 15-sample hold-off 49 of every 64 samples are accumulated, and each new
+  // gain's set is committed within the 64 cycles that the top allows for
+  // its fetch.
+  localparam int PEAK_HOP = 64;
+
+  real peak_from_ns = 0.0;
+  real peak_to_ns   = 0.0;
+
+  // Sets near the identity with every word non-zero
+  function automatic coef_set_t peak_set();
+    coef_set_t set;
+    int        tap;
+    set[15:0] = 16'(rand_range(16'h2800, 16'h5800));
+    for (int c = 1; c < 9; c++) begin
+      tap = rand_range(16'h0400, 16'h2000);
+      set[16 * c +: 16] = 16'(rand_range(0, 1) ? tap : -tap);
+    end
+    return set;
+  endfunction
+
+  // A new set after every gain change, as the top fetches one
+  task automatic peak_loads();
+    logic [3:0] gain = src_gain[0];
+    while (peak_on) begin
+      @(posedge clk);
+      if (src_gain[0] != gain) begin
+        gain = src_gain[0];
+        load_set(peak_set(), 9);
+      end
+    end
+  endtask
+
+  task automatic peak_stream(int count);
+    @(negedge clk);
+    src_mode[0]      = SRC_CONST;
+    src_valid_pct[0] = 100;
+    src_hop[0]       = PEAK_HOP;
+    src_hop_left[0]  = (PEAK_HOP / 2 - est_pos[0] % PEAK_HOP + PEAK_HOP) % PEAK_HOP;
+    src_hop_base[0]  = 0;
+    src_hop_span[0]  = 16;
+    src_burst[0]     = count;
+    peak_on          = 1'b1;
+    fork
+      peak_loads();
+      begin
+        while (src_burst[0] != 0) @(posedge clk);
+        peak_on = 1'b0;
+      end
+    join
+    source_off();
+  endtask
+
+  task automatic test_peak();
+    longint first_cycle = 0;
+    longint first_valid = 0;
+    longint last_cycle  = 0;
+    longint last_valid  = 0;
+    wait_ready("reset");
+    load_set(peak_set(), 9);
+    start_estimation(10);
+
+    // Power window: three whole sets, from the first sample to the last
+    fork
+      peak_stream(3 * 4 * 1024);
+      begin
+        do @(posedge clk); while (rx_valid[0] !== 1'b1);
+        peak_from_ns = $realtime;
+        first_cycle  = cycle;
+        first_valid  = valid_in[0];
+        while (peak_on) begin
+          peak_to_ns = $realtime;
+          last_cycle = cycle;
+          last_valid = valid_in[0];
+          @(posedge clk);
+        end
+      end
+    join
+    $display("FIGURE power_from_ns %0.1f", peak_from_ns);
+    $display("FIGURE power_to_ns %0.1f", peak_to_ns);
+    note($sformatf("power window of %0d cycles with %0d samples",
+                   last_cycle - first_cycle, last_valid - first_valid));
+    // The stream ends on a set end, whose last block is still on its way
+    // to the banks
+    repeat (64) @(negedge clk);
+    void'(sets_match("after the full-scale sets"));
+    snapshot_all(1'b0, "after the full-scale sets");
+    some_terms(8, "after the full-scale sets");
+
+    // A stream that ends mid-set, read back with decay
+    peak_stream(rand_range(5000, 7000));
+    settle();
+    void'(sets_match("after a part set"));
+    snapshot_all(1'b1, "after a part set");
+    snapshot_all(1'b0, "after the decay");
+    set_enable(1'b0);
+  endtask
