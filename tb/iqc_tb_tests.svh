@@ -144,6 +144,14 @@
     real         power_from;
     real         power_to;
     bit          busy_seen;
+    bit          round_ended;
+    longint      window_edge [2];
+    longint      window_valid [2][4];
+    longint      window_length;
+    int          status_reads;
+    int          busy_reads;
+    int          window_reads;
+    int          window_busy;
     longint      sums [4][16];
     int          counts [16];
     int          smallest;
@@ -210,24 +218,67 @@
     set_control(1'b1, 1'b0, 16);
     start_service();
 
-    // Power window: every channel streams and accumulates while the solver runs
+    // Power window: every channel streams and accumulates while the solver
+    // runs. The window runs from the first read of STATUS that shows the
+    // solver busy to the last, and the valid samples in it are taken from
+    // the scoreboard's count at those reads.
     wait_until_cycle(first_round - 1000);
-    busy_seen = 1'b0;
-    power_from = 0.0;
-    power_to = 0.0;
+    busy_seen    = 1'b0;
+    round_ended  = 1'b0;
+    power_from   = 0.0;
+    power_to     = 0.0;
+    status_reads = 0;
+    busy_reads   = 0;
+    window_reads = 0;
+    window_busy  = 0;
     while (cycle < first_round + 200000) begin
       reg_read(A_STATUS, data);
       if (data[4] && !busy_seen) begin
-        busy_seen  = 1'b1;
-        power_from = $realtime;
+        busy_seen      = 1'b1;
+        power_from     = $realtime;
+        window_edge[0] = cycle;
+        for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+          window_valid[0][ch] = valid_in[ch];
+        end
       end
-      if (data[4]) power_to = $realtime;
-      if (busy_seen && !data[4] && data[3:0] == 0) break;
+      if (busy_seen) begin
+        status_reads++;
+        if (data[4]) busy_reads++;
+      end
+      if (data[4]) begin
+        power_to       = $realtime;
+        window_edge[1] = cycle;
+        window_reads   = status_reads;
+        window_busy    = busy_reads;
+        for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+          window_valid[1][ch] = valid_in[ch];
+        end
+      end
+      if (busy_seen && !data[4] && data[3:0] == 0) begin
+        round_ended = 1'b1;
+        break;
+      end
       wait_cycles(32);
     end
     if (!busy_seen) fail("solver never seen busy after the first set");
     $display("FIGURE power_from_ns %0.1f", power_from);
     $display("FIGURE power_to_ns %0.1f", power_to);
+
+    // Every channel valid in every cycle of the window, and the solver busy
+    // at every read in it, with its round over after the window
+    window_length = window_edge[1] - window_edge[0];
+    note($sformatf("power window of %0d cycles: valid samples %0d, %0d, %0d, %0d; solver busy at %0d of %0d STATUS reads",
+                   window_length, window_valid[1][0] - window_valid[0][0], window_valid[1][1] - window_valid[0][1],
+                   window_valid[1][2] - window_valid[0][2], window_valid[1][3] - window_valid[0][3],
+                   window_busy, window_reads));
+    for (int ch = 0; ch < 4; ch++) begin /*verilator unroll_disable*/
+      if (window_valid[1][ch] - window_valid[0][ch] != window_length)
+        fail($sformatf("power window: channel %0d valid in %0d of %0d cycles",
+                       ch, window_valid[1][ch] - window_valid[0][ch], window_length));
+    end
+    if (window_busy != window_reads)
+      fail($sformatf("power window: solver idle at %0d of %0d STATUS reads", window_reads - window_busy, window_reads));
+    if (busy_seen && !round_ended) fail("power window: the solver's round had not ended 200,000 cycles after the set");
     reg_write(A_THRESHOLD, 32'd512);
 
     // Estimation stops within the first block of the third set, so that the
