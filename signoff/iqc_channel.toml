@@ -78,8 +78,12 @@ what   = "constant_output"
 names  = ["sts_lanes*"]
 reason = "sts_lanes reports the lane count, a parameter of the RTL"
 
-# Power and IR take their activity from the estimator's run: samples with
-# gain changes and gaps through all 16 lanes and the corrector.
+# Power and IR take their activity from the peak run, over its three sets
+# of full-scale samples in every cycle: all 16 lanes accumulating, a gain
+# change and a new committed set every 64 samples, and the block drains
+# into the four banks.
 [power]
 mode     = "func"
-workload = "test=estimate,seed=1"
+workload = "test=peak"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
