@@ -124,11 +124,17 @@ reason = "the partition ties sts_lanes to its lane count, so its view gives the 
 # Power: five TopMetal2 taps per rail at the die edge
 # -----------------------------------------------------------------------------
 
+# Activity from the workload run, over the solver's round after the first
+# set. All four channels stream a sample in every cycle there, and the run
+# fails if a channel misses one or the solver reads idle.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
 # Tap centres as the grid script reports them (2_pdn_taps.rpt); the north
 # straps follow the die's height, 2,914.38 um.
-
-[power]
-mode = "func"
 sources.VDD = [["TopMetal2", 423.68, 2904.38], ["TopMetal2", 1271.04, 2904.38], ["TopMetal2", 2118.40, 2904.38],
                ["TopMetal2", 847.36, 26.00], ["TopMetal2", 1694.72, 26.00]]
 sources.VSS = [["TopMetal2", 847.36, 2888.38], ["TopMetal2", 1694.72, 2888.38],
