@@ -340,6 +340,30 @@ gains unchanged over the interval, and the bench requires it to be exactly
 4 x 2^16 cycles. THRESHOLD is 400 for the first round and 512 for the
 second, so that both rounds fit every main gain and take the same time.
 
+The top's power and IR checks take their activity from the workload run,
+between ``power_from_ns`` and ``power_to_ns``, the first and the last
+read of STATUS after the first set that shows the solver busy. The four
+channels stream imbalanced noise with a valid sample in every cycle over
+that window, and the solver fits the first set's round. The run counts,
+at those two reads, the valid samples of each channel that the scoreboard
+has seen, and the reads of STATUS in between that show the solver busy.
+It prints them as a note and fails if a channel was valid in fewer cycles
+than the window holds, if a read inside the window shows the solver idle,
+or if the round has not ended within 200,000 cycles of the set. STATUS is
+read every 48 cycles on average, so an idle gap of the solver shorter than
+that can pass unseen. In the bench check of section 10 the window held
+19,288 cycles, with 19,288 valid samples on each channel and the solver
+busy at 400 of 400 reads::
+
+   NOTE cycle 31795: power window of 19288 cycles: valid samples 19288, 19288, 19288, 19288; solver busy at 400 of 400 STATUS reads
+
+The check was seen to fail once, on a copy of the testbench that was not
+committed, in which channel 2 was valid in 99% of cycles during the
+sustained estimation. The workload run then failed with the line below,
+and also failed its ``set_cycles`` check::
+
+   ERROR cycle 31795: power window: channel 2 valid in 19113 of 19288 cycles
+
 Channel 1 leaves gain 13 twice, in window 2 of each set. Gain 11 takes 435
 counted samples in the first set, so it is seen under THRESHOLD 400 and not
 under 512. Gain 10 takes 32,793 in the second set, so it is seen in the
@@ -812,11 +836,38 @@ error, stops after 40 errors, and fails on a watchdog after 400,000 cycles.
                           third during a snapshot, then the first request after it
    clear                  ``cfg_clear`` in mid-set with the source idle; ``cfg_clear``   27,804
                           during a snapshot, which must end first
-   terms                  a term read of every index, term reads before and after        14,877
-                          snapshots, snapshots with decay before term reads
-   snap_race              12 streams that end on a block boundary, each followed by a    22,415
-                          snapshot taken 5 to 16 edges after the last sample
+   terms, snap_race       ``terms``: a term read of every index, term reads before and   14,877 and
+                          after snapshots, snapshots with decay before term reads.       21,391 (36,268
+                          ``snap_race``: 12 streams that end on a block boundary, each   in one run)
+                          followed by a snapshot taken 5 to 16 edges after the last
+                          sample
+   peak                   three sets at window_log2 10 of full-scale samples in every    29,313
+                          cycle, a gain change and a new committed set every 64 samples;
+                          a snapshot of every gain and 8 term reads; a part set of 5,000
+                          to 7,000 samples, read back with decay and again without
    ====================== ============================================================== =================
+
+Several test names separated by commas run one after another in one run,
+each from its own reset and ending with the end-of-run checks, as in the
+top-level testbench. ``terms`` and ``snap_race`` share a run so that the
+bench keeps the twelve runs that the sign-off allows. ``snap_race`` then
+draws its gains and stream lengths after those of ``terms``. The cycles of
+these two runs and of ``peak`` are from the bench check of section 10.
+
+The ``peak`` run is the partition's power workload. Its samples are
+valid in every cycle, with I and Q each of 1,920 to 2,047 in magnitude and
+of random sign. The gain steps to the next of the 16 gains every 64
+samples, placed 32 samples off the 1,024-sample block grid, so that the
+block that a change closes is drained before the grid closes the next one
+and no block is dropped. After the 15-sample hold-off 49 of every 64
+samples are accumulated, in every lane of every window. The 64 samples
+are the bound within which the Solano-IQC interface, section 4.1, requires
+the new gain's set in use, and after each change the run writes and
+commits a new set near the identity with every word non-zero, as the
+top's fetch does. It prints
+``power_from_ns`` and ``power_to_ns`` at the first and the last sample of
+the three sets, 12,287 cycles apart, and checks the snapshots, term reads
+and set-done pulses against the reference after them.
 
 A request taken 2 to 4 edges after the last sample of a block finds the
 block still in the partition's input and lane pipeline, and the snapshot
@@ -1001,3 +1052,140 @@ set aside by the sign-off command's rule for RAM pins and redrawn.
 The partition's own testbench catches 26 of 30 over all modules, with
 survivors 5, 15, 23 and 24 as in section 8, and 20 of 20 in control logic,
 at the whole run and at the release alike.
+
+10 Power workloads
+==================
+
+The Solano-IQC integration notes, section 8, hold the static IR drop to 2%
+per rail at 1.25 times the peak power, with every channel streaming, every
+lane accumulating and the solver running. Each level's power and IR checks
+therefore take their activity from a window of one run in which that
+holds. The partition's window is the three full-scale sets of the ``peak``
+run (section 8.1), and the top's is the solver's round after the first set
+of the ``workload`` run (section 4). Both runs print the window as
+``power_from_ns`` and ``power_to_ns``, which the sign-off configurations
+name as the power window.
+
+The figures of this section are estimates for planning. The partition's
+outline is being rebuilt, so both layouts will change, and the figures
+must be taken again on the layouts handed off.
+
+10.1 Bench checks
+-----------------
+
+The bench checks of the changed testbenches are listed below, each from
+the sign-off's bench check with ``-j 4`` and the output folder named.
+
+.. table:: Bench checks with the power workloads
+
+   ============== ================ ========================= ==========================================
+   Level          Runs             All runs together         Run (check, output folder)
+   ============== ================ ========================= ==========================================
+   iqc_channel    12 of 12 pass    3.2 s                     ``--only design,bench``, so_channel_bench
+   solano_iqc     12 of 12 pass    32.2 s                    ``--only bench``, so_top_bench_try1
+   ============== ================ ========================= ==========================================
+
+The time is the sign-off's ``rtl_simulation_s``. The top's bench check ran
+while the partition's layout was built on four other cores of the machine,
+load average about 5. No simulated time was added to the top's runs, and
+the workload still prints ``power_from_ns`` 78,870.4 and ``power_to_ns``
+202,313.6, as in section 4. The gate-level runs, coverage and mutants
+of either level were not run again on these testbenches. Both power
+checks ran their workload on the final netlist, and both runs printed
+``BENCH PASS`` there, the top's with the same note on its window.
+
+10.2 Partition
+--------------
+
+The partition's layout was built in the branch's own build folder with
+``make gds-iqc_channel abstract-iqc_channel`` from the RTL and flow of
+commit 549ee55. The power and IR checks then ran with ``--only power,ir``
+(output folder so_channel_power), and their figures are listed below.
+
+.. table:: Partition power and IR at the peak run
+
+   ============================== ========================================
+   Figure                         Value
+   ============================== ========================================
+   power window                   1,936.0 to 80,572.8 ns (12,287 cycles)
+   power_mw                       56.2
+   internal / switching           40.5 / 15.7 mW
+   clock / sequential /           8.6 / 34.4 / 12.5 mW
+   combinational
+   macro (four SRAMs) / leakage   0.63 / 0.03 mW
+   ir_drop_pct, VDD               0.170% (2.04 mV), limit 0.8%
+   ir_drop_pct, VSS               0.087% (1.05 mV), limit 0.8%
+   ============================== ========================================
+
+The estimator run, which the partition's checks used before, gave
+38.8 mW in make_signoff_02, and the partition drew 51.7 mW under the chip's
+workload in make_signoff_01, both on the layouts of those runs. The peak
+run's window draws 56.2 mW on the new layout. The drops scale with the
+current, so at 1.25 times this power they are 0.213% on VDD and 0.109% on
+VSS. These two are scaled by hand and were not run.
+
+10.3 Top
+--------
+
+The top's layout was built with ``make gds-solano_iqc`` on that partition
+layout, and its power and IR checks ran twice with ``--only power,ir``.
+In the first run (output folder so_top_power) the partition's
+``[[macro]]`` named the report of section 10.2, which says PARTIAL. The
+top counted each partition at 0 mW and noted that a partition's power is
+then only what its Liberty and ``power.macro_mw`` state. The second run
+(output folder so_top_power_56) set ``power.macro_mw`` to the 56.2 mW of
+section 10.2 for each partition. Neither setting was committed, because
+a whole run takes each partition's power from the partition's own whole
+run. The figures over the power window, 78,870.4 to 202,313.6 ns (19,288
+cycles), are listed below.
+
+.. table:: Top power and IR over the workload's power window
+
+   ============================== ====================== ======================
+   Figure                         Partitions at 0 mW     Partitions at 56.2 mW
+   ============================== ====================== ======================
+   power_mw                       40.8                   265.6
+   top cells: internal /          32.2 / 8.7 / 9.5 mW    the same
+   switching / clock
+   top SRAMs                      1.24 mW                the same
+   ir_drop_pct, VDD               0.222%                 0.755% (9.06 mV)
+   ir_drop_pct, VSS               0.210%                 0.773% (9.28 mV)
+   ============================== ====================== ======================
+
+The top's limit is 0.8% per rail at the workload's peak, so the second
+run leaves 0.045 and 0.027 points of margin on VDD and VSS. The drops of
+the two levels add, as the Solano-IQC integration notes, section 8, give
+them. The sums are listed below, with those at 1.25 times the peak scaled
+by hand from them, not run.
+
+.. table:: Static IR drop of both levels at the peak runs
+
+   ====== ========== ========== ========== ============================
+   Rail   Partition  Top        Sum        Sum at 1.25 times (limit 2%)
+   ====== ========== ========== ========== ============================
+   VDD    0.170%     0.755%     0.925%     1.156%
+   VSS    0.087%     0.773%     0.860%     1.075%
+   ====== ========== ========== ========== ============================
+
+The top's cells draw 40.8 mW over the window. Over the whole workload run,
+with each partition at the estimator run's 38.8 mW, the top was 195.1 mW
+in make_signoff_02, so its own cells then drew about 40 mW as well.
+
+10.4 Limits of the workloads
+----------------------------
+
+The points below bound what the two windows show.
+
+- The partition's window holds no snapshot or term read, because the
+  reference does not follow a block dropped while a snapshot holds the
+  flush register. In the chip the solver's snapshots come while the
+  channels stream. The top's window holds them, but counts each partition
+  at the power of its own window.
+- The specification sets no fastest rate of gain changes. The ``peak``
+  run steps the gain every 64 samples, the bound within which the new
+  gain's set must be in use, which trades 15 accumulated samples of every
+  64 for a drain of every lane. A faster or slower rate was not measured.
+- The solver's busy bit is seen only in STATUS, read every 48 cycles on
+  average, so a shorter idle gap inside the top's window would pass.
+- Power is taken from a simulation without cell delays, so glitch power is
+  left out, as the sign-off's power check notes.
