@@ -1089,10 +1089,17 @@ The time is the sign-off's ``rtl_simulation_s``. The top's bench check ran
 while the partition's layout was built on four other cores of the machine,
 load average about 5. No simulated time was added to the top's runs, and
 the workload still prints ``power_from_ns`` 78,870.4 and ``power_to_ns``
-202,313.6, as in section 4. The gate-level runs, coverage and mutants
-of either level were not run again on these testbenches. Both power
-checks ran their workload on the final netlist, and both runs printed
-``BENCH PASS`` there, the top's with the same note on its window.
+202,313.6, as in section 4. Both power checks ran their workload on the
+final netlist, and both runs printed ``BENCH PASS`` there, the top's with
+the same note on its window.
+
+The partition's coverage and mutant checks ran again on its new runs
+(``--only coverage,mutants``, so_channel_mut). Lines are at 99.1% (538 of
+543) and branches at 97.2% (212 of 218), as in section 8.3. The runs catch
+26 of 30 mutants over all modules, with the survivors 5, 15, 23 and 24 of
+section 8.3, and 20 of 20 in control logic. Mutant 14 is caught by the
+joined run ``terms,snap_race``. The gate-level runs of either level, and
+the top's coverage and mutants, were not run again on these testbenches.
 
 10.2 Partition
 --------------
