@@ -1124,12 +1124,31 @@ commit 549ee55. The power and IR checks then ran with ``--only power,ir``
    ir_drop_pct, VSS               0.087% (1.05 mV), limit 0.8%
    ============================== ========================================
 
-The estimator run, which the partition's checks used before, gave
-38.8 mW in make_signoff_02, and the partition drew 51.7 mW under the chip's
-workload in make_signoff_01, both on the layouts of those runs. The peak
-run's window draws 56.2 mW on the new layout. The drops scale with the
-current, so at 1.25 times this power they are 0.213% on VDD and 0.109% on
-VSS. These two are scaled by hand and were not run.
+The estimator run, which the partition's checks used before, was run
+once more on the same layout with the power check alone, from a
+configuration that was not committed (output folder
+so_channel_power_estimate). It gave 38.8 mW, as in make_signoff_02, so the
+new layout draws as the one handed off, and the rise comes from the
+workload. The two runs are compared below.
+
+.. table:: Partition power by workload on the same layout
+
+   ======================= ================= =================
+   Figure                  estimate, seed 1  peak
+   ======================= ================= =================
+   power_mw                38.8              56.2
+   internal / switching    28.8 / 9.9 mW     40.5 / 15.7 mW
+   clock                   8.1 mW            8.6 mW
+   sequential              24.0 mW           34.4 mW
+   combinational           6.6 mW            12.5 mW
+   SRAMs                   0.08 mW           0.63 mW
+   ======================= ================= =================
+
+The partition drew 51.7 mW under the chip's workload in make_signoff_01,
+so the peak run lies above the chip's own workload as well. The drops
+scale with the current, so at 1.25 times the peak run's power they are
+0.213% on VDD and 0.109% on VSS. These two are scaled by hand and were not
+run.
 
 10.3 Top
 --------
