@@ -1098,8 +1098,11 @@ The partition's coverage and mutant checks ran again on its new runs
 543) and branches at 97.2% (212 of 218), as in section 8.3. The runs catch
 26 of 30 mutants over all modules, with the survivors 5, 15, 23 and 24 of
 section 8.3, and 20 of 20 in control logic. Mutant 14 is caught by the
-joined run ``terms,snap_race``. The gate-level runs of either level, and
-the top's coverage and mutants, were not run again on these testbenches.
+joined run ``terms,snap_race``. The partition's gate-level runs passed 24
+of 24 on the synthesized and the final netlist of the new layout
+(``--only gatesim``, so_channel_gate). The top's gate-level runs, coverage
+and mutants were not run again. Its testbench change only adds checks to
+the workload run and leaves its stimulus as it was.
 
 10.2 Partition
 --------------
