@@ -124,12 +124,18 @@ reason = "the partition ties sts_lanes to its lane count, so its view gives the 
 # Power: five TopMetal2 taps per rail at the die edge
 # -----------------------------------------------------------------------------
 
+# Activity from the workload run, over the solver's round after the first
+# set. All four channels stream a sample in every cycle there, and the run
+# fails if a channel misses one or the solver reads idle.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
 # Tap centres as the grid script reports them (2_pdn_taps.rpt), at sixths
 # of the die's width, 2,483.04 um; the north straps follow its height,
 # 2,978.64 um.
-
-[power]
-mode = "func"
 sources.VDD = [["TopMetal2", 413.84, 2968.64], ["TopMetal2", 1241.52, 2968.64], ["TopMetal2", 2069.20, 2968.64],
                ["TopMetal2", 827.68, 26.00], ["TopMetal2", 1655.36, 26.00]]
 sources.VSS = [["TopMetal2", 827.68, 2952.64], ["TopMetal2", 1655.36, 2952.64],
