@@ -40,7 +40,7 @@
       "+test=coef_reset",
       "+test=estimate +seed=1",
       "+test=estimate +seed=2",
-      "+test=decay",
+      "+test=decay,sum_saturation,forced_halving",
       "+test=windows",
       "+test=long_counts",
       "+test=reset_traffic",

@@ -43,8 +43,10 @@ input_ns = [0.1, 12.0]
 # Macros
 # -----------------------------------------------------------------------------
 
+# The bank model takes the preloaded sums of the saturation tests
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/iqc_bank_sram_model.sv"]
 
 # -----------------------------------------------------------------------------
 # Scan and test

@@ -73,8 +73,10 @@ input_ns = [0.1, 8.0]
 # Macros and the hardened partition
 # -----------------------------------------------------------------------------
 
+# The bank model takes the preloaded sums of the saturation tests
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/iqc_bank_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -141,6 +141,8 @@ module iqc_channel_tb;
   `include "iqc_tb_scoreboard.svh"
   `include "iqc_channel_tb_ports.svh"
   `include "iqc_channel_tb_tests.svh"
+  `include "iqc_tb_preload.svh"
+  `include "iqc_channel_tb_tests_saturation.svh"
 
   // ===========================================================================
   // Test selection and watchdog
@@ -149,7 +151,9 @@ module iqc_channel_tb;
   longint watchdog_edge = 400_000;
 
   initial begin : stimulus
-    int seed;
+    int    seed;
+    int    start;
+    string name;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) rng_seed(seed);
     void'($value$plusargs("watchdog=%d", watchdog_edge));
@@ -161,7 +165,15 @@ module iqc_channel_tb;
     #1;
     reset_partition(10);
 
-    case (test_name)
+    // +test takes one name or several separated by commas, run in that order
+    start = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n < test_name.len() && test_name[n] != ",") continue;
+      name  = test_name.substr(start, n - 1);
+      start = n + 1;
+    case (name)
+      "sum_saturation": test_sum_saturation();
+      "forced_halving": test_forced_halving();
       "coef_order":    test_coef_order();
       "coef_reset":    test_coef_reset();
       "estimate":      test_estimate();
@@ -174,6 +186,7 @@ module iqc_channel_tb;
       "snap_race":     test_snap_race();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    end
     final_checks();
     finish_bench();
   end
