@@ -42,7 +42,7 @@
     if (est_sum[0][5][3][0] != SUM_MIN || est_sum[0][5][0][1] != SUM_MAX || !est_flag[0][5])
       fail("testbench: the block does not reach the limits of gain 5");
     snapshot(5, 1'b0, "at the 48-bit limits");
-    for (int y = 0; y < 4; y++) term_read(5, 16 * y, "of lag 0 after the forced halving");
+    for (int y = 0; y < 4; y++) term_read(5, 16 * y, "after the forced halving");
     snapshot(5, 1'b0, "after the forced halving");
     set_enable(1'b0);
   endtask
@@ -50,27 +50,31 @@
   // ===========================================================================
   // forced_halving: the flag halves once and is cleared by the snapshot
   // ===========================================================================
-  // Half a block of gain 9 takes lag 3 across 2^46, then half a block of
-  // gain 12 leaves lags 1 and 2 just inside it. Gain 9 must halve at its
-  // first snapshot only, and gain 12 at none.
+  // Every gain takes 64 samples of window 0, which carry I.I and Q.Q of lag
+  // 3 across 2^46, so each gain must halve at its first snapshot and at no
+  // later one. Gain 12 then takes lags 5 and 6 to just inside 2^46 from
+  // either side in window 1 and must not halve.
   task automatic test_forced_halving();
     reset_partition(10);
     wait_ready("reset");
     start_estimation(10);
-    preload_term(9, 3, SUM_BIG - (1 << 26));
-    preload_term(12, 1, -SUM_BIG + (1 << 28));
-    preload_term(12, 2, SUM_BIG - (1 << 28));
+    for (int g = 0; g < 16; g++) preload_term(g, 3, SUM_BIG - (1 << 22));
     preload_banks();
 
-    stream_constant(512, 9);
-    stream_constant(512, 12);
+    for (int g = 0; g < 16; g++) stream_constant(64, g);
     settle();
-    if (!est_flag[0][9] || est_flag[0][12])
-      fail("testbench: the blocks do not set the flag of gain 9 alone");
-    snapshot(9, 1'b0, "across 2^46");
-    snapshot(12, 1'b0, "just inside 2^46");
-    snapshot(9, 1'b0, "after the forced halving");
-    snapshot(9, 1'b0, "twice after the forced halving");
-    snapshot(12, 1'b0, "again just inside 2^46");
+    for (int g = 0; g < 16; g++)
+      if (!est_flag[0][g]) fail($sformatf("testbench: the block of gain %0d does not reach 2^46", g));
+    snapshot_all(1'b0, "across 2^46");
+    snapshot_all(1'b0, "after the forced halving");
+
+    preload_term(12, 5, SUM_BIG - (1 << 24));
+    preload_term(12, 6, -SUM_BIG + (1 << 24));
+    preload_banks();
+    stream_constant(64, 12);
+    settle();
+    if (est_flag[0][12]) fail("testbench: the block of gain 12 reaches 2^46");
+    snapshot_all(1'b0, "twice after the forced halving");
+    snapshot(12, 1'b0, "after a block just inside 2^46");
     set_enable(1'b0);
   endtask
