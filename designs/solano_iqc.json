@@ -76,7 +76,7 @@
       "+test=fit_offdc",
       "+test=fit_reject",
       "+test=window_grid",
-      "+test=halving,fetch_restart",
+      "+test=halving,fetch_restart,fit_saturated",
       "+test=latching,commit_rules",
       "+test=reset_config,commit_staging,fit_band"
     ]

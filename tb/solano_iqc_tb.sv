@@ -155,6 +155,8 @@ module solano_iqc_tb;
   `include "iqc_tb_tests_fit.svh"
   `include "iqc_tb_tests_reset.svh"
   `include "iqc_tb_tests_review.svh"
+  `include "iqc_tb_preload.svh"
+  `include "iqc_tb_tests_saturation.svh"
 
   // ===========================================================================
   // Test selection and watchdog
@@ -220,6 +222,7 @@ module solano_iqc_tb;
   `IQC_TEST(fetch_restart,  test_fetch_restart())
   `IQC_TEST(commit_rules,   test_commit_rules())
   `IQC_TEST(reset_axi_wait, test_reset_axi_wait())
+  `IQC_TEST(fit_saturated,  test_fit_saturated())
 
   initial begin : unknown_test
     #2;
