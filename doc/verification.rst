@@ -27,31 +27,36 @@ it counted no error, and ``BENCH FAIL (N errors)`` otherwise. It stops
 early after 40 errors, and a watchdog fails it after 3,000,000 core cycles
 (``+watchdog=N`` changes the limit). ``+seed=N`` reseeds the bench's own
 random generator, a 64-bit xorshift that gives the same stimulus in both
-simulators. The bench uses no DPI, writes no file and never reaches inside
-the design.
+simulators. The bench uses no DPI, writes no file and holds no
+hierarchical reference into the design. Its saturation tests (section 10)
+place bank words through the testbench's own model of the bank SRAM, the
+only input that does not pass the design's ports.
 
 The files are listed below.
 
 .. table:: Testbench files
 
-   ========================== ===================================================
-   File                       Content
-   ========================== ===================================================
-   solano_iqc_tb.sv           clocks, the design, test selection, watchdog
-   iqc_tb_util.svh            verdict, random numbers, waits
-   iqc_tb_axi.svh             AXI4-Lite master, register-port checks
-   iqc_tb_reference.svh       coefficient memory and staging buffer, corrector
-                              and estimator reference, double-precision fit
-   iqc_tb_source.svh          sample sources of the four channels
-   iqc_tb_scoreboard.svh      sample-path checks, tracking of the set in use
-   iqc_tb_host.svh            resets, register procedures, round service
-   iqc_tb_tests.svh           workload, gain_switch, registers, halving, latching,
-                              commit_staging
-   iqc_tb_tests_fit.svh       cases of the reference model, image rejection,
-                              fit_band
-   iqc_tb_tests_reset.svh     reset_core, reset_axi, reset_both, reset_config
-   iqc_tb_tests_review.svh    fetch_restart, commit_rules, reset_axi_wait
-   ========================== ===================================================
+   ============================= ===================================================
+   File                          Content
+   ============================= ===================================================
+   solano_iqc_tb.sv              clocks, the design, test selection, watchdog
+   iqc_tb_util.svh               verdict, random numbers, waits
+   iqc_tb_axi.svh                AXI4-Lite master, register-port checks
+   iqc_tb_reference.svh          coefficient memory and staging buffer, corrector
+                                 and estimator reference, double-precision fit
+   iqc_tb_source.svh             sample sources of the four channels
+   iqc_tb_scoreboard.svh         sample-path checks, tracking of the set in use
+   iqc_tb_host.svh               resets, register procedures, round service
+   iqc_tb_tests.svh              workload, gain_switch, registers, halving, latching,
+                                 commit_staging
+   iqc_tb_tests_fit.svh          cases of the reference model, image rejection,
+                                 fit_band
+   iqc_tb_tests_reset.svh        reset_core, reset_axi, reset_both, reset_config
+   iqc_tb_tests_review.svh       fetch_restart, commit_rules, reset_axi_wait
+   iqc_tb_tests_saturation.svh   fit_saturated
+   iqc_tb_preload.svh            bank words preloaded through the bank SRAM model
+   iqc_bank_sram_model.sv        model of the 256x48 bank SRAM with the preload
+   ============================= ===================================================
 
 2 Structure
 ===========
@@ -240,16 +245,19 @@ cycle is 6.4 ns).
    fit_reject   cases single_tone and window_only (THRESHOLD 0)                              407 us
    window_grid  case window_grid, gain changes off the 1,024 grid: every term of every       436 us
                 gain with samples, one term of every other gain
-   halving      run ``+test=halving,fetch_restart``. ``halving``: constant input on          476 us
-                channel 0 (I 2,040, which rounds to 510, Q -2,048) and, for the first two
-                rounds, on channels 1 to 3 (channel 3 on gain 0, the first snapshot of its
-                round); sums of every channel after a snapshot with decay off and with
-                decay on, then counts of channel 0 through THRESHOLD, once above the
-                largest count and once at it. ``fetch_restart``: channel 0 alone, with
-                sets on gains 0 to 13. Two gain changes 1 to 24 cycles apart, 24 times,
-                the newest gain's set in use after each pair; then 25 host bursts to the
-                set of the gain being entered, with the gain change 0 to 24 cycles after
-                the COMMIT is issued and the committed set in use after each burst
+   halving      run ``+test=halving,fetch_restart,fit_saturated``. ``halving``: constant     476 us
+                input on channel 0 (I 2,040, which rounds to 510, Q -2,048) and, for the
+                first two rounds, on channels 1 to 3 (channel 3 on gain 0, the first
+                snapshot of its round); sums of every channel after a snapshot with decay
+                off and with decay on, then counts of channel 0 through THRESHOLD, once
+                above the largest count and once at it. ``fetch_restart``: channel 0 alone,
+                with sets on gains 0 to 13. Two gain changes 1 to 24 cycles apart, 24 times,
+                the newest gain's set in use after each pair; then 25 host bursts to the set
+                of the gain being entered, with the gain change 0 to 24 cycles after the
+                COMMIT is issued and the committed set in use after each burst.
+                ``fit_saturated``: one set of channel 0 with I.I at lag 14 preloaded near
+                the positive limit, which it reaches; the fit must fail and the identity set
+                stay (section 10). The time is that of ``halving`` and ``fetch_restart``
    latching     run ``+test=latching,commit_rules``. ``latching``: window_log2 written in    510 us
                 mid-set; a set-done while its channel is pending; decay raised and
                 lowered in mid-round; THRESHOLD lowered after the fit of gain 4.
@@ -415,12 +423,14 @@ Findings R7 to R9 and R15 concern the layout and are covered by its runs.
 
 The checks below are not made by the testbench, for the reason given.
 
-- Forced halving at a sum of 2^46 or a count of 2^26 needs about 2^28
-  full-scale samples in one gain, far beyond the run time. Only halving by
-  decay, the exact sums after it and the counts are checked, and the
-  saturating add and the 2^28 - 1 count limit are not reached. No
-  assertion watches the bank sums for a wrap, because the bench does not
-  reach inside the design; every term that is read is compared exactly.
+- A count of 2^26, which also sets the halving flag, and the count limit
+  of 2^28 - 1 need 2^26 to 2^28 samples in one window and gain, far beyond
+  the run time. The counts are registers of the partition, which no model
+  can preload, so neither is reached. Sums at 2^46 and at the 48-bit
+  limits are reached from preloaded bank words (section 10), not by
+  streaming. No assertion watches the bank sums for a wrap, because the
+  bench does not reach inside the design; every term that is read is
+  compared exactly.
 - The image-rejection floor of 26 dB on the probe tone is applied to the
   balanced case only, because the imbalanced receivers' own image is not
   known to the bench. It is judged on channels whose fits all pass, which
@@ -528,8 +538,10 @@ round only through that bit, and ``FIT_FAIL_1`` reads 0x0800 instead of
                                                 own bank in the cycle before (every bank in a
                                                 snapshot or drain, the named bank in a term
                                                 read)
-   15     48-bit saturation                     Needs about 2^28 full-scale samples (section 6)
-   23     forced-halving flag                   Needs about 2^28 full-scale samples (section 6)
+   15     48-bit saturation                     Needs about 2^28 full-scale samples. Caught
+                                                since by ``sum_saturation`` (section 10)
+   23     forced-halving flag                   Needs about 2^28 full-scale samples. Caught
+                                                since by ``forced_halving`` (section 10)
    24     default arm of the bank state         The mutated constant serves only states 5 to 7,
           decoder                               which no reachable state enters
    ====== ===================================== ==============================================
@@ -623,7 +635,8 @@ the RTL and were not simulated beyond the runs of the bench.
           every cycle                           register holds the same value from the cycle
                                                 after each request on (by reading)
    100    saturation test of one term word      Needs a saturated 48-bit sum, about 2^28
-                                                full-scale samples (section 6)
+                                                full-scale samples. Caught since by
+                                                ``fit_saturated`` (section 10)
    101    fixed-point valid not reset           Loaded in every cycle from the pipeline's
                                                 valid, which the reset clears. ``gain_switch``
                                                 resets the core while a conversion is in
@@ -735,18 +748,21 @@ files are listed below.
 
 .. table:: Partition testbench files
 
-   ============================= ===================================================
-   File                          Content
-   ============================= ===================================================
-   iqc_channel_tb.sv             clock, the design, test selection, watchdog
-   iqc_channel_tb_ports.svh      coefficient, configuration and snapshot drivers,
-                                 status and snapshot monitors, set tracking
-   iqc_channel_tb_tests.svh      the tests of table "Partition testbench runs"
-   iqc_tb_util.svh               verdict, random numbers, waits (shared)
-   iqc_tb_reference.svh          corrector and estimator reference (shared)
-   iqc_tb_source.svh             sample source, channel 0 only (shared)
-   iqc_tb_scoreboard.svh         sample-path checks (shared)
-   ============================= ===================================================
+   ===================================== ===================================================
+   File                                  Content
+   ===================================== ===================================================
+   iqc_channel_tb.sv                     clock, the design, test selection, watchdog
+   iqc_channel_tb_ports.svh              coefficient, configuration and snapshot drivers,
+                                         status and snapshot monitors, set tracking
+   iqc_channel_tb_tests.svh              the tests of table "Partition testbench runs"
+   iqc_channel_tb_tests_saturation.svh   sum_saturation, forced_halving (section 10)
+   iqc_tb_preload.svh                    bank words preloaded through the bank SRAM
+                                         model (shared)
+   iqc_tb_util.svh                       verdict, random numbers, waits (shared)
+   iqc_tb_reference.svh                  corrector and estimator reference (shared)
+   iqc_tb_source.svh                     sample source, channel 0 only (shared)
+   iqc_tb_scoreboard.svh                 sample-path checks (shared)
+   ===================================== ===================================================
 
 The shared scoreboard is compiled with ``IQC_TB_PARTITION`` defined. It
 then judges one channel, with the partition's latency of 5 cycles and its
@@ -803,6 +819,10 @@ error, stops after 40 errors, and fails on a watchdog after 400,000 cycles.
                           after a second stream two snapshots of every gain with decay
                           in a row, term reads and a snapshot of every gain without
                           decay
+   sum_saturation         in the ``decay`` run, after it: gain 5 preloaded near the      13,482 for
+                          48-bit limits and 2^46 (section 10)                            both
+   forced_halving         in the ``decay`` run, last: every gain preloaded just below
+                          2^46 (section 10)
    windows                window_log2 11, changed to 10 in mid-set, then 12 and 16; a    40,504
                           value of 7 taken as 16
    long_counts            two sets and 5,000 samples at window_log2 14 on gain 10        143,325
@@ -919,8 +939,10 @@ the check reports for them, and 14 (``flush_busy`` stuck at 0) by
    ====== ===================================== ==============================================
    5      bank 2 read enable held during writes A captured word is used only after a read of
                                                 its own bank in the cycle before (section 7)
-   15     48-bit saturation                     Needs about 2^28 full-scale samples (section 6)
-   23     forced-halving flag                   Needs about 2^28 full-scale samples (section 6)
+   15     48-bit saturation                     Needs about 2^28 full-scale samples. Caught
+                                                since by ``sum_saturation`` (section 10)
+   23     forced-halving flag                   Needs about 2^28 full-scale samples. Caught
+                                                since by ``forced_halving`` (section 10)
    24     default arm of the bank state         Serves only states 5 to 7, which no reachable
           decoder                               state enters (section 7)
    ====== ===================================== ==============================================
@@ -947,8 +969,9 @@ given.
   never provoked. Snapshots and term reads during traffic are not driven.
 - ``cfg_clear`` is pulsed only with the source idle, because the reference
   does not follow the blocks that a clear sweep discards.
-- The forced halving at a sum of 2^46 or a count of 2^26 and the 48-bit
-  saturation need about 2^28 full-scale samples (section 6).
+- The halving flag set by a count of 2^26 and the count limit of
+  2^28 - 1 are not reached (section 6). Sums at 2^46 and at the 48-bit
+  limits start from preloaded bank words (section 10).
 - A commit in the same cycle as a word, and a word with ``coef_valid`` high
   at an index of 9 or more, are not driven, because the interface does not
   define them.
@@ -1001,3 +1024,160 @@ set aside by the sign-off command's rule for RAM pins and redrawn.
 The partition's own testbench catches 26 of 30 over all modules, with
 survivors 5, 15, 23 and 24 as in section 8, and 20 of 20 in control logic,
 at the whole run and at the release alike.
+
+10 Saturation and forced halving
+================================
+
+A sum reaches 2^46 or the 48-bit limits only after about 2^28 full-scale
+samples in one gain, so three tests start from bank words placed near
+those values instead. The banks are RM_IHPSG13_1P_256x48_c2_bm_bist
+macros, and the sign-off configurations of both levels name the
+testbench's own model of that macro, ``tb/iqc_bank_sram_model.sv``, in
+place of the kit's. It is written from the macro's datasheet: a read or a
+write at the rising edge of ``A_CLK`` with ``A_MEN`` high, the bit mask on
+writes, the written word on ``A_DOUT`` when ``A_WEN`` and ``A_REN`` are
+both high, and the output held between reads. The wrapper ties the BIST
+port off, so the model does not implement it, and any BIST access stops
+the run with an error.
+
+The model also holds a table of words in a package. While the testbench
+raises the package's load flag for one edge, every instance writes the
+marked words at their addresses. The testbench does this only after a
+reset or clear sweep, with no drain or snapshot under way. The same word
+reaches banks 0 to 3 of every channel, so the reference takes it as the
+sum of every type of that gain and lag. The counts are registers of the
+partition and cannot be preloaded (section 6).
+
+The tests are listed below. The constant input of the partition tests is
+I 2,044 and Q -2,048, which round to 511 and -512, so each accumulated
+sample adds 261,121 to I.I, 262,144 to Q.Q and -261,632 to I.Q and Q.I at
+every lag.
+
+.. table:: Saturation tests
+
+   ================ ================ ===================================================
+   Test             Run              Stimulus and checks
+   ================ ================ ===================================================
+   sum_saturation   partition,       gain 5 preloaded at lags 0 to 3 with -2^47 + 2^20,
+                    ``decay``        2^47 - 1 - 2^20, -2^46 + 2^27 and 2^46 - 2^27; one
+                                     block of 1,024 samples; the snapshot streams I.Q and
+                                     Q.I of lag 0 at the negative limit and I.I and Q.Q of
+                                     lag 1 at the positive one, and the gain is halved by
+                                     its flag; term reads of every type at lag 0 and a
+                                     second snapshot after the halving
+   forced_halving   partition,       lag 3 of every gain preloaded at 2^46 - 2^22; 64
+                    ``decay``        samples of each gain in window 0 take I.I and Q.Q
+                                     across 2^46; every gain halved by its first snapshot
+                                     and by neither of the next two; lags 5 and 6 of gain
+                                     12 preloaded at 2^46 - 2^24 and -2^46 + 2^24, and 64
+                                     samples leave them inside 2^46 without halving
+   fit_saturated    top,             channel 0 streams one set at window_log2 10 of noise
+                    ``halving``      (sigma 300) with a DC of 200 on I at gain 7, with
+                                     THRESHOLD 1; I.I at lag 14 preloaded 10^6 below the
+                                     positive limit, and the DC adds about 2.5 x 10^6 in
+                                     window 3; ``FIT_FAIL_0`` must read 0x0080, the
+                                     identity set must stay, and the terms read back
+                                     halved
+   ================ ================ ===================================================
+
+Lag 14 enters the fit only through the diagonal of row 7, so a saturated
+I.I at lag 14 leaves the fit solvable, and the saturation test alone
+makes it fail. ``fit_saturated`` checks this on the FP32 model, which
+must fail with status 2 on the reference sums and pass with the term one
+below the limit.
+
+10.1 Results
+------------
+
+Each test was run against its mutant applied by hand to a copy of the RTL
+outside the repository, built with the testbench model and run as the
+sign-off runs the bench. Mutant 23 of the partition's check acts on gain
+2 alone (the check's own mutated bench fails on gain 2 and no other), so
+the copy changed that gain only. The first failing lines are listed
+below. The same runs pass on the unchanged RTL in the bench checks of
+the table "Function checks with the saturation tests".
+
+.. table:: Runs with the mutants applied by hand
+
+   ======= ==================================== ===================================================
+   Mutant  Change in the copy                   Run and first failing line
+   ======= ==================================== ===================================================
+   15      bank 3 saturates to the positive     ``+test=sum_saturation``, BENCH FAIL (9 errors):
+           limit whatever the sign of the sum   ``snapshot of gain 5 at the 48-bit limits: word 18
+                                                is ffff, expected 0000`` (cycle 1,740), then words
+                                                19 and 20 (``7fff`` for ``8000``), Q.I of lag 0
+   23      the snapshot leaves the flag of      ``+test=forced_halving``, BENCH FAIL (5 errors):
+           gain 2 set                           ``snapshot of gain 2 twice after the forced
+                                                halving: word 1 is 000c, expected 0018`` (cycle
+                                                8,632), and 33 words differ
+   100     a saturated term never sets the      ``+test=fit_saturated``, BENCH FAIL (40 errors):
+           collect stage's saturation flag      ``channel 0: bb_q -526 with bb_valid low (moment
+                                                7886, q -483) matches no coefficient set`` (cycle
+                                                7,894). The set of the wrongly accepted fit is in
+                                                use, and the error limit ends the run before the
+                                                check of ``FIT_FAIL_0``
+   ======= ==================================== ===================================================
+
+In the whole partition run (``+test=decay,sum_saturation,forced_halving``)
+the same lines appear at cycles 31,566 and 40,434, and the top's whole run
+(``+test=halving,fetch_restart,fit_saturated``) fails in the same way from
+cycle 82,243 in the sign-off's own mutant check (so_top_mut).
+``sum_saturation`` passes with mutant 23 and ``forced_halving`` with
+mutant 15, so each mutant is caught by its own test.
+
+The function checks of both levels were run at commit 7b6c5c8 for the
+partition and 8ed73f2 for the top with ``-j 4``, each into its own output
+folder. The figures are listed below.
+
+.. table:: Function checks with the saturation tests
+
+   ============================ ============================ ============================
+   Measure                      solano_iqc                   iqc_channel
+   ============================ ============================ ============================
+   bench runs                   12 of 12 pass                12 of 12 pass
+   bench runs, all together     39.5 s                       4.0 s
+   lines                        99.3%                        99.8%
+   branches                     98.1%                        99.1%
+   mutants over all modules     26 of 30 (26 needed)         28 of 30 (26 needed)
+   mutants in control logic     16 of 20 (14 needed)         20 of 20 (14 needed)
+   gate-level runs              not run                      not run
+   output folders               so_top_bench (bench),        so_channel2 (bench,
+                                so_top_mut (mutants,         mutants, coverage)
+                                coverage)
+   ============================ ============================ ============================
+
+The top now catches mutant 100, first through the scoreboard: the set of
+the wrongly accepted fit comes into use on channel 0 while the bench still
+expects the identity set. Its survivors over all modules are 9, 12, 15
+and 29, and in control logic 92, 95, 101 and 109, each for the reason of
+the table "Surviving mutants of the top" in section 7. Mutant 97 was set
+aside by the sign-off command's rule for RAM pins and redrawn. The
+partition's survivors are 5 and 24, for the reasons of section 7.
+
+A first version of ``forced_halving`` (output folder so_channel) took
+gain 9 alone across 2^46 and caught mutant 15 but not 23. Mutant 23 keeps
+the flag of gain 2 only, so the test now takes every gain across 2^46.
+
+The top's twelve runs took 39.5 s together against the bench's 40 s.
+``fit_saturated`` adds 57 us of simulated time to the ``halving`` run
+(476 to 533 us), about 0.5 s of that total. The bench thus still has no margin to its
+40 s, as in section 9.
+
+The points below are not covered by these tests.
+
+- The preload writes the macros directly, so the tests check the
+  arithmetic and the flag at the limits, not the growth of a sum over
+  2^28 samples. A fault that shows only while a sum grows that far is not
+  aimed at.
+- One word reaches all four banks of an address alike, so no test holds
+  different sums in the four types of one gain and lag.
+- A count of 2^26 and the count limit of 2^28 - 1 are not reached
+  (section 6).
+- The gate-level check was not run with the new tests, because no netlist
+  was built for these commits. It is left to the next whole sign-off.
+- The ``FIT_FAIL_0`` and set checks of ``fit_saturated`` were not seen to
+  fail: with mutant 100 the scoreboard reaches the error limit first.
+- The model stands in for the kit's model in every simulation of the
+  sign-off. It was written from the datasheet and checked only by the
+  runs that pass with it, not against the kit's model.
+
