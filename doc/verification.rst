@@ -1140,10 +1140,10 @@ folder. The figures are listed below.
    branches                     98.1%                        99.1%
    mutants over all modules     26 of 30 (26 needed)         28 of 30 (26 needed)
    mutants in control logic     16 of 20 (14 needed)         20 of 20 (14 needed)
-   gate-level runs              not run                      not run
+   gate-level runs              not run                      24 of 24 pass
    output folders               so_top_bench (bench),        so_channel2 (bench,
-                                so_top_mut (mutants,         mutants, coverage)
-                                coverage)
+                                so_top_mut (mutants,         mutants, coverage),
+                                coverage)                    so_channel_gate (gatesim)
    ============================ ============================ ============================
 
 The top now catches mutant 100, first through the scoreboard: the set of
@@ -1173,8 +1173,11 @@ The points below are not covered by these tests.
   different sums in the four types of one gain and lag.
 - A count of 2^26 and the count limit of 2^28 - 1 are not reached
   (section 6).
-- The gate-level check was not run with the new tests, because no netlist
-  was built for these commits. It is left to the next whole sign-off.
+- The top's gate-level check was not run with the new tests, because the
+  top's layout takes longer than the time at hand. It is left to the next
+  whole sign-off. The partition's passed on netlists that
+  ``make finish-iqc_channel`` built from the unchanged RTL, with the bank
+  model in every run.
 - The ``FIT_FAIL_0`` and set checks of ``fit_saturated`` were not seen to
   fail: with mutant 100 the scoreboard reaches the error limit first.
 - The model stands in for the kit's model in every simulation of the
