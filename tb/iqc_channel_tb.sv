@@ -141,6 +141,8 @@ module iqc_channel_tb;
   `include "iqc_tb_scoreboard.svh"
   `include "iqc_channel_tb_ports.svh"
   `include "iqc_channel_tb_tests.svh"
+  `include "iqc_tb_preload.svh"
+  `include "iqc_channel_tb_tests_saturation.svh"
 
   // ===========================================================================
   // Test selection and watchdog
@@ -151,6 +153,8 @@ module iqc_channel_tb;
 
   task automatic run_test(string name);
     case (name)
+      "sum_saturation": test_sum_saturation();
+      "forced_halving": test_forced_halving();
       "coef_order":    test_coef_order();
       "coef_reset":    test_coef_reset();
       "estimate":      test_estimate();
