@@ -85,7 +85,7 @@ TOP_GDS_STAMP := $(TOP_DIR)/gds.stamp.$(TOP_GDS_HASH)
 
 gds-solano_iqc: $(TOP_GDS_STAMP)
 
-$(TOP_GDS_STAMP): $(TOP_finish_STAMP)
+$(TOP_GDS_STAMP): $(TOP_finish_STAMP) $$(CHANNEL_GDS_STAMP)
 	rm -f $(TOP_DIR)/gds.stamp.*
 	TOP_BUILD_DIR=$(TOP_DIR) CHANNEL_GDS=$(CHANNEL_DIR)/final.gds \
 	  $(PYTHON_EXE) $(TOP_SCRIPTS)/gds.py > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
