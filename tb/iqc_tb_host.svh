@@ -63,6 +63,13 @@
   endtask
 
   // Power-up reset and wait for the core
+  // The core's reset synchronizer can start low, and the partitions then
+  // see no falling edge of their reset at power-up: registers with an
+  // asynchronous clear on a gated clock keep their start values in
+  // simulation. The first reset of a run is therefore given twice, the
+  // second after the synchronizer has gone high.
+  bit powered_up = 1'b0;
+
   task automatic reset_all();
     mem_identity();
     stage_empty();
@@ -70,6 +77,11 @@
       est_reset(ch);
     end
     model_wlog = 16;
+    if (!powered_up) begin
+      pulse_both_resets(8);
+      repeat (4) @(posedge axi_aclk);
+      powered_up = 1'b1;
+    end
     pulse_both_resets(8);
     wait_ready();
   endtask
