@@ -227,38 +227,34 @@ the block's width.
    ====== ======= ============================== =========
 
 The ring must reach every tap. The drop figures hold for feeds at these
-points only, and each tap carries about 52 mA at 1.25 times peak power.
-The peak power is estimated at 0.25 W at 1.2 V. Sign-off measured
-195.1 mW on the workload (run make_signoff_02), counting each partition at
-the 38.8 mW of its own testbench's estimator run, and 246.9 mW with each
-partition at the 51.7 mW that it draws under the chip's workload.
+points only, and each tap carries about 55 mA at 1.25 times the peak
+power. Sign-off counts the peak as the top's own cells over the window of
+its workload run in which all four channels stream in every cycle and the
+solver fits, plus each partition at the power of its own peak run, in
+which every lane accumulates full-scale samples in every cycle (Solano-IQC
+verification, section 10). That peak is 262.3 mW at 1.2 V, 55.49 mW of it
+in each partition (run make_signoff_03).
 
 The limit is a static IR drop of 2% per rail at 1.25 times peak power,
-which is 1.6% at the workload's peak. The drops of the two levels add, so
-the limit is split as 0.8% in each partition's grid and 0.8% in the top's
-grid, counted from the taps. The whole limit lies inside the block. The
-drop in the chip's ring and package comes on top of it and is the chip's
-own. The drops of the layouts handed off are listed below.
+which is 1.6% at the peak. The drops of the two levels add, so the limit
+is split as 0.8% in each partition's grid and 0.8% in the top's grid,
+counted from the taps. The whole limit lies inside the block. The drop in
+the chip's ring and package comes on top of it and is the chip's own. The
+drops of the sign-off runs are listed below.
 
-.. table:: Static IR drop at the workload's power
+.. table:: Static IR drop at the peak power
 
-   ====== ================== ========== ========== =========== ======================
-   Rail   Partitions counted Partition  Top        Sum         Sum at 1.25 times
-   ====== ================== ========== ========== =========== ======================
-   VDD    at 38.8 mW         0.109%     0.588%     0.697%      0.871% (limit 2%)
-   VSS    at 38.8 mW         0.058%     0.593%     0.651%      0.814% (limit 2%)
-   VDD    at 51.7 mW         0.176%     0.711%     0.887%      1.109% (limit 2%)
-   VSS    at 51.7 mW         0.078%     0.726%     0.804%      1.005% (limit 2%)
-   ====== ================== ========== ========== =========== ======================
+   ====== ========== ========== =========== ======================
+   Rail   Partition  Top        Sum         Sum at 1.25 times
+   ====== ========== ========== =========== ======================
+   VDD    0.147%     0.747%     0.894%      1.117% (limit 2%)
+   VSS    0.074%     0.745%     0.819%      1.024% (limit 2%)
+   ====== ========== ========== =========== ======================
 
-The first two rows are the sign-off runs of both levels in one clean
-``make signoff`` at commit d23a2a1 (run make_signoff_02), on the layouts
-handed off; the hand-off checklist repeats them. The partition's own
-testbench drives samples in 20% to 100% of cycles, so it draws less than
-under the chip's workload. The last two rows take the partition's drop at
-51.7 mW from run make_signoff_01, on the same partition layout, and the
-top's from its IR check run once more on the layout handed off with each
-partition counted at 51.7 mW. They are the figures to hold the ring to.
+Both levels' figures come from their whole sign-off runs in run
+make_signoff_03 (commit d7f9d57), on the layouts of the 1:1.200 outline.
+The drop is linear in the current, so the last column is the sum scaled by
+1.25. The top's own drop leaves 0.053 and 0.055 points of its 0.8% share.
 
 9 Keep-outs and routing layers
 ==============================

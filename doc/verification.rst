@@ -359,7 +359,7 @@ It prints them as a note and fails if a channel was valid in fewer cycles
 than the window holds, if a read inside the window shows the solver idle,
 or if the round has not ended within 200,000 cycles of the set. STATUS is
 read every 48 cycles on average, so an idle gap of the solver shorter than
-that can pass unseen. In the bench check of section 10 the window held
+that can pass unseen. In the top's bench check the window held
 19,288 cycles, with 19,288 valid samples on each channel and the solver
 busy at 400 of 400 reads::
 
@@ -872,7 +872,7 @@ each from its own reset and ending with the end-of-run checks, as in the
 top-level testbench. ``terms`` and ``snap_race`` share a run so that the
 bench keeps the twelve runs that the sign-off allows. ``snap_race`` then
 draws its gains and stream lengths after those of ``terms``. The cycles of
-these two runs and of ``peak`` are from the bench check of section 10.
+these two runs and of ``peak`` are from a bench check of the partition alone.
 
 The ``peak`` run is the partition's power workload. Its samples are
 valid in every cycle, with I and Q each of 1,920 to 2,047 in magnitude and
@@ -1087,53 +1087,14 @@ holds. The partition's window is the three full-scale sets of the ``peak``
 run (section 8.1), and the top's is the solver's round after the first set
 of the ``workload`` run (section 4). Both runs print the window as
 ``power_from_ns`` and ``power_to_ns``, which the sign-off configurations
-name as the power window.
+name as the power window. Both power checks run their workload on the
+final netlist.
 
-The figures of this section are estimates for planning. The partition's
-outline is being rebuilt, so both layouts will change, and the figures
-must be taken again on the layouts handed off.
-
-10.1 Bench checks
------------------
-
-The bench checks of the changed testbenches are listed below, each from
-the sign-off's bench check with ``-j 4`` and the output folder named.
-
-.. table:: Bench checks with the power workloads
-
-   ============== ================ ========================= ==========================================
-   Level          Runs             All runs together         Run (check, output folder)
-   ============== ================ ========================= ==========================================
-   iqc_channel    12 of 12 pass    3.2 s                     ``--only design,bench``, so_channel_bench
-   solano_iqc     12 of 12 pass    32.2 s                    ``--only bench``, so_top_bench_try1
-   ============== ================ ========================= ==========================================
-
-The time is the sign-off's ``rtl_simulation_s``. The top's bench check ran
-while the partition's layout was built on four other cores of the machine,
-load average about 5. No simulated time was added to the top's runs, and
-the workload still prints ``power_from_ns`` 78,870.4 and ``power_to_ns``
-202,313.6, as in section 4. Both power checks ran their workload on the
-final netlist, and both runs printed ``BENCH PASS`` there, the top's with
-the same note on its window.
-
-The partition's coverage and mutant checks ran again on its new runs
-(``--only coverage,mutants``, so_channel_mut). Lines are at 99.1% (538 of
-543) and branches at 97.2% (212 of 218), as in section 8.3. The runs catch
-26 of 30 mutants over all modules, with the survivors 5, 15, 23 and 24 of
-section 8.3, and 20 of 20 in control logic. Mutant 14 is caught by the
-joined run ``terms,snap_race``. The partition's gate-level runs passed 24
-of 24 on the synthesized and the final netlist of the new layout
-(``--only gatesim``, so_channel_gate). The top's gate-level runs, coverage
-and mutants were not run again. Its testbench change only adds checks to
-the workload run and leaves its stimulus as it was.
-
-10.2 Partition
+10.1 Partition
 --------------
 
-The partition's layout was built in the branch's own build folder with
-``make gds-iqc_channel abstract-iqc_channel`` from the RTL and flow of
-commit 549ee55. The power and IR checks then ran with ``--only power,ir``
-(output folder so_channel_power), and their figures are listed below.
+The figures below are from the partition's whole sign-off run in run
+make_signoff_03 (commit d7f9d57).
 
 .. table:: Partition power and IR at the peak run
 
@@ -1141,23 +1102,19 @@ commit 549ee55. The power and IR checks then ran with ``--only power,ir``
    Figure                         Value
    ============================== ========================================
    power window                   1,936.0 to 80,572.8 ns (12,287 cycles)
-   power_mw                       56.2
-   internal / switching           40.5 / 15.7 mW
-   clock / sequential /           8.6 / 34.4 / 12.5 mW
-   combinational
-   macro (four SRAMs) / leakage   0.63 / 0.03 mW
-   ir_drop_pct, VDD               0.170% (2.04 mV), limit 0.8%
-   ir_drop_pct, VSS               0.087% (1.05 mV), limit 0.8%
+   power_mw                       55.5
+   ir_drop_pct, VDD               0.147% (1.77 mV), limit 0.8%
+   ir_drop_pct, VSS               0.074% (0.88 mV), limit 0.8%
    ============================== ========================================
 
-The estimator run, which the partition's checks used before, was run
-once more on the same layout with the power check alone, from a
-configuration that was not committed (output folder
-so_channel_power_estimate). It gave 38.8 mW, as in make_signoff_02, so the
-new layout draws as the one handed off, and the rise comes from the
-workload. The two runs are compared below.
+The estimator run, which the partition's checks used up to release 1.1,
+draws 38.8 mW, and the partition drew 51.7 mW under the chip's workload in
+make_signoff_01, so the peak run lies above both. On the partition layout
+of release 1.1 the peak run drew 56.2 mW, with 0.170% and 0.087% of drop
+(power and IR checks alone), against 38.8 mW from the estimator run on
+the same layout, which the table below breaks down.
 
-.. table:: Partition power by workload on the same layout
+.. table:: Partition power by workload on the layout of release 1.1
 
    ======================= ================= =================
    Figure                  estimate, seed 1  peak
@@ -1170,60 +1127,50 @@ workload. The two runs are compared below.
    SRAMs                   0.08 mW           0.63 mW
    ======================= ================= =================
 
-The partition drew 51.7 mW under the chip's workload in make_signoff_01,
-so the peak run lies above the chip's own workload as well. The drops
-scale with the current, so at 1.25 times the peak run's power they are
-0.213% on VDD and 0.109% on VSS. These two are scaled by hand and were not
-run.
-
-10.3 Top
+10.2 Top
 --------
 
-The top's layout was built with ``make gds-solano_iqc`` on that partition
-layout, and its power and IR checks ran twice with ``--only power,ir``.
-In the first run (output folder so_top_power) the partition's
-``[[macro]]`` named the report of section 10.2, which says PARTIAL. The
-top counted each partition at 0 mW and noted that a partition's power is
-then only what its Liberty and ``power.macro_mw`` state. The second run
-(output folder so_top_power_56) set ``power.macro_mw`` to the 56.2 mW of
-section 10.2 for each partition. Neither setting was committed, because
-a whole run takes each partition's power from the partition's own whole
-run. The figures over the power window, 78,870.4 to 202,313.6 ns (19,288
-cycles), are listed below.
+A whole run of the top counts each partition at the power of the
+partition's own whole run. A run of the power check alone counts a
+partition at only what its Liberty view and ``power.macro_mw`` state,
+which is nothing, so figures of such runs were taken with
+``power.macro_mw`` set by hand, in a configuration that was not
+committed. The figures below are from the top's whole sign-off run in run
+make_signoff_03, whose power and IR checks passed while one gate-level run
+failed (section 11.2), over the power window of 78,870.4 to 202,313.6 ns
+(19,288 cycles), with each partition at its 55.49 mW.
 
 .. table:: Top power and IR over the workload's power window
 
-   ============================== ====================== ======================
-   Figure                         Partitions at 0 mW     Partitions at 56.2 mW
-   ============================== ====================== ======================
-   power_mw                       40.8                   265.6
-   top cells: internal /          32.2 / 8.7 / 9.5 mW    the same
-   switching / clock
-   top SRAMs                      1.24 mW                the same
-   ir_drop_pct, VDD               0.222%                 0.755% (9.06 mV)
-   ir_drop_pct, VSS               0.210%                 0.773% (9.28 mV)
-   ============================== ====================== ======================
+   ============================== ==================================
+   Figure                         Value
+   ============================== ==================================
+   power_mw, partitions included  262.3 mW
+   partitions (4 x 55.49 mW)      222.0 mW
+   ir_drop_pct, VDD               0.747% (8.96 mV), limit 0.8%
+   ir_drop_pct, VSS               0.745% (8.94 mV), limit 0.8%
+   ============================== ==================================
 
-The top's limit is 0.8% per rail at the workload's peak, so the second
-run leaves 0.045 and 0.027 points of margin on VDD and VSS. The drops of
-the two levels add, as the Solano-IQC integration notes, section 8, give
-them. The sums are listed below, with those at 1.25 times the peak scaled
-by hand from them, not run.
+The drops of the two levels add, as the Solano-IQC integration notes,
+section 8, give them. The sums are listed below, with those at 1.25 times
+the peak scaled from them, since the drop is linear in the current.
 
 .. table:: Static IR drop of both levels at the peak runs
 
    ====== ========== ========== ========== ============================
    Rail   Partition  Top        Sum        Sum at 1.25 times (limit 2%)
    ====== ========== ========== ========== ============================
-   VDD    0.170%     0.755%     0.925%     1.156%
-   VSS    0.087%     0.773%     0.860%     1.075%
+   VDD    0.147%     0.747%     0.894%     1.117%
+   VSS    0.074%     0.745%     0.819%     1.024%
    ====== ========== ========== ========== ============================
 
-The top's cells draw 40.8 mW over the window. Over the whole workload run,
-with each partition at the estimator run's 38.8 mW, the top was 195.1 mW
-in make_signoff_02, so its own cells then drew about 40 mW as well.
+The top's own margin is the thinnest of these figures. Before the final
+layouts, the top's IR check was run with ``power.macro_mw`` set to 56.2 mW
+a partition: on the die of release 1.1 it gave 0.755% and 0.773%, and on
+the die of 1:1.200, whose taller straps carry the partitions' current
+further, 0.753% and 0.752% with the activity of the whole workload run.
 
-10.4 Limits of the workloads
+10.3 Limits of the workloads
 ----------------------------
 
 The points below bound what the two windows show.
@@ -1390,14 +1337,40 @@ The points below are not covered by these tests.
   different sums in the four types of one gain and lag.
 - A count of 2^26 and the count limit of 2^28 - 1 are not reached
   (section 6).
-- The top's gate-level check was not run with the new tests, because the
-  top's layout takes longer than the time at hand. It is left to the next
-  whole sign-off. The partition's passed on netlists that
+- The partition's gate-level check passed on netlists that
   ``make finish-iqc_channel`` built from the unchanged RTL, with the bank
-  model in every run.
+  model in every run. The top's is given in section 11.2.
 - The ``FIT_FAIL_0`` and set checks of ``fit_saturated`` were not seen to
   fail: with mutant 100 the scoreboard reaches the error limit first.
 - The model stands in for the kit's model in every simulation of the
   sign-off. It was written from the datasheet and checked only by the
   runs that pass with it, not against the kit's model.
+
+11.2 Results of the rebuild
+---------------------------
+
+Run make_signoff_03 (commit d7f9d57) took both levels' function checks
+again on the layouts of the 1:1.200 outline. The figures are listed
+below.
+
+.. table:: Function checks in run make_signoff_03
+
+   ============================ ============================ ============================
+   Measure                      solano_iqc                   iqc_channel
+   ============================ ============================ ============================
+   bench runs                   12 of 12 pass                12 of 12 pass
+   bench runs, all together     32.0 s                       3.6 s
+   lines                        99.3%                        99.8%
+   branches                     98.1%                        99.1%
+   mutants over all modules     26 of 30 (26 needed)         28 of 30 (26 needed)
+   mutants in control logic     16 of 20 (14 needed)         20 of 20 (14 needed)
+   gate-level runs              23 of 24 pass                24 of 24 pass
+   ============================ ============================ ============================
+
+The top's failing gate-level run was ``window_grid`` on the final netlist
+from the first random start. Seven outputs of channel 3 came from a delay
+line that still held its random start values, because the partitions'
+reset had no falling edge at power-up in simulation. The testbench now
+gives the first reset of each run twice (run record make_signoff_03,
+section 4). The run is repeated in run make_signoff_04.
 

@@ -3,9 +3,9 @@
    outline_02.rst : partition at 3.81:1, top at 1:1.200, SRAM clock trim
    ===========================================================================
 
-=================================================
+==================================================
 Partition at 3.81:1 and top at 1:1.200, outline_02
-=================================================
+==================================================
 
 1 Cause
 =======
