@@ -289,8 +289,11 @@ The block has no supply ring of its own and no supply pad.
 ====================
 
 ``make handoff`` writes a checklist per level from the sign-off reports
-and the project's check logs. The lines of the layouts handed off, from
-run make_signoff_02 (commit d23a2a1), are summarized below.
+and the project's check logs, and only once both levels have passed a
+whole sign-off run. In run make_signoff_03 the top's run failed, so no
+checklist was written for the 1:1.200 layouts. The lines below are those
+of release 1.1 (run make_signoff_02, commit d23a2a1, outline 1:1.146,
+partitions counted at their estimator run's power).
 
 .. table:: Checklist summary
 

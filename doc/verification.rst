@@ -79,8 +79,12 @@ so at most one transaction is outstanding. In ``registers`` the master
 delays ``wvalid`` by 0 to 2 and ``bready`` or ``rready`` by 0 to 3 cycles
 at random.
 
-The power-up reset holds both ports low for 8 ``axi_aclk`` cycles. The
-reset runs use the minimum lengths of the Solano-IQC interface, section
+The power-up reset holds both ports low for 8 ``axi_aclk`` cycles, and
+is given twice at the start of each run, the second time after 4
+``axi_aclk`` cycles high. The core's reset synchronizer has no clear of
+its own and can start low in simulation, and the partitions' reset then
+has no falling edge at the first reset, so registers with an asynchronous
+clear on a gated clock would keep their start values. The reset runs use the minimum lengths of the Solano-IQC interface, section
 2.2: 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_aclk`` cycles for
 ``axi_aresetn``.
 
