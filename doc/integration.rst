@@ -15,7 +15,7 @@ Solano-IQC is delivered as one hard block, ``solano_iqc``, with its four
 level's ports, which are given in the Solano-IQC interface, section 2, and
 its supply taps. Everything inside the outline, partitions included, is the
 block's own. The outline is 2,483.04 x 2,978.64 um in the final DEF of the
-top of run make_signoff_03, and the LEF of the hand-off gives the outline
+top of run make_signoff_04, and the LEF of the hand-off gives the outline
 of the build handed off.
 
 The block is taller than wide, at 1:1.200. Its width is one partition and
@@ -233,7 +233,7 @@ its workload run in which all four channels stream in every cycle and the
 solver fits, plus each partition at the power of its own peak run, in
 which every lane accumulates full-scale samples in every cycle (Solano-IQC
 verification, section 10). That peak is 262.3 mW at 1.2 V, 55.49 mW of it
-in each partition (run make_signoff_03).
+in each partition (runs make_signoff_03 and make_signoff_04).
 
 The limit is a static IR drop of 2% per rail at 1.25 times peak power,
 which is 1.6% at the peak. The drops of the two levels add, so the limit
@@ -252,7 +252,8 @@ drops of the sign-off runs are listed below.
    ====== ========== ========== =========== ======================
 
 Both levels' figures come from their whole sign-off runs in run
-make_signoff_03 (commit d7f9d57), on the layouts of the 1:1.200 outline.
+make_signoff_04 (commit a681f0f), on the layouts handed off, and equal
+those of run make_signoff_03.
 The drop is linear in the current, so the last column is the sum scaled by
 1.25. The top's own drop leaves 0.053 and 0.055 points of its 0.8% share.
 
@@ -290,10 +291,8 @@ The block has no supply ring of its own and no supply pad.
 
 ``make handoff`` writes a checklist per level from the sign-off reports
 and the project's check logs, and only once both levels have passed a
-whole sign-off run. In run make_signoff_03 the top's run failed, so no
-checklist was written for the 1:1.200 layouts. The lines below are those
-of release 1.1 (run make_signoff_02, commit d23a2a1, outline 1:1.146,
-partitions counted at their estimator run's power).
+whole sign-off run. The lines of the layouts handed off, from run
+make_signoff_04 (commit a681f0f), are summarized below.
 
 .. table:: Checklist summary
 
@@ -305,16 +304,15 @@ partitions counted at their estimator run's power).
    fill density, every layer      on the merged GDS     passing, 0 markers    kit's rules
    DRC, filled GDS                0 items               0 items               no marker
    LVS, filled GDS                clean                 clean                 clean
-   decap share of free row area   64.4%                 89.6%                 at least 50%
-   spare cells, share             1.39% (552 of 39,580) 1.06% (320 of 30,326) about 1%
-   spare cells, farthest point    148.1 um              -                     at most 150 um
-   static IR drop, VDD / VSS      0.109% / 0.058%       0.588% / 0.593%       0.8% per level
-   both levels, VDD / VSS, peak   0.697% / 0.651%                             1.6%
-   both levels, at 1.25 x peak    0.871% / 0.814%                             2.0%
+   decap share of free row area   65.6%                 90.2%                 at least 50%
+   spare cells, share             1.40% (552 of 39,551) 1.08% (320 of 29,639) about 1%
+   spare cells, farthest point    146.1 um              -                     at most 150 um
+   static IR drop, VDD / VSS      0.147% / 0.074%       0.747% / 0.745%       0.8% per level
+   both levels, VDD / VSS, peak   0.894% / 0.819%                             1.6%
+   both levels, at 1.25 x peak    1.117% / 1.024%                             2.0%
    ============================== ===================== ===================== ==================
 
 The checklists hold 36 passing lines, none failing and 2 not applicable
 (the partition's density, judged at the top, and the top's spare reach,
-which binds the partition only). The IR lines count the partitions at
-their own testbench's power; section 8 gives the drops under the chip's
-workload.
+which binds the partition only). The IR lines are those of the peak
+workloads of section 8.

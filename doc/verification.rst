@@ -1140,9 +1140,9 @@ partition at only what its Liberty view and ``power.macro_mw`` state,
 which is nothing, so figures of such runs were taken with
 ``power.macro_mw`` set by hand, in a configuration that was not
 committed. The figures below are from the top's whole sign-off run in run
-make_signoff_03, whose power and IR checks passed while one gate-level run
-failed (section 11.2), over the power window of 78,870.4 to 202,313.6 ns
-(19,288 cycles), with each partition at its 55.49 mW.
+make_signoff_04, over the power window of 79,036.8 to 202,480.0 ns (19,288
+cycles), with each partition at its 55.49 mW. Run make_signoff_03 gave the
+same figures.
 
 .. table:: Top power and IR over the workload's power window
 
@@ -1376,5 +1376,10 @@ from the first random start. Seven outputs of channel 3 came from a delay
 line that still held its random start values, because the partitions'
 reset had no falling edge at power-up in simulation. The testbench now
 gives the first reset of each run twice (run record make_signoff_03,
-section 4). The run is repeated in run make_signoff_04.
+section 4). In run make_signoff_04 (commit a681f0f), with that change,
+all 24 of the top's gate-level runs passed, the top's bench took 30.4 s
+and the partition's 4.5 s, and the top caught 26 of 30 mutants over all
+modules and 15 of 20 in control logic (survivors 92, 95, 97, 101 and
+109, where 97 was set aside by rule in make_signoff_03). The other
+figures of the table are unchanged.
 
