@@ -3,9 +3,9 @@
    release_1_2.rst : release 1.2 of Solano-IQC
    ===========================================================================
 
-=================
-Release 1.2
-=================
+=======================
+Release 1.2, signed off
+=======================
 
 1 What is released
 ==================
@@ -52,6 +52,28 @@ compare the figures with runs/signoff.csv.
    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt,
    levels, faults
 
-The top's release run had not ended when this record was written, so
-release 1.2 is not made: the partition passes the release bars and the
-top does not yet have a release verdict.
+.. code-block:: text
+
+   solano_iqc, --release -j 4:
+   PASS  bench        16 of 16 items passed, 4754 s
+   PASS  gatesim      24 of 24 items passed, 4898 s
+   PASS  ir           2 of 2 items passed, 4955 s
+   PASS  mutants      2 of 2 items passed, 6056 s
+         survivors (all): 9, 12, 15, 29; control: 92, 95, 97, 101, 109
+   PASS  drc          3 of 3 items passed, 5710 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS solano_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every check passed at both levels under the release bars, and the
+figures of both levels equal the record, so release 1.2 is made: commit
+a681f0f names it, with the layouts of run make_signoff_04.
+
+3 Notes
+=======
+
+Both release runs shared the machine with the top's whole sign-off run.
+The partition's release is judged by its own testbench alone. The top's
+own IR drop, 0.747% and 0.745% against its 0.8% share, is the thinnest
+margin of the release.
