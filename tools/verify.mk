@@ -1,9 +1,9 @@
 # =============================================================================
-# verify.mk : equivalence, scan shift and reset checks of the netlists
+# verify.mk : equivalence, scan, reset and SRAM model checks
 # =============================================================================
 
 .PHONY: equivalence-iqc_channel equivalence-solano_iqc scan-shift-iqc_channel scan-shift-solano_iqc \
-        xcheck-iqc_channel xcheck-solano_iqc
+        xcheck-iqc_channel xcheck-solano_iqc sram-model-check
 
 VERIFY_DIR     := build/verify
 VERIFY_THREADS := 4
@@ -116,7 +116,7 @@ SIM_RUN     = poppy sim -DFUNCTIONAL --threads $(VERIFY_THREADS) --seed 1
 
 # $(call sim_verdict,target,log,summary pattern)
 define sim_verdict
-	status=$$?; grep -E '^(scan|xcheck):|ERROR' $(2); \
+	status=$$?; grep -E '^(scan|xcheck|sram-model):|ERROR|FATAL' $(2); \
 	  if [ $$status -ne 0 ] || ! grep -qE '$(3)' $(2); then echo "FAIL $(1): see $(2)"; exit 1; fi
 endef
 
@@ -174,3 +174,24 @@ xcheck-iqc_channel: synth-iqc_channel
 
 xcheck-solano_iqc: synth-solano_iqc
 	$(call xcheck_run,solano_iqc,build/synth/solano_iqc/solano_iqc.v build/synth/iqc_channel/iqc_channel.v,-DTOP_LEVEL)
+
+# =============================================================================
+# Bank SRAM model: the testbench's model in lockstep with the kit's
+# =============================================================================
+
+BANK_SRAM_MODEL ?= tb/iqc_bank_sram_model.sv
+BANK_SRAM_KIT   := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+
+# Both models are named RM_IHPSG13_1P_256x48_c2_bm_bist, so each goes into
+# a library of its own and the testbench's configuration binds one
+# instance to each. The kit's files set no time unit.
+sram-model-check:
+	for file in $(BANK_SRAM_KIT) $(BANK_SRAM_MODEL); do test -s $$file || { echo "FAIL sram-model-check: no file $$file"; exit 1; }; done
+	mkdir -p $(VERIFY_DIR)/sram_model
+	echo "sram-model-check: $(BANK_SRAM_MODEL) against $(notdir $(BANK_SRAM_KIT))"
+	$(SIM_RUN) --timescale 1ns/1ps --top sram_model_config -work kit $(BANK_SRAM_KIT) -work project $(BANK_SRAM_MODEL) \
+	  -work work tests/sram_model/sram_model_tb.sv tests/sram_model/sram_model_config.sv \
+	  > $(VERIFY_DIR)/sram_model/sim.log 2>&1; \
+	  $(call sim_verdict,sram-model-check,$(VERIFY_DIR)/sram_model/sim.log,^sram-model: [0-9]+ reads compared$(comma) 0 mismatches$$)
+	echo "pass sram-model-check"
