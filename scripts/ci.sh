@@ -73,10 +73,11 @@ collect_background() {
 }
 
 # -----------------------------------------------------------------------------
-# Reference model
+# Reference model and the bank SRAM model
 # -----------------------------------------------------------------------------
 
 step model make model-check
+step sram-model make sram-model-check
 
 # -----------------------------------------------------------------------------
 # Mutants at both levels, four threads each, beside the rest
