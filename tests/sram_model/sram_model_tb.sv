@@ -242,7 +242,7 @@ module sram_model_tb;
       return;
     mismatches++;
     if (mismatches <= MAX_REPORT)
-      $error("sram-model: cycle %0d, %s at address 8'b%b: kit %h, model %h, bits %h differ",
+      $error("sram-model: cycle %0d after %s at address 8'b%b: kit %h, model %h, bits %h differ",
              cycle, KIND_NAMES[kind], address, kit_dout, model_dout, differing_bits());
   endtask
 
