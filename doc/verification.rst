@@ -1347,8 +1347,8 @@ The points below are not covered by these tests.
 - The ``FIT_FAIL_0`` and set checks of ``fit_saturated`` were not seen to
   fail: with mutant 100 the scoreboard reaches the error limit first.
 - The model stands in for the kit's model in every simulation of the
-  sign-off. It was written from the datasheet and checked only by the
-  runs that pass with it, not against the kit's model.
+  sign-off. It was written from the datasheet and is compared with the
+  kit's model in section 12.
 
 11.2 Results of the rebuild
 ---------------------------
@@ -1383,3 +1383,156 @@ modules and 15 of 20 in control logic (survivors 92, 95, 97, 101 and
 109, where 97 was set aside by rule in make_signoff_03). The other
 figures of the table are unchanged.
 
+
+12 Bank SRAM model against the kit's model
+==========================================
+
+The testbench ``sram_model_tb`` (tests/sram_model/) holds the kit's model
+of RM_IHPSG13_1P_256x48_c2_bm_bist and the bank model of section 11 side
+by side, with every input shared. The kit's model is read from the PDK's
+sg13g2_sram folder, the macro's file with the 1P core behavioral file,
+and is not copied into the project. Both modules carry the macro's name,
+so each is compiled into a library of its own (``kit`` and ``project``),
+and the configuration ``sram_model_config`` binds one instance to each.
+Both are compiled with FUNCTIONAL, as in the scan and reset simulations.
+The BIST port is tied off as in the wrapper, and the preload flag stays
+low. ``make sram-model-check`` runs the testbench in the four-state
+simulator with seed 1. It fails unless the simulation ends without an
+error and prints the summary line with 0 mismatches. The CI step ``sram-model`` runs it on every landing.
+
+12.1 Stimulus
+-------------
+
+A run has 40,000 cycles of 10 ns. The inputs change at the falling edge
+of ``A_CLK``. The first 64 cycles alternate reads and idle cycles, so
+the output starts unknown and words are read before any write. After
+that every cycle draws one of the access kinds below.
+
+.. table:: Access kinds
+
+   ====================== ====== ===================================================
+   Kind                   Share  Inputs
+   ====================== ====== ===================================================
+   read                   26%    ``A_MEN``, ``A_REN`` high
+   write                  26%    ``A_MEN``, ``A_WEN`` high
+   write-through          8%     ``A_MEN``, ``A_WEN`` and ``A_REN`` high
+   idle                   6%     ``A_MEN`` high, ``A_WEN`` and ``A_REN`` low
+   deselected             6%     ``A_MEN`` low, ``A_WEN`` and ``A_REN`` random
+   X data                 3%     write, some ``A_DIN`` bits X, ``A_REN`` random
+   X mask                 3%     write, some ``A_BM`` bits X, ``A_REN`` random
+   X address, read        3%     read, one ``A_ADDR`` bit X
+   X address, write       3%     write, one ``A_ADDR`` bit X, ``A_REN`` random
+   X select               3%     ``A_MEN`` X, ``A_WEN`` and ``A_REN`` random
+   X write enable         3%     ``A_MEN`` high, ``A_WEN`` X, ``A_REN`` low
+   X write enable, read   3%     ``A_MEN`` and ``A_REN`` high, ``A_WEN`` X
+   X read enable          3%     ``A_MEN`` high, ``A_WEN`` random, ``A_REN`` X
+   X clock edge           2%     ``A_CLK`` rises through X for 1 ns, controls random
+   X delay select         2%     ``A_DLY`` X, controls random
+   ====================== ====== ===================================================
+
+The address repeats the last one in 30% of the cycles and is one of four
+fixed words in another 20%, so a word is often read right after its
+write. The rest are uniform over the 256 words. The bit mask is all ones
+(as the wrapper drives it) in a third of the writes, and all zeros, whole
+bytes, a single bit or random bits in a sixth each. Data words are random.
+
+12.2 Checks
+-----------
+
+``A_DOUT`` of both models is compared at every falling edge with case
+equality, so an X bit must be X in both. The outputs are compared in
+every cycle, including those that hold the output. The first ten
+mismatches are printed with the cycle, the access kind and both words,
+and the run ends with ``$fatal`` on any mismatch. It also fails when one
+of the fifteen kinds, an access right after one to the same address, a
+read of an unwritten word or a read with X on ``A_WEN`` did not occur.
+The summary line reads ``sram-model: N reads compared, M mismatches``.
+
+The kit's model gives X on a read of an unwritten word, on its output
+before the first read, and where X reaches the stored word or the output
+through ``A_DIN``, ``A_BM`` or ``A_ADDR``. A write to an X address
+changes no word. It takes an X on ``A_MEN``, ``A_WEN`` or ``A_REN`` as
+low, and ``A_DLY`` is not used. The bank model must give the same word
+bit for bit in all of these, with one exception. On a read with X on
+``A_WEN`` the kit's model reads the stored word, while the bank model
+gives X in every bit that the write would change. From such a read to
+the next one, each known bit of the bank model must equal the kit's bit,
+and the bits that are X in the bank model alone are counted.
+
+The bank model differs from the kit's model in the three points below.
+No sign-off simulation reaches them, so tb/iqc_bank_sram_model.sv was
+left unchanged.
+
+- X on ``A_WEN`` during a read, as above. The sign-off command runs its
+  simulations in the two-state simulator. In a four-state run the wrapper drives ``A_REN`` from
+  ``enable`` and not ``write``, so an X on ``A_WEN`` with ``A_MEN`` high
+  also puts X on ``A_REN``, and then both models leave the output alone.
+  The bank model is the more pessimistic of the two and was kept so.
+- The BIST port. The kit's model switches every input to it when
+  ``A_BIST_EN`` is high, while the bank model stops the run on any BIST
+  access. The wrapper ties the port off, and the test does not drive it.
+- The preload, which the kit's model does not have.
+
+The write-through is compared although the wrapper never raises
+``A_REN`` with ``A_WEN``.
+
+12.3 Results
+------------
+
+``make sram-model-check`` at commit 5bb2b92 passed in 0.5 s. The
+figures below are from its log.
+
+.. table:: Lockstep run at commit 5bb2b92
+
+   ============================================== =========
+   Measure                                        Value
+   ============================================== =========
+   cycles                                         40,000
+   reads compared                                 18,383
+   reads with every bit known in the kit's model  12,251
+   accesses right after one to the same address   7,357
+   reads of unwritten words                       352
+   reads with X on ``A_WEN``                      1,185
+   bits X in the bank model alone on those reads  13,824
+   mismatches                                     0
+   ============================================== =========
+
+The same testbench run by hand with seeds 2 to 9 gave 0 mismatches in
+each run, over 18,472 to 18,825 reads.
+
+The check was seen to fail on a planted difference. A copy of the bank
+model in the build folder had bit 8 of the mask forced on, so that bit 8 is written whatever ``A_BM`` holds:
+
+.. code-block:: systemverilog
+
+   merged = (memory[A_ADDR] & ~(A_BM | 48'h100)) | (A_DIN & (A_BM | 48'h100));
+
+It was run with ``make sram-model-check
+BANK_SRAM_MODEL=build/verify/sram_model/planted.sv``, which exited with
+status 2. The first mismatch and the summary were these lines:
+
+.. code-block:: text
+
+   sram-model: cycle 68 after read at address 8'b01010010: kit XeXXX9XXXXXX, model XeXXX9XXXXXX, bits 000000000100 differ
+   sram-model: 18383 reads compared, 10076 mismatches
+
+The copy was then deleted, and the unchanged model passed as above. Two
+more copies failed in the same way: a bank model that returns the
+written word on a read with X on ``A_WEN`` (``cycle 132 after X write
+enable, read``, bits 0000ff000000 known in the bank model and X in the
+kit's), and a testbench that never drew the X clock edge and X delay
+select kinds (``no cycle of kind X clock edge``).
+
+12.4 Checks not made
+--------------------
+
+The checks below are not made, for the reason given.
+
+- The kit's specify block (a 1 ns clock-to-output path and setup and
+  hold checks) is compiled out by FUNCTIONAL. Its notifier drives nothing in the kit's model, so a
+  timing violation gives no X there either.
+- Z on an input is not driven. The design drives every pin of the macro.
+- The BIST port and the preload are not compared (section 12.2).
+- The test runs in the four-state simulator only. Both models run in the
+  same simulator, so a construct that it treats outside the standard
+  would be treated alike in both.
