@@ -7,6 +7,15 @@ set database    $::env(DATABASE)
 set min_share   [expr {[info exists ::env(SPARE_SHARE_PCT)] ? $::env(SPARE_SHARE_PCT) : 1.0}]
 set max_reach   [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : 0.0}]
 
+# Spares that an ECO has wired in are logic now: they leave the tie test
+# and the free share, and the list must name existing spares
+set used {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set stream [open $::env(USED_SPARES)]
+  set used [lsearch -all -inline -not [split [string trim [read $stream]] \n] {}]
+  close $stream
+}
+
 set_thread_count 4
 
 read_db $database
@@ -71,11 +80,18 @@ proc tie_source {net} {
 }
 
 set spare_count 0
+set used_count 0
 set buffered 0
 set faults {}
 set centres {}
 dict for {index members} $clusters {
-  incr spare_count [llength $members]
+  foreach inst $members {
+    if {[$inst getName] in $used} {
+      incr used_count
+    } else {
+      incr spare_count
+    }
+  }
 
   # Members by kind, and the nets that the cluster's tie cells drive
   set ties {}
@@ -104,6 +120,7 @@ dict for {index members} $clusters {
 
   # Every input other than the clock sits on one of the cluster's ties
   foreach inst $members {
+    if {[$inst getName] in $used} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm isClocked]} continue
       lassign [tie_source [$iterm getNet]] net buffers
@@ -130,11 +147,22 @@ dict for {index members} $clusters {
   lappend centres [list [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
 }
 
+set missing {}
+foreach name $used {
+  if {[$block findInst $name] eq "NULL" || ![regexp {^spare_\d+_} $name]} {
+    lappend missing $name
+  }
+}
+if {[llength $used] > 0} {
+  verdict spares_used [expr {[llength $missing] == 0 && $used_count == [llength $used]}] \
+    "[llength $used] spare cells wired in by an ECO, left out of the tie test and the share; unknown: $missing"
+}
+
 set share [expr {100.0 * $spare_count / max(1, $logic_count)}]
 verdict spare_clusters [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] \
   "[dict size $clusters] clusters of gates, a scan flop and a tie, $buffered inputs tied through a buffer; faults: [lrange $faults 0 4]"
 verdict spare_share [expr {$share >= $min_share}] \
-  [format "%d spare cells of %d instances, %.2f%% (at least %.1f%%)" $spare_count $logic_count $share $min_share]
+  [format "%d free spare cells of %d instances, %.2f%% (at least %.1f%%)" $spare_count $logic_count $share $min_share]
 
 # -----------------------------------------------------------------------------
 # Reach over the core
