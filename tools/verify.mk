@@ -3,7 +3,7 @@
 # =============================================================================
 
 .PHONY: equivalence-iqc_channel equivalence-solano_iqc scan-shift-iqc_channel scan-shift-solano_iqc \
-        xcheck-iqc_channel xcheck-solano_iqc sram-model-check
+        xcheck-iqc_channel xcheck-solano_iqc equivalence-solano_iqc_eco scan-shift-solano_iqc_eco xcheck-solano_iqc_eco sram-model-check
 
 VERIFY_DIR     := build/verify
 VERIFY_THREADS := 4
@@ -54,23 +54,24 @@ quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 # Synthesis runs again with its stages kept, as hints for the proof. The scan
 # outputs come off the reference and off a copy of the netlist, and scan is
 # held off. The proof reads its inputs from the folder below the real one,
-# since it refuses a path through the build link.
-#   $(call equivalence_run,level,netlist,black boxes,clocks,extra job lines)
+# since it refuses a path through the build link. A revision names its own
+# file list, work folder and synthesized netlist.
+#   $(call equivalence_run,level,netlist,black boxes,clocks,extra job lines[,file list,folder,netlist])
 define equivalence_run
-	test -s $(2) || { echo "FAIL equivalence-$(1): no netlist $(2)"; exit 1; }
-	rm -rf $(VERIFY_DIR)/equivalence/$(1)
-	mkdir -p $(VERIFY_DIR)/equivalence/$(1)/in
-	echo "equivalence-$(1): $(2) against $(FILE_LIST)"
-	gatesyn tools/stages.tcl $(VERIFY_DIR)/equivalence/$(1)/in/stages $(1) constraints/$(1)_func.sdc \
-	  $(FILE_LIST) $(VERIFY_DIR)/equivalence/$(1)/synth $(3) > $(VERIFY_DIR)/equivalence/$(1)/synth.log 2>&1 \
-	  || { tail -5 $(VERIFY_DIR)/equivalence/$(1)/synth.log; echo "FAIL equivalence-$(1): synthesis"; exit 1; }
-	cmp -s $(VERIFY_DIR)/equivalence/$(1)/synth/$(1).v build/synth/$(1)/$(1).v \
-	  || echo "equivalence-$(1): note, the hints come from a netlist other than build/synth/$(1)/$(1).v"
+	test -s $(2) || { echo "FAIL equivalence-$(or $(7),$(1)): no netlist $(2)"; exit 1; }
+	rm -rf $(VERIFY_DIR)/equivalence/$(or $(7),$(1))
+	mkdir -p $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/in
+	echo "equivalence-$(or $(7),$(1)): $(2) against $(or $(6),$(FILE_LIST))"
+	gatesyn tools/stages.tcl $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/in/stages $(1) constraints/$(1)_func.sdc \
+	  $(or $(6),$(FILE_LIST)) $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/synth $(3) > $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/synth.log 2>&1 \
+	  || { tail -5 $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/synth.log; echo "FAIL equivalence-$(or $(7),$(1)): synthesis"; exit 1; }
+	cmp -s $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/synth/$(1).v $(or $(8),build/synth/$(1)/$(1).v) \
+	  || echo "equivalence-$(or $(7),$(1)): note, the hints come from a netlist other than $(or $(8),build/synth/$(1)/$(1).v)"
 	gatesyn ref --top $(1) $(addprefix --blackbox ,$(3)) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
-	  --remove-port scan_out --findings $(VERIFY_DIR)/equivalence/$(1)/in/findings.txt \
-	  -o $(VERIFY_DIR)/equivalence/$(1)/in/reference.v -f $(FILE_LIST) > $(VERIFY_DIR)/equivalence/$(1)/ref.log 2>&1 \
-	  || { tail -5 $(VERIFY_DIR)/equivalence/$(1)/ref.log; echo "FAIL equivalence-$(1): reference"; exit 1; }
-	python3 tests/equivalence/remove_ports.py $(2) $(VERIFY_DIR)/equivalence/$(1)/in/netlist.v --top $(1) --port scan_out
+	  --remove-port scan_out --findings $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/in/findings.txt \
+	  -o $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/in/reference.v -f $(or $(6),$(FILE_LIST)) > $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/ref.log 2>&1 \
+	  || { tail -5 $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/ref.log; echo "FAIL equivalence-$(or $(7),$(1)): reference"; exit 1; }
+	python3 tests/equivalence/remove_ports.py $(2) $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/in/netlist.v --top $(1) --port scan_out
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -89,11 +90,11 @@ define equivalence_run
 	  "log_file: eqcheck.log" \
 	  "threads: $(VERIFY_THREADS)" \
 	  "budget_wall_s: $(EQUIVALENCE_WALL)" \
-	  > $(VERIFY_DIR)/equivalence/$(1)/job.yaml
-	cd "$$(realpath $(VERIFY_DIR)/equivalence/$(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  > $(VERIFY_DIR)/equivalence/$(or $(7),$(1))/job.yaml
+	cd "$$(realpath $(VERIFY_DIR)/equivalence/$(or $(7),$(1)))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "FAIL equivalence-$(1): eqcheck exit $$status"; exit 1; fi
-	echo "pass equivalence-$(1)"
+	  if [ $$status -ne 0 ]; then echo "FAIL equivalence-$(or $(7),$(1)): eqcheck exit $$status"; exit 1; fi
+	echo "pass equivalence-$(or $(7),$(1))"
 endef
 
 equivalence-iqc_channel: synth-iqc_channel
@@ -102,6 +103,10 @@ equivalence-iqc_channel: synth-iqc_channel
 # Two clocks, so the control rule is off: glitches and crossings go unchecked.
 equivalence-solano_iqc: synth-solano_iqc netlist-solano_iqc
 	$(call equivalence_run,solano_iqc,$(TOP_LAYOUT_NETLIST),iqc_channel,clk axi_aclk,"control_rule: off")
+
+# The revision's patched layout against the copy's RTL
+equivalence-solano_iqc_eco: synth-solano_iqc_eco
+	$(call equivalence_run,solano_iqc,build/solano_iqc_eco/final.v,iqc_channel,clk axi_aclk,"control_rule: off",$(ECO_FILE_LIST),solano_iqc_eco,$(ECO_NETLIST))
 
 # =============================================================================
 # Simulation models
@@ -150,6 +155,12 @@ scan-shift-solano_iqc: netlist-solano_iqc
 	  --partition $(CHANNEL_CHAIN_REPORT) --top $(TOP_CHAIN_REPORT),-DTOP_LEVEL, \
 	  $(CHANNEL_CHAIN_REPORT):$(CHANNEL_LAYOUT_NETLIST) $(TOP_CHAIN_REPORT):$(TOP_LAYOUT_DATABASE))
 
+# The revision's chains, two flops longer, on the patched netlist
+scan-shift-solano_iqc_eco:
+	$(call scan_run,solano_iqc_eco,$(CHANNEL_LAYOUT_NETLIST) build/solano_iqc_eco/final.v, \
+	  --partition $(CHANNEL_CHAIN_REPORT) --top build/solano_iqc_eco/reports/3_2_scan_chains.rpt,-DTOP_LEVEL, \
+	  $(CHANNEL_CHAIN_REPORT):$(CHANNEL_LAYOUT_NETLIST) build/solano_iqc_eco/reports/3_2_scan_chains.rpt:build/solano_iqc_eco/final.v)
+
 # =============================================================================
 # Reset check: control outputs known after reset, RTL and synthesized netlist
 # =============================================================================
@@ -157,16 +168,16 @@ scan-shift-solano_iqc: netlist-solano_iqc
 XCHECK_RESET_CYCLES ?= 16
 XCHECK_FROM         ?= 4
 
-# $(call xcheck_run,level,netlists,defines)
+# $(call xcheck_run,level,netlists,defines[,file list,name])
 define xcheck_run
-	mkdir -p $(VERIFY_DIR)/xcheck/$(1)
-	$(SIM_RUN) --top xcheck_tb $(3) -f $(FILE_LIST) $(SIM_MODELS) tests/xcheck/xcheck_tb.sv \
-	  +reset_cycles=$(XCHECK_RESET_CYCLES) +check_from=$(XCHECK_FROM) > $(VERIFY_DIR)/xcheck/$(1)/rtl.log 2>&1; \
-	  $(call sim_verdict,xcheck-$(1) RTL,$(VERIFY_DIR)/xcheck/$(1)/rtl.log,^xcheck: 0 of [0-9]+ control outputs failed)
+	mkdir -p $(VERIFY_DIR)/xcheck/$(or $(5),$(1))
+	$(SIM_RUN) --top xcheck_tb $(3) -f $(or $(4),$(FILE_LIST)) $(SIM_MODELS) tests/xcheck/xcheck_tb.sv \
+	  +reset_cycles=$(XCHECK_RESET_CYCLES) +check_from=$(XCHECK_FROM) > $(VERIFY_DIR)/xcheck/$(or $(5),$(1))/rtl.log 2>&1; \
+	  $(call sim_verdict,xcheck-$(or $(5),$(1)) RTL,$(VERIFY_DIR)/xcheck/$(or $(5),$(1))/rtl.log,^xcheck: 0 of [0-9]+ control outputs failed)
 	$(SIM_RUN) --top xcheck_tb -nospecify $(3) $(2) $(SIM_MODELS) tests/xcheck/xcheck_tb.sv \
-	  +reset_cycles=$(XCHECK_RESET_CYCLES) +check_from=$(XCHECK_FROM) > $(VERIFY_DIR)/xcheck/$(1)/netlist.log 2>&1; \
-	  $(call sim_verdict,xcheck-$(1) netlist,$(VERIFY_DIR)/xcheck/$(1)/netlist.log,^xcheck: 0 of [0-9]+ control outputs failed)
-	echo "pass xcheck-$(1)"
+	  +reset_cycles=$(XCHECK_RESET_CYCLES) +check_from=$(XCHECK_FROM) > $(VERIFY_DIR)/xcheck/$(or $(5),$(1))/netlist.log 2>&1; \
+	  $(call sim_verdict,xcheck-$(or $(5),$(1)) netlist,$(VERIFY_DIR)/xcheck/$(or $(5),$(1))/netlist.log,^xcheck: 0 of [0-9]+ control outputs failed)
+	echo "pass xcheck-$(or $(5),$(1))"
 endef
 
 xcheck-iqc_channel: synth-iqc_channel
@@ -174,6 +185,11 @@ xcheck-iqc_channel: synth-iqc_channel
 
 xcheck-solano_iqc: synth-solano_iqc
 	$(call xcheck_run,solano_iqc,build/synth/solano_iqc/solano_iqc.v build/synth/iqc_channel/iqc_channel.v,-DTOP_LEVEL)
+
+# The revision: the copy's RTL and the patched layout netlist
+xcheck-solano_iqc_eco: eco-source
+	test -s build/solano_iqc_eco/final.v || { echo "FAIL xcheck-solano_iqc_eco: no build/solano_iqc_eco/final.v"; exit 1; }
+	$(call xcheck_run,solano_iqc,build/solano_iqc_eco/final.v build/synth/iqc_channel/iqc_channel.v,-DTOP_LEVEL,$(ECO_FILE_LIST),solano_iqc_eco)
 
 # =============================================================================
 # Bank SRAM model: the testbench's model in lockstep with the kit's
