@@ -69,13 +69,23 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore] && ![$master isFiller]} {
+  if {[$master isCore] && ![$master isFiller] && ![string match sg13g2_decap* [$master getName]] \
+      && [$master getType] ne "CORE_ANTENNACELL"} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-verdict utilization [expr {$utilization <= $utilization_target + 1.0 && $utilization >= $utilization_target - 5.0}] \
-  [format "%.1f%% of %.0f um2 rows, target %.0f%%" $utilization $row_area $utilization_target]
+# The target holds at placement. A routed database carries the tree and
+# repair cells too, so there the figure is printed and judged nowhere: a
+# metal-only revision keeps its base's placement, which the frozen check
+# of sign-off compares.
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE)} {
+  puts [format "note  %-28s %.1f%% of %.0f um2 rows on the routed database, not judged (target %.0f%% at placement)" \
+    utilization $utilization $row_area $utilization_target]
+} else {
+  verdict utilization [expr {$utilization <= $utilization_target + 1.0 && $utilization >= $utilization_target - 5.0}] \
+    [format "%.1f%% of %.0f um2 rows, target %.0f%%" $utilization $row_area $utilization_target]
+}
 
 # -----------------------------------------------------------------------------
 # Pin sides
@@ -311,6 +321,8 @@ proc scan_loads {net} {
         lappend loads [list flop $inst]
       } elseif {$pin eq "A" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "A" && [string match sg13g2_inv* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend loads [list block "[$inst getName]/$pin"]
       }

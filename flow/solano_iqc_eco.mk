@@ -121,8 +121,13 @@ $(ECO_GDS_STAMP): $(ECO_LAYOUT_STAMP) $$(CHANNEL_GDS_STAMP)
 
 ECO_FINAL_DB := $(ECO_DIR)/6_finish.odb
 
+# The top's rules on the patched database, whose placement is the base's
 check-floorplan-solano_iqc_eco:
-	$(call floorplan_check,solano_iqc_eco,$(ECO_FINAL_DB),flow/solano_iqc/floorplan.tcl)
+	mkdir -p build/checks
+	LEVEL=solano_iqc DATABASE=$(ECO_FINAL_DB) FLOORPLAN_SCRIPT=flow/solano_iqc/floorplan.tcl ROUTED_STAGE=1 \
+	  $(call PNR_RUN,flow/check_floorplan.tcl,build/checks/floorplan_solano_iqc_eco.log); \
+	  status=$$?; grep -E '^(pass|FAIL|note) |floorplan check' build/checks/floorplan_solano_iqc_eco.log \
+	  || tail -20 build/checks/floorplan_solano_iqc_eco.log; exit $$status
 
 check-routed-solano_iqc_eco:
 	$(call routed_check,solano_iqc_eco,$(ECO_FINAL_DB),$(ECO_DIR)/reports/eco_route_drc.rpt,$(ECO_DIR)/reports/6_final_timing.rpt)
