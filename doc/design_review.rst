@@ -392,3 +392,82 @@ The readings also worked the outline and chain arithmetic, the side
 synchronizers released a cycle apart either way, the load's derivation,
 window map and solver budget, and the gain-switch bound with both bursts
 in the way, and found no fault there.
+
+5 Review of revision 2
+======================
+
+Revision 2 adds bit 12 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (a refused
+staging write) and reads the ID as 0x5149_4302. It was planned as a
+metal-only change of the routed release 1.2 top, and the plan was reviewed
+by reading before any work on it. Each finding below gives the failing
+case, its severity, the fix and what covers it.
+
+.. list-table:: Findings on revision 2
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A patch that copies the fan-in cones of the new and changed
+       registers from the revision's netlist needs the write decode of
+       ``IRQ_STATUS`` and ``IRQ_ENABLE``, the read multiplexer of bit 12
+       and the core-ready term again, which is some 60 gates. The band
+       holds 24 clusters, and about six lie within 300 um of the register
+       logic, each with one NAND2, NOR2, A21OI, MUX2, inverter, buffer and
+       scan flop.
+     - serious
+     - The patch is a difference against the base netlist: it builds only
+       the new terms and taps base nets that equal the revision's, each
+       pair proved by exhaustive comparison over its inputs. It takes 16
+       gates and 2 scan flops of four clusters, and the equivalence check
+       proves the patched netlist against the revision's.
+     - Run record metal_eco_01; equivalence of the patched netlist; the
+       sign-off run of the revision (frozen, equiv).
+   * - E2
+     - The spare check fails on every spare that the patch wires in (its
+       inputs leave their tie), and the layout checks would judge the
+       base database, which the patch leaves as it was.
+     - serious
+     - The patch stage writes the list of the spares it used. The spare
+       check leaves them out of the tie test and of the free share, and
+       fails on a name that is no spare. Every layout check of the top
+       runs again on the patched database.
+     - The spare check of the patched top (303 free spares, 1.02%); the
+       revision's project checks in the rebuild.
+   * - E3
+     - A set and a clear of bit 12 in one cycle would need a refused
+       staging write and a write to ``IRQ_STATUS`` at once. Both come
+       from host accesses, which the core serves one at a time, so the
+       case cannot occur, and the order of the two is not observable.
+     - minor
+     - No fix. Bit 12 keeps the set-wins form of the other bits, and the
+       interface document says that the case cannot occur.
+     - The testbench assertion that the two never meet, in every run of
+       the revision's testbench.
+   * - E4
+     - A reset of the register interface alone, applied while a refused
+       staging write waits for its answer, drops the SLVERR, but the core
+       has already seen the refusal. A bit set only from the answer would
+       stay clear, and software could not tell that the write was lost.
+     - serious
+     - Bit 12 is set from the core's refusal event itself, not from the
+       answer, so it is set when the answer is dropped. A reset of the
+       register interface alone leaves the bit.
+     - The revision's reset test with an interface reset that drops the
+       SLVERR of a refused write.
+   * - E5
+     - A revision made by editing the released RTL and scripts would stop
+       release 1.2 from rebuilding from the work tree, and the base of the
+       patch could no longer be shown to be the released layout.
+     - serious
+     - The RTL, model and testbench changes are patches in eco/, which
+       make applies to a copy in the build folder. The revision has its
+       own sign-off configuration with the same limits, a frozen table
+       and its own goals, and a step of the rebuild compares the base's
+       final DEFs with release 1.2's.
+     - ``make check-base-solano_iqc`` in the rebuild; the frozen check of
+       the revision's sign-off run.

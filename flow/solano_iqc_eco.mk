@@ -160,3 +160,12 @@ check-flat-timing-eco-%:
 	  $(call PNR_RUN,flow/check_flat_timing.tcl,build/checks/flat_timing_eco_$*.log); \
 	  status=$$?; grep -E '^(pass|FAIL|note) |flat timing check' build/checks/flat_timing_eco_$*.log \
 	  || tail -20 build/checks/flat_timing_eco_$*.log; exit $$status
+
+# Layers of the patched GDS that differ from the base's: the masks that the
+# revision changes
+.PHONY: masks-solano_iqc_eco
+
+masks-solano_iqc_eco:
+	for file in build/solano_iqc/final.gds $(ECO_DIR)/final.gds; do test -s $$file || { echo "FAIL masks-solano_iqc_eco: no $$file"; exit 1; }; done
+	$(PYTHON_EXE) flow/solano_iqc_eco/compare_masks.py build/solano_iqc/final.gds $(ECO_DIR)/final.gds \
+	  --map $(PLATFORM_DIR)/sg13g2.map -o $(ECO_DIR)/reports/masks.rpt

@@ -96,6 +96,9 @@ step signoff-function-iqc_channel \
   signoff_step signoff/iqc_channel.toml --only lock,design,bench --out build/signoff/ci_function_iqc_channel
 step signoff-function-solano_iqc \
   signoff_step signoff/solano_iqc.toml --only lock,design,bench --out build/signoff/ci_function_solano_iqc
+step eco-source make eco-source synth-solano_iqc_eco
+step signoff-function-solano_iqc_eco \
+  signoff_step signoff/solano_iqc_eco.toml --only lock,design,bench --out build/signoff/ci_function_solano_iqc_eco
 
 # Line and branch coverage of the bench, at least 90% at each level
 step signoff-coverage-iqc_channel \
@@ -112,6 +115,8 @@ step routed-iqc_channel make check-routed-iqc_channel
 step flow-solano_iqc make place-solano_iqc
 step route-solano_iqc make finish-solano_iqc
 step routed-solano_iqc make check-routed-solano_iqc
+step flow-solano_iqc_eco make layout-solano_iqc_eco
+step routed-solano_iqc_eco make check-routed-solano_iqc_eco
 
 # -----------------------------------------------------------------------------
 # Constraints and taps on each placed level
@@ -128,6 +133,7 @@ step early-solano_iqc \
 
 step equivalence-iqc_channel make equivalence-iqc_channel
 step equivalence-solano_iqc make equivalence-solano_iqc
+step equivalence-solano_iqc_eco make equivalence-solano_iqc_eco
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
