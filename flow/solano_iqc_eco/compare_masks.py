@@ -14,16 +14,32 @@ def layer_names(path):
     for line in open(path):
         fields = line.split()
         if len(fields) >= 4 and not line.startswith("#") and fields[2].isdigit() and fields[3].isdigit():
-            names.setdefault((int(fields[2]), int(fields[3])), f"{fields[0]} {fields[1]}")
+            names.setdefault((int(fields[2]), int(fields[3])), fields[0])
     return names
 
 
+# Cells of the DEF's vias and of the metal fill, which belong to the wiring
+WIRING_CELLS = ("VIA_", "FILL_")
+
+
 def instances(cell):
-    """Placements of the cell's children, as a sorted list of text rows."""
+    """Placements of the cell's children other than vias and fill, as sorted text rows."""
     rows = []
     for instance in cell.each_inst():
-        rows.append(f"{instance.cell.name} {instance.trans}")
+        if not instance.cell.name.startswith(WIRING_CELLS):
+            rows.append(f"{instance.cell.name} {instance.trans}")
     return sorted(rows)
+
+
+def wiring(layout, top):
+    """A cell with the top's own shapes, vias and fill, and none of its cells."""
+    cell = layout.create_cell(f"{top.name}_wiring")
+    for index in layout.layer_indexes():
+        cell.shapes(index).insert(top.shapes(index))
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(WIRING_CELLS):
+            cell.insert(instance.cell_inst)
+    return cell
 
 
 def main():
@@ -52,10 +68,10 @@ def main():
     layers = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
 
     same_cells = instances(tops[0]) == instances(tops[1])
-    lines.append(f"{'cell placements':16s} {'same' if same_cells else 'DIFFER'}"
+    lines.append(f"{'cell placements':28s} {'same' if same_cells else 'DIFFER'}"
                  f" ({len(instances(tops[0]))} and {len(instances(tops[1]))})")
     for name in sorted({cell.name for cell in layouts[0].each_cell()} & {cell.name for cell in layouts[1].each_cell()}):
-        if name == arguments.top:
+        if name == arguments.top or name.startswith(WIRING_CELLS):
             continue
         cells = [layout.cell(name) for layout in layouts]
         for layer, datatype in layers:
@@ -66,14 +82,15 @@ def main():
             if not (regions[0] ^ regions[1]).is_empty():
                 changed.append(f"{name}/{layer}.{datatype}")
 
-    # The top cell's own shapes, layer by layer
+    # The top cell's own wiring, vias included, layer by layer
+    wirings = [wiring(layout, top) for layout, top in zip(layouts, tops)]
     lines.append(f"{'layer':28s} {'base':>10s} {'revision':>10s} {'differing um2':>14s}")
     for layer, datatype in layers:
         layer_name = f"{layer}.{datatype} {names.get((layer, datatype), '')}".strip()
         regions = []
-        for layout, cell in zip(layouts, tops):
+        for layout, cell in zip(layouts, wirings):
             index = layout.find_layer(layer, datatype)
-            regions.append(db.Region(cell.shapes(index)) if index is not None else db.Region())
+            regions.append(db.Region(cell.begin_shapes_rec(index)) if index is not None else db.Region())
         difference = regions[0] ^ regions[1]
         area = difference.area() * layouts[0].dbu ** 2
         lines.append(f"{layer_name:28s} {regions[0].count():10d} {regions[1].count():10d} {area:14.3f}")

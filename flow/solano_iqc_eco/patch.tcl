@@ -147,6 +147,43 @@ foreach inst [$block getInsts] {
   lappend free $inst
 }
 
+# Gates of each kind against the free spares within reach of the register
+# logic, before any choice: the patch must fit the clusters nearby
+set reach_um 300.0
+set logic_x 0.0
+set logic_y 0.0
+set registers [list $status_11 $enable_11 $read_12 $core_irq $rdata_1]
+foreach register $registers {
+  lassign [centre [find_inst $register]] x y
+  set logic_x [expr {$logic_x + $x / [llength $registers]}]
+  set logic_y [expr {$logic_y + $y / [llength $registers]}]
+}
+set plan [open $report_dir/eco_patch.rpt w]
+puts $plan [format "register logic at (%.1f, %.1f) um; free spares within %.0f um" \
+  [expr {$logic_x / 1000.0}] [expr {$logic_y / 1000.0}] $reach_um]
+puts $plan [format "%-8s %6s %6s" kind needed free]
+set short {}
+foreach kind [lsort [array names spare_master]] {
+  set needed 0
+  foreach {gate gate_kind inputs output register} $gates {
+    if {$gate_kind eq $kind} {incr needed}
+  }
+  set near 0
+  foreach inst $free {
+    if {[[$inst getMaster] getName] ne $spare_master($kind)} continue
+    lassign [centre $inst] x y
+    if {hypot($x - $logic_x, $y - $logic_y) / 1000.0 <= $reach_um} {incr near}
+  }
+  puts $plan [format "%-8s %6d %6d" $kind $needed $near]
+  if {$needed > $near} {
+    lappend short $kind
+  }
+}
+if {[llength $short] > 0} {
+  error "the patch needs more spares than lie within $reach_um um: $short"
+}
+puts $plan ""
+
 proc slack_at {inst_name pin} {
   set slack [get_property [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin"] slack_max]
   if {$slack eq "" || $slack eq "INF"} {
@@ -166,7 +203,6 @@ set order [lsort -real -index 1 $order]
 
 set chosen [dict create]
 set used {}
-set plan [open $report_dir/eco_patch.rpt w]
 puts $plan [format "%-14s %-8s %-26s %8s %8s  %s" gate kind spare "dist um" "slack ns" register]
 foreach entry $order {
   lassign $entry gate slack kind register_name
