@@ -45,6 +45,41 @@ proc pin_net {inst_name pin} {
   return [[[find_inst $inst_name] findITerm $pin] getNet]
 }
 
+# Loads of a net, ports included
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The net on PIN of the registers matching PATTERN that is nearest to INST
+# and can take one more load within the cells' fanout limit of 8
+proc net_with_room {inst pattern pin} {
+  lassign [centre $inst] x y
+  set best NULL
+  set best_distance 1e18
+  foreach candidate [$::block getInsts] {
+    if {![string match $pattern [$candidate getName]]} continue
+    set iterm [$candidate findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[load_count [$iterm getNet]] >= 8} continue
+    lassign [centre $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best [$iterm getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no $pin net of $pattern with room near [$inst getName]"
+  }
+  return $best
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -67,11 +102,12 @@ set rdata_1     {u_axi_regs.s_axi_rdata[1]$_DFFE_PP0P_}
 set tap [dict create]
 # Host write data bit 12 and byte strobe 1, true and inverted
 dict set tap write_data_12      [find_net {u_axi_regs.host_write_data[12]}]
-dict set tap write_strobe_1     [find_net net50738]
+dict set tap write_strobe_1     [find_net net50737]
 dict set tap write_strobe_1_n   [find_net net55862]
 # Refused staging write, one cycle
 dict set tap staging_refused    [find_net u_coef_store.memory_error]
-# Register write to IRQ_STATUS, low when taken
+# Register write to IRQ_STATUS, high and low when taken
+dict set tap status_write       [find_net _01909_]
 dict set tap status_write_n     [find_net _01910_]
 # Register write to IRQ_ENABLE, low when taken
 dict set tap enable_write_n     [find_net net52253]
@@ -102,7 +138,7 @@ set gates {
   enable_mux     mux2     {S enable_write A0 staging_enable A1 write_data_12}  enable_next   enable_11
 
   clear_data     nand2    {A write_strobe_1 B write_data_12}                clear_data_n      status_11
-  keep_status    mux2     {S status_write_n A0 clear_data_n A1 status_write_n}  keep_status  status_11
+  keep_status    mux2     {S status_write A0 status_write_n A1 clear_data_n}  keep_status   status_11
   status_hold    a21oi    {A1 staging_status A2 keep_status B1 staging_refused}  status_next_n  status_11
   status_invert  inv      {A status_next_n}                                 status_next       status_11
 
@@ -304,7 +340,7 @@ puts $plan [format "%-14s %-8s %-26s %8.1f" id_bit_0 tie [$tie_net getName] [exp
 # of their nearest register
 foreach gate {status_flop enable_flop} {
   set flop [dict get $chosen $gate]
-  set reset [pin_net $status_11 RESET_B]
+  set reset [net_with_room $flop {u_core_regs.*} RESET_B]
   [$flop findITerm RESET_B] connect $reset
   touch $reset
 }
@@ -316,6 +352,15 @@ write_chain_report $base_dir/reports/3_2_scan_chains.rpt $report_dir/3_2_scan_ch
 close $plan
 foreach {gate kind inputs output register} $gates {
   [dict get $chosen $gate] setDoNotTouch [dict get $kept $gate]
+}
+
+# Every touched net that a gate drives stays within the fanout limit of 8.
+# The spares' tie nets are constants and hold their cluster's inputs.
+foreach net [dict values $touched] {
+  if {[string match spare_*_low [$net getName]]} continue
+  if {[load_count $net] > 8} {
+    error "[$net getName] drives [load_count $net] loads after the patch"
+  }
 }
 
 # =============================================================================

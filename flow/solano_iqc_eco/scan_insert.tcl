@@ -35,7 +35,7 @@ proc chain_of {inst} {
 
 # The new flop goes between the nearest core register F and the flop N
 # that F's output shifts into: F.Q to the new SCD, the new Q to N.SCD.
-# It takes F's scan enable.
+# It takes the scan enable net nearest to it that has room for a load.
 set ::chain_growth [dict create]
 proc scan_insert {flop} {
   lassign [centre $flop] x y
@@ -65,7 +65,7 @@ proc scan_insert {flop} {
 
   set chain [chain_of $best]
   set shifted [[$best findITerm Q] getNet]
-  set enable [[$best findITerm SCE] getNet]
+  set enable [net_with_room $flop {u_core_regs.*} SCE]
   set output [[$flop findITerm Q] getNet]
   [$flop findITerm SCD] connect $shifted
   [$flop findITerm SCE] connect $enable
