@@ -71,13 +71,13 @@
       "+test=gain_switch",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_axi,reset_axi_wait",
+      "+test=reset_axi,reset_axi_wait,reset_irq",
       "+test=reset_both",
       "+test=fit_offdc",
       "+test=fit_reject",
       "+test=window_grid",
       "+test=halving,fetch_restart,fit_saturated",
-      "+test=latching,commit_rules",
+      "+test=latching,commit_rules,staging_irq",
       "+test=reset_config,commit_staging,fit_band"
     ]
   },
