@@ -135,13 +135,13 @@ and answers OKAY.
    ============== ============ ====== ==========================================
    Address        Name         Access Fields
    ============== ============ ====== ==========================================
-   0x0000         ID           RO     0x5149_4301
+   0x0000         ID           RO     0x5149_4302
    0x0004         CONTROL      RW     [0] enable, [1] decay, [12:8] window_log2
    0x0008         THRESHOLD    RW     [27:0] minimum window count for a fit
    0x000C         COMMAND      WO     [0] clear
    0x0010         COMMIT       WO     [1:0] channel
    0x0014         STATUS       RO     [3:0] set pending, [4] solver busy, [5] clear busy
-   0x0018         IRQ_STATUS   W1C    [3:0] round done, [7:4] fit failed, [11:8] block dropped
+   0x0018         IRQ_STATUS   W1C    [3:0] round done, [7:4] fit failed, [11:8] block dropped, [12] staging refused
    0x001C         IRQ_ENABLE   RW     same bits as IRQ_STATUS
    0x0020 + 4N    FIT_FAIL_N   RO     [15:0] 1 where the latest fit of that gain failed
    0x0030 + 4N    DROPS_N      RO     [15:0] dropped blocks, saturating
@@ -187,7 +187,21 @@ channel's current gain from the memory into its corrector. A write to
 ``round_done[N]`` is set when the solver has finished the round for a set
 of channel N, ``fit_failed[N]`` when a fit of that round failed, and
 ``block_dropped[N]`` when channel N dropped a block. ``irq`` is high
-while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. When an event and a
+clear of one bit fall in the same cycle, the event wins and the bit stays
+set.
+
+``staging_refused`` (bit 12) is set when the staging buffer refuses a host
+write to words 0 to 2 of the coefficient memory because it holds another
+set, which is the write answered SLVERR in section 3.2. The refusal is
+recorded in the core, so the bit is also set when a reset of the register
+interface alone drops that SLVERR. Writing 1 to bit 12 clears it only with
+``wstrb[1]`` high. Its set and its clear both come from host accesses,
+which are served one at a time, so they never fall in the same cycle.
+
+A core reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit 12 included. A
+reset of the register interface alone leaves both, and ``irq`` follows
+them again when that reset ends.
 
 ``INFO`` gives the build's lane count, read from partition 0, and the
 number of windows in a set, 64 divided by the lane count.
@@ -233,7 +247,7 @@ memory is listed below.
    ================== ================================= ============================================ ===========================
    write, word 0 to 2 buffer empty or holding this set  strobed bytes replace those in the buffer,   OKAY
                                                         which is tagged with this set
-   write, word 0 to 2 buffer holding another set        none                                         SLVERR
+   write, word 0 to 2 buffer holding another set        ``IRQ_STATUS.staging_refused`` set           SLVERR
    write, word 3                                        strobed bytes written to the memory          OKAY
    read                                                 none, returns the word in the memory         OKAY
    COMMIT, channel N  buffer holding a set of channel N burst of the buffer, buffer emptied, then    OKAY, after the burst's
@@ -434,3 +448,27 @@ those before any halving. The snapshot halves every sum of gain g
 (arithmetic shift right by one) and every count of gain g (shift right by
 one) when ``snap_decay`` was high at ``snap_req``, or when a drain has left a count of gain g at 2^26 or more or a sum at
 2^46 or more in magnitude since that gain was last halved.
+
+7 Revisions
+===========
+
+Revision 1 of ``solano_iqc`` is release 1.2 and revision 2 is release 1.3.
+This document describes revision 2. The partition ``iqc_channel`` is the
+same in both. The revisions are listed below.
+
+.. table:: Revisions
+
+   ======== ======= =========== ===================================================
+   Revision Release ID          Change
+   ======== ======= =========== ===================================================
+   1        1.2     0x5149_4301 first release
+   2        1.3     0x5149_4302 ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 12, staging
+                                refused (section 3.1)
+   ======== ======= =========== ===================================================
+
+In revision 1 the SLVERR of a refused staging write was the host's only
+sign of the refusal, and a reset of the register interface alone can drop
+that answer, so the host could lose a write without being told. Revision 2
+records the refusal in the core, where that reset does not reach it.
+Revision 2 changes the metal layers alone. No other access, response or
+timing changes.
