@@ -1,18 +1,20 @@
 diff --git a/model/README.rst b/model/README.rst
-index 21e55f4..aae56a8 100644
+index 21e55f4..0ac6fe0 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -10,7 +10,9 @@ Reference model
+@@ -10,8 +10,10 @@ Reference model
  ``iqc_model.py`` models one channel's estimator (rounding, lag line, lanes,
  blocks, hold-off, counts, saturating sums and halving), the solver's fit in
  double precision with the margin of every failure test, and the corrector
 -bit for bit. ``make_cases.py`` drives it to write the top-level testbench
+-cases in ``tests/cases``.
 +bit for bit. It also holds the interrupt registers and the staging
 +buffer's refusal of revision 2 (ID 0x5149_4302, ``IRQ_STATUS`` and
-+``IRQ_ENABLE`` bit 12). ``make_cases.py`` drives it to write the top-level testbench
- cases in ``tests/cases``.
++``IRQ_ENABLE`` bit 12). ``make_cases.py`` drives it to write the top-level
++testbench cases in ``tests/cases``.
  
  .. table:: Commands
+ 
 @@ -36,3 +38,8 @@ status 3 when any failure test that it reaches lies within 2^-10 of its
  threshold. The margin of a pivot is taken relative to its diagonal entry of
  T + H, that of P relative to the largest of the three terms that form it,
