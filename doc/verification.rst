@@ -1383,3 +1383,165 @@ modules and 15 of 20 in control logic (survivors 92, 95, 97, 101 and
 109, where 97 was set aside by rule in make_signoff_03). The other
 figures of the table are unchanged.
 
+
+12 Revision 2
+=============
+
+Revision 2 of the top adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 12
+(staging refused) and reads 0x5149_4302 at ID, as the Solano-IQC interface
+gives in sections 3.1 and 7. The released RTL, testbench and reference
+model are kept as they are. The revision's testbench is the released one
+with its patch applied, and it runs on the patched copy of the RTL under
+the revision's sign-off configuration. The reference model's patch adds the
+interrupt registers and the staging buffer's refusal, which its self-test
+checks.
+
+12.1 Tests
+----------
+
+The tests of the revision are listed below. Each joins an existing run, so
+the bench keeps its twelve runs.
+
+.. table:: Tests of revision 2
+
+   ================ ================ ==========================================================
+   Test             Run              Checks
+   ================ ================ ==========================================================
+   ID and enable    registers        ID reads 0x5149_4302 at reset and during the sweeps after
+                                     every core reset, and ``IRQ_ENABLE`` written with all
+                                     ones reads 0x0000_1FFF
+   bit 12 monitor   every run        bit 12 followed from the bus and compared at every OKAY
+                                     read of ``IRQ_STATUS``: set after a refused write, clear
+                                     after a clear with no refusal since
+   staging_irq      latching         writes the buffer takes (its own set, word 3) and reads
+                                     leave bit 12 clear; a refused write sets it; ``irq``
+                                     stays low until ``IRQ_ENABLE`` bit 12 is written by
+                                     ``wstrb[1]``, then follows the enable both ways; writes of
+                                     0 and of 1 without ``wstrb[1]`` leave bit 12, a 1 with
+                                     ``wstrb[1]`` clears it; a refusal without strobes
+                                     followed at once by a clear leaves it clear; after
+                                     ``COMMIT`` the same write is taken
+   reset_irq        reset_axi        ``axi_aresetn`` alone in mid-traffic: both bits kept and
+                                     ``irq`` back; ``axi_aresetn`` falling at each of the 18
+                                     offsets of a refused write: bit 12 clear before offset 3
+                                     and set from it on, 11 of the 18 resets dropping the
+                                     SLVERR; ``rst_n`` alone in mid-traffic with
+                                     ``IRQ_ENABLE`` all ones: both bits cleared, ``irq`` low;
+                                     both resets together: both bits cleared. The first
+                                     access after each reset is to ``IRQ_STATUS`` (SLVERR
+                                     after a core reset, then a read at the end of the sweeps)
+   ================ ================ ==========================================================
+
+The check that a refused write and a write of ``IRQ_STATUS`` never meet is
+made at the ports by the monitor. The bench does not reach inside the
+design, and the gate-level runs would have no such internal signals. The
+two are separate host accesses, and the register interface serves one at a
+time, which the released port checks assert. If a set met a clear all the
+same, the set would win and bit 12 would read 1 after an OKAY clear with no
+refusal since, which fails the run.
+
+Offset 3 is the delay from the issue of a write to the fall of
+``axi_aresetn`` from which the core has refused the write before the reset
+drops it. The interface leaves this delay to the design, so it is fixed in
+the testbench as measured, like the request delay of the readiness probe.
+
+12.2 Mutants applied by hand
+----------------------------
+
+Each check was run against a mutant of the revision's RTL, applied by hand
+to a copy outside the repository and run in the four-state simulator with
+seed 1. The unchanged copy passed the same four runs (registers,
+reset_core, reset_axi and latching, each with its tests of revision 2).
+The first failing line of each mutant is listed below.
+
+.. table:: Mutants of the revision applied by hand
+
+   ==== ================================== ============ =====================================================
+   No.  Change in the copy                 Run          First failing line
+   ==== ================================== ============ =====================================================
+   1    bit 12 never set                   latching     ``IRQ_STATUS reads 0x00000000: bit 12 clear after a
+                                                        refused coefficient write`` (cycle 80,164)
+   2    bit 12 set only while the request  reset_axi    ``reset at offset 3 of a refused write (dropped):
+        is still up                                     first IRQ_STATUS read answered OKAY 0x00000000,
+                                                        expected OKAY 0x00001000`` (cycle 16,129)
+   3    bit 12 cleared by ``wstrb[0]``     latching     ``IRQ_STATUS reads 0x00000000: bit 12 clear after a
+                                                        refused coefficient write`` (cycle 80,364), after a
+                                                        write of 1 without ``wstrb[1]``
+   4    bit 12 drives ``irq`` without its  latching     ``irq 1 with IRQ_ENABLE 0, expected 0`` (cycle
+        enable                                          80,173)
+   5    bit 12 cleared while the register  reset_axi    ``IRQ_STATUS reads 0x00000000: bit 12 clear after a
+        interface is in reset                           refused coefficient write`` (cycle 15,898)
+   6    ID left at 0x5149_4301             registers    ``ID: 0x0000 reads 0x51494301, expected 0x51494302``
+                                                        (cycle 339)
+   7    core reset keeps ``IRQ_STATUS``    reset_axi    ``IRQ_STATUS reads 0x00001000: bit 12 set with no
+        bit 12                                          refused write`` and ``at the end of the sweeps: first
+                                                        IRQ_STATUS read answered OKAY 0x00001000`` (cycles
+                                                        17,396 and 17,397)
+   8    core reset keeps ``IRQ_ENABLE``    reset_axi    ``IRQ_ENABLE after the core reset: 0x001c reads
+        bit 12                                          0x00001000, expected 0x00000000`` (cycle 17,411)
+   9    ``IRQ_ENABLE`` bit 12 not written  latching     ``IRQ_ENABLE after a write of byte 1: 0x001c reads
+                                                        0x000000ff, expected 0x000010ff`` (cycle 80,259)
+   10   a refusal sets bit 12 again at the latching     ``IRQ_STATUS reads 0x00001000: bit 12 set after its
+        next write of ``IRQ_STATUS``                    clear with no refused write since, so a set met the
+                                                        clear`` (cycle 80,460)
+   ==== ================================== ============ =====================================================
+
+Mutant 10 makes a set meet a clear. Mutants 7 and 8 leave bit 12 unknown
+from power-up in the four-state simulator, so the released check of unknown
+read data fails first in the registers run. In the reset_axi run it also
+fails first with mutant 7 (cycle 3,122), and the table gives the lines of
+the revision's test after it. The reference model's self-test fails when a
+clear is made to win over a set in the same step.
+
+12.3 Results
+------------
+
+The revision's function checks were run on 2026-12-26 with ``-j 8``, each
+into its own output folder: the bench check (bench1), coverage (cov) and
+mutants (mut) at commit ea7167f, and the bench check again (bench2) at
+commit 882801e, which differs only in the model's README. The figures are
+listed below with those of release 1.2 (section 11.2).
+
+.. table:: Function checks of revision 2
+
+   ============================ ============================ ============================
+   Measure                      Revision 2                   Release 1.2
+   ============================ ============================ ============================
+   bench runs                   12 of 12 pass (bench1 and    12 of 12 pass
+                                bench2)
+   bench runs, all together     42.2 s (bench1), 47.9 s      30.4 s
+                                (bench2)
+   simulated time               5,819 us                     5,796 us
+   lines                        99.3%                        99.3%
+   branches                     98.1%                        98.1%
+   mutants over all modules     26 of 30 (26 needed)         26 of 30 (26 needed)
+   mutants in control logic     16 of 20 (14 needed)         15 of 20 (14 needed)
+   ============================ ============================ ============================
+
+The survivors are those of the release: 9, 12, 15 and 29 over all modules,
+and 92, 95, 101 and 109 in control logic, for the reasons of section 7.
+Mutant 97 was set aside by the sign-off command's rule for RAM pins and
+redrawn, which is why control logic shows 16 where make_signoff_04 showed
+15. No mutant of the draw lies in the revision's logic, so the mutants of
+section 12.2 are its only mutant test. Coverage leaves no line or branch of
+the revision uncovered.
+
+The revision's tests add 23 us of simulated time (6 us to the latching run
+and 17 us to the reset_axi run), 0.4% of the bench. Both bench checks ran
+while other jobs held the machine at a load average of 7 to 11, and both
+exceed the 40 s limit, which the sign-off reports as a note. The released
+testbench on the revision's RTL took 29.5 s in the same check on a less
+loaded machine (bench0). Run one after another in one shell at that load,
+the twelve runs took 37.9 s and 43.5 s with the released testbench and
+36.5 s and 37.7 s with the revision's, so the load, not the new tests,
+sets the figure. A bench check on an idle machine has not been made.
+
+The points below are not covered.
+
+- The gate-level runs were not made for the revision.
+- The meeting of a refused write and a clear is checked at the ports,
+  through its effect on bit 12, and not by an assertion on the core's
+  signals.
+- The mutants of section 12.2 were run in the four-state simulator alone.
+- The delay of offset 3 in ``reset_irq`` is fixed as measured, so a
+  change in the register path's timing fails that test.
