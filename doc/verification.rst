@@ -1493,6 +1493,14 @@ fails first with mutant 7 (cycle 3,122), and the table gives the lines of
 the revision's test after it. The reference model's self-test fails when a
 clear is made to win over a set in the same step.
 
+Mutants 7 and 10 were also built and run in the two-state simulator that
+the sign-off uses, with the same four runs. Mutant 7 then fails the
+reset_axi run alone, first at ``IRQ_STATUS reads 0x00001000: bit 12 set
+with no refused write`` (cycle 17,824), so the released tests do not catch
+it and ``reset_irq`` does. Mutant 10 fails the latching and reset_axi runs
+with the monitor's line (cycles 80,462 and 16,298). The other eight
+mutants were run in the four-state simulator alone.
+
 12.3 Results
 ------------
 
@@ -1542,6 +1550,7 @@ The points below are not covered.
 - The meeting of a refused write and a clear is checked at the ports,
   through its effect on bit 12, and not by an assertion on the core's
   signals.
-- The mutants of section 12.2 were run in the four-state simulator alone.
+- Mutants 1 to 6, 8 and 9 of section 12.2 were run in the four-state
+  simulator alone.
 - The delay of offset 3 in ``reset_irq`` is fixed as measured, so a
   change in the register path's timing fails that test.
