@@ -12,7 +12,7 @@ import sys
 import textwrap
 from pathlib import Path
 
-from handoff import layout_faults
+from handoff import layout_faults, run_faults
 
 LEVELS = ("solano_iqc", "iqc_channel")
 RAILS = ("VDD", "VSS")
@@ -27,6 +27,9 @@ FINAL_DATABASE = {
     "iqc_channel": "build/iqc_channel/9_finish.odb",
     "solano_iqc": "build/solano_iqc/6_finish.odb",
 }
+
+# Figures of the frozen check that a metal-only revision must hold at zero
+FROZEN_CELL_FIGURES = ("cells_added", "cells_removed", "cells_moved", "cells_resized")
 
 
 class Line:
@@ -92,24 +95,45 @@ def failing_items(check, limit=3):
 # =============================================================================
 
 
-def layout_state(level, report):
-    """Whether a sign-off run read the layout and constraints as they stand."""
-    if report is None:
-        return "no report", False
+def layout_state(level, report, folder, layout):
+    """Whether a sign-off run read this layout, and its files and constraints as they stand."""
+    unusable = run_faults(level, folder, report, layout)
+    if unusable:
+        return unusable[0].split(": ", 1)[1], False
     changed = [fault.split(": ", 1)[1] for fault in layout_faults(level, report, Path("build"))]
     if not changed:
-        return "layout and constraints as read", True
+        return f"{layout} and constraints as read", True
     text = "; ".join(changed[:2])
     if len(changed) > 2:
         text += f" and {len(changed) - 2} more"
     return text, False
 
 
-def verdict_lines(level, report, run):
-    verdict = "none" if report is None else report.get("verdict", "none")
-    state, ok = layout_state(level, report)
+def verdict_lines(level, report, run, folder, layout):
+    verdict = f"no report.json in {folder}" if report is None else report.get("verdict", "none")
+    state, ok = layout_state(level, report, folder, layout)
     return [Line("sign-off verdict", verdict, "PASS", passed(verdict == "PASS"), run),
             Line("sign-off run of this layout", state, "unchanged since", passed(ok), run)]
+
+
+def frozen_lines(level, report, run):
+    """A revision's metal-only change, from the frozen check against its base."""
+    check = check_of(report, "frozen")
+    if check is None:
+        reason = "no sign-off report" if report is None else f"no frozen check in the run of {report.get('name')}"
+        return [Line("metal-only change against the base", reason, "frozen check passes", "FAIL", run)]
+    figures = check.get("figures", {})
+    values = {name: figures.get(name, {}).get("value") for name in FROZEN_CELL_FIGURES + ("nets_rerouted",)}
+    unread = [name for name, value in values.items() if not isinstance(value, (int, float))]
+    if unread:
+        return [Line("metal-only change against the base", f"no figure {', '.join(unread)}", "frozen check passes",
+                     "FAIL", run)]
+    lines = [Line("metal-only change against the base", f"{check['status']}, {failing_items(check) or 'every item kept'}",
+                  "frozen check passes", passed(check["status"] == "pass"), run)]
+    cells = sum(values[name] for name in FROZEN_CELL_FIGURES)
+    lines.append(Line("cells added, removed, moved or resized", f"{cells:g}", "0", passed(cells == 0), run))
+    lines.append(Line("nets rerouted", f"{values['nets_rerouted']:g}", "reported only", "n/a", run))
+    return lines
 
 
 def antenna_line(level, report, run):
@@ -219,21 +243,22 @@ def ir_lines(level, figures, run):
 # =============================================================================
 
 
-def check_log(checks, name, level):
-    """The log of a project check and a fault if it is missing or older than the layout."""
-    log = checks / f"{name}_{level}.log"
+def check_log(checks, name, layout, database):
+    """The log of a project check on a layout, and a fault if it is missing, older than or not of that layout."""
+    log = checks / f"{name}_{layout.name}.log"
     if not log.is_file():
         return log, None, f"no log {log}"
     text = log.read_text(errors="replace")
     read = re.search(r"^read (\S+\.odb)", text, re.M)
-    database = Path(read.group(1)) if read else Path(FINAL_DATABASE[level])
+    if read and Path(read.group(1)) != database:
+        return log, text, f"{log} read {read.group(1)}, not {database}"
     if database.is_file() and database.stat().st_mtime > log.stat().st_mtime:
         return log, text, f"{log} is older than {database}"
     return log, text, None
 
 
-def decap_lines(level, checks):
-    log, text, fault = check_log(checks, "decap", level)
+def decap_lines(level, checks, layout, database):
+    log, text, fault = check_log(checks, "decap", layout, database)
     run = run_name(log)
     if fault:
         return [Line("decap share of free row area", fault, "at least 50%", "FAIL", run)]
@@ -244,8 +269,8 @@ def decap_lines(level, checks):
                  passed(found.group(1) == "pass"), run)]
 
 
-def spare_lines(level, checks):
-    log, text, fault = check_log(checks, "spares", level)
+def spare_lines(level, checks, layout, database):
+    log, text, fault = check_log(checks, "spares", layout, database)
     run = run_name(log)
     if fault:
         return [Line("spare cells", fault, "about 1%, reach 150 um", "FAIL", run)]
@@ -256,8 +281,8 @@ def spare_lines(level, checks):
                           passed(clusters.group(1) == "pass"), run))
     else:
         lines.append(Line("spare cells, clusters", f"unparsed log {log}", "gates, a scan flop and a tie each", "FAIL", run))
-    share = re.search(r"^(pass|FAIL)\s+spare_share\s+(\d+) spare cells of (\d+) instances, ([\d.]+)% \(at least ([\d.]+)%\)",
-                      text, re.M)
+    share = re.search(r"^(pass|FAIL)\s+spare_share\s+(\d+) (?:free )?spare cells of (\d+) instances, ([\d.]+)% "
+                      r"\(at least ([\d.]+)%\)", text, re.M)
     if share:
         lines.append(Line("spare cells, share of instances", f"{share.group(4)}% ({share.group(2)} of {share.group(3)})",
                           f"at least {share.group(5)}%", passed(share.group(1) == "pass"), run))
@@ -341,11 +366,20 @@ def main():
                         help="sign-off run of a level, in place of SIGNOFF_ROOT/LEVEL")
     parser.add_argument("--ir", action="append", metavar="LEVEL=FOLDER",
                         help="sign-off run that holds a level's IR check, if not the level's run")
+    parser.add_argument("--layout", action="append", metavar="LEVEL=FOLDER",
+                        help="layout folder of a level, in place of build/LEVEL; names its check logs")
+    parser.add_argument("--database", action="append", metavar="LEVEL=FILE",
+                        help="final layout of a level, which its check logs must have read")
+    parser.add_argument("--frozen", action="append", default=[], metavar="LEVEL",
+                        help="level whose layout is a revision, judged by its run's frozen check")
     parser.add_argument("--checks", type=Path, default=Path("build/checks"))
     parser.add_argument("--out", type=Path, default=Path("build/handoff"))
     arguments = parser.parse_args()
 
     signoff = pairs(arguments.signoff, arguments.signoff_root, LEVELS)
+    layouts = pairs(arguments.layout, Path("build"), LEVELS)
+    databases = {level: Path(FINAL_DATABASE[level]) for level in LEVELS}
+    databases.update(pairs(arguments.database, Path("build"), []))
     ir_runs = dict(signoff)
     ir_runs.update(pairs(arguments.ir, arguments.signoff_root, []))
     tree = work_tree()
@@ -356,7 +390,10 @@ def main():
     for level in LEVELS:
         report = read_report(signoff[level])
         run = run_name(signoff[level] / "report.json")
-        lines = verdict_lines(level, report, run) + [antenna_line(level, report, run)]
+        lines = verdict_lines(level, report, run, signoff[level], layouts[level])
+        if level in arguments.frozen:
+            lines += frozen_lines(level, report, run)
+        lines.append(antenna_line(level, report, run))
         # The top's GDS holds the partitions merged, so its density report
         # covers them. A partition's own report is read where its run has one.
         density_log = signoff[level] / "drc" / "density.log"
@@ -366,13 +403,13 @@ def main():
             lines.append(Line("fill density", "no density report of its own", "judged on the merged GDS of solano_iqc",
                               "n/a", run))
         lines += [drc_line(level, report, run), lvs_line(level, report, run)]
-        lines += decap_lines(level, arguments.checks)
-        lines += spare_lines(level, arguments.checks)
+        lines += decap_lines(level, arguments.checks, layouts[level], databases[level])
+        lines += spare_lines(level, arguments.checks, layouts[level], databases[level])
 
         ir_report = read_report(ir_runs[level])
         ir_run = run_name(ir_runs[level] / "report.json")
         if ir_runs[level] != signoff[level]:
-            state, ok = layout_state(level, ir_report)
+            state, ok = layout_state(level, ir_report, ir_runs[level], layouts[level])
             lines.append(Line("IR run of this layout", state, "unchanged since", passed(ok), ir_run))
         drops[level] = ir_figures(ir_report)
         lines += ir_lines(level, drops[level], ir_run)

@@ -4,20 +4,27 @@
 
 .PHONY: abstract-solano_iqc handoff handoff-views handoff-timing
 
-TOP_ABSTRACT_DIR := build/solano_iqc/abstract
+# Layout of the top that is handed off, as its folder's name under build:
+# solano_iqc_eco for revision 2 (release 1.3), solano_iqc for release 1.2.
+# The hand-off folder calls it solano_iqc either way, since the module name
+# is the same. Its sign-off run is build/signoff/HANDOFF_TOP.
+HANDOFF_TOP      ?= solano_iqc_eco
+TOP_LAYOUT_DIR   := build/$(HANDOFF_TOP)
+TOP_HANDOFF_DB   := $(TOP_LAYOUT_DIR)/6_finish.odb
+TOP_ABSTRACT_DIR := $(TOP_LAYOUT_DIR)/abstract
 
 # The final layout is read as it stands, with no layout stamp as a
 # prerequisite, so that hand-off never starts a layout run. Each corner's
 # view is written in a session of its own.
 abstract-solano_iqc:
-	test -s build/solano_iqc/6_finish.odb || { echo "FAIL abstract-solano_iqc: no layout build/solano_iqc/6_finish.odb"; exit 1; }
-	mkdir -p $(TOP_ABSTRACT_DIR) build/solano_iqc/logs
+	test -s $(TOP_HANDOFF_DB) || { echo "FAIL abstract-solano_iqc: no layout $(TOP_HANDOFF_DB)"; exit 1; }
+	mkdir -p $(TOP_ABSTRACT_DIR) $(TOP_LAYOUT_DIR)/logs
 	rm -f $(TOP_ABSTRACT_DIR)/solano_iqc*
 	for corner in slow typ fast; do \
-	  CORNER=$$corner TOP_BUILD_DIR=build/solano_iqc TOP_ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) \
+	  CORNER=$$corner TOP_BUILD_DIR=$(TOP_LAYOUT_DIR) TOP_ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) \
 	    CHANNEL_ABSTRACT_DIR=build/iqc_channel/abstract \
-	    $(call PNR_RUN,flow/top_abstract.tcl,build/solano_iqc/logs/abstract_$$corner.log) \
-	    || { tail -20 build/solano_iqc/logs/abstract_$$corner.log; echo "FAIL abstract-solano_iqc: $$corner"; exit 1; }; \
+	    $(call PNR_RUN,flow/top_abstract.tcl,$(TOP_LAYOUT_DIR)/logs/abstract_$$corner.log) \
+	    || { tail -20 $(TOP_LAYOUT_DIR)/logs/abstract_$$corner.log; echo "FAIL abstract-solano_iqc: $$corner"; exit 1; }; \
 	done
 
 # =============================================================================
@@ -29,26 +36,29 @@ HANDOFF_LEVELS  := solano_iqc iqc_channel
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
 
-CHANNEL_FINAL_DB ?= build/iqc_channel/9_finish.odb
-TOP_FINAL_DB     ?= build/solano_iqc/6_finish.odb
-HANDOFF_DB_iqc_channel = $(CHANNEL_FINAL_DB)
-HANDOFF_DB_solano_iqc  = $(TOP_FINAL_DB)
+HANDOFF_DB_iqc_channel     = build/iqc_channel/9_finish.odb
+HANDOFF_DB_solano_iqc      = $(TOP_HANDOFF_DB)
+HANDOFF_LAYOUT_iqc_channel = build/iqc_channel
+HANDOFF_LAYOUT_solano_iqc  = $(TOP_LAYOUT_DIR)
 
 # The hand-off views are timed in the open timer that sign-off runs:
 # $(call TIMING_RUN,script,log)
 TIMING_RUN = sta -no_splash -no_init -threads 4 -exit $(1) > $(2) 2>&1
 
 # Sign-off runs that give the parasitics and the figures, as LEVEL=FOLDER.
-# Each level takes its whole run in build/signoff/LEVEL unless named here.
-# HANDOFF_IR names a run that holds a level's IR check, where that is
-# another one.
+# The partition takes its whole run in build/signoff/iqc_channel and the top
+# that of its layout, unless named here. HANDOFF_IR names a run that holds a
+# level's IR check, where that is another one. A revision's run must also
+# hold the frozen check against its base, which the checklist reports.
 HANDOFF_SIGNOFF ?=
 HANDOFF_IR      ?=
-HANDOFF_ARGS     = --build build --signoff-root build/signoff --out $(HANDOFF_DIR) \
-                   $(foreach pair,$(HANDOFF_SIGNOFF),--signoff $(pair)) \
-                   $(foreach level,$(HANDOFF_LEVELS),--database $(level)=$(HANDOFF_DB_$(level)))
-CHECKLIST_ARGS   = --signoff-root build/signoff --checks build/checks --out $(HANDOFF_DIR) \
-                   $(foreach pair,$(HANDOFF_SIGNOFF),--signoff $(pair)) $(foreach pair,$(HANDOFF_IR),--ir $(pair))
+HANDOFF_FROZEN   = $(if $(filter-out solano_iqc,$(HANDOFF_TOP)),solano_iqc)
+HANDOFF_LAYOUTS  = $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(HANDOFF_LAYOUT_$(level)) \
+                     --database $(level)=$(HANDOFF_DB_$(level)))
+HANDOFF_RUNS     = --signoff solano_iqc=build/signoff/$(HANDOFF_TOP) $(foreach pair,$(HANDOFF_SIGNOFF),--signoff $(pair))
+HANDOFF_ARGS     = --build build --signoff-root build/signoff --out $(HANDOFF_DIR) $(HANDOFF_RUNS) $(HANDOFF_LAYOUTS)
+CHECKLIST_ARGS   = --signoff-root build/signoff --checks build/checks --out $(HANDOFF_DIR) $(HANDOFF_RUNS) \
+                   $(HANDOFF_LAYOUTS) $(foreach pair,$(HANDOFF_IR),--ir $(pair)) $(foreach level,$(HANDOFF_FROZEN),--frozen $(level))
 
 # The top is timed with the partition's views from the hand-off folder:
 # $(call partition_view,level,corner) is empty for the partition itself.

@@ -53,6 +53,14 @@ def signoff_folders(pairs, signoff_root):
     return folders
 
 
+def layout_folders(pairs, build):
+    folders = {level: build / level for level in LEVELS}
+    for pair in pairs or []:
+        level, _, folder = pair.partition("=")
+        folders[level] = Path(folder)
+    return folders
+
+
 def read_report(folder):
     path = folder / "report.json"
     if not path.is_file():
@@ -63,14 +71,27 @@ def read_report(folder):
         return None
 
 
+def run_faults(level, folder, report, layout):
+    """Faults where a level's sign-off run is missing or judged another layout."""
+    if not (folder / "report.json").is_file():
+        return [f"{level}: no sign-off run in {folder} (no report.json), and the views of {layout} "
+                "are judged against that run alone"]
+    if report is None:
+        return [f"{level}: sign-off report {folder / 'report.json'} cannot be read"]
+    design = layout / "final.def"
+    if str(design) not in report.get("inputs", {}):
+        return [f"{level}: sign-off run {folder} ({report.get('name', 'no name')}) did not read {design}, "
+                "so its figures belong to another layout"]
+    return []
+
+
 # =============================================================================
 # Views
 # =============================================================================
 
 
-def copied_views(level, build, signoff):
+def copied_views(level, layout, signoff):
     """Views taken as they stand, as (kind, source, name in the level's folder)."""
-    layout = build / level
     abstract = layout / "abstract"
     listed = []
 
@@ -104,9 +125,12 @@ def collect(arguments):
     arguments.out.mkdir(parents=True)
 
     folders = signoff_folders(arguments.signoff, arguments.signoff_root)
+    layouts = layout_folders(arguments.layout, arguments.build)
     missing = []
+    faults = []
     for level in arguments.levels:
-        for kind, source, name in copied_views(level, arguments.build, folders[level]):
+        faults += run_faults(level, folders[level], read_report(folders[level]), layouts[level])
+        for kind, source, name in copied_views(level, layouts[level], folders[level]):
             if not source.is_file() or source.stat().st_size == 0:
                 missing.append(f"{level} {kind}: {source}")
                 continue
@@ -114,10 +138,12 @@ def collect(arguments):
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(source, target)
 
+    for line in faults:
+        print(f"FAIL  {line}")
     for line in missing:
         print(f"FAIL  missing {line}")
-    print(f"handoff collect: {len(missing)} views missing")
-    return 1 if missing else 0
+    print(f"handoff collect: {len(missing)} views missing, {len(faults)} faults")
+    return 1 if missing or faults else 0
 
 
 # =============================================================================
@@ -180,18 +206,23 @@ def cell(value, digits=3):
 
 def compare(arguments):
     folders = signoff_folders(arguments.signoff, arguments.signoff_root)
+    layouts = layout_folders(arguments.layout, arguments.build)
     rows = []
     faults = []
     notes = []
     for level in arguments.levels:
         report = read_report(folders[level])
+        unusable = run_faults(level, folders[level], report, layouts[level])
+        faults += unusable
         stale = layout_faults(level, report, arguments.build, timing_only=True)
-        notes.append((level, folders[level], report, stale))
+        notes.append((level, folders[level], report, stale + unusable))
         for mode in MODES:
             for corner in CORNERS:
                 own = read_timing(arguments.out / "timing" / f"{level}_{mode}_{corner}.txt")
                 verdict = "pass"
-                reasons = ["sign-off timed another layout"] if stale else []
+                reasons = ["no sign-off run of this layout"] if unusable else []
+                if stale:
+                    reasons.append("sign-off timed another layout")
                 if own is None:
                     reasons.append("no hand-off result")
                 else:
@@ -254,7 +285,7 @@ def write_comparison(path, rows, notes):
     ]
     for level, folder, report, stale in notes:
         if report is None:
-            lines.append(f"The sign-off report of {level} in {folder} could not be read.")
+            lines.append(f"The sign-off report of {level} in {folder} is missing or could not be read.")
         else:
             state = "was read from the layout handed off" if not stale else "was read from another layout"
             lines.append(f"Sign-off figures of {level} come from {folder} (verdict "
@@ -280,11 +311,11 @@ def write_comparison(path, rows, notes):
 # =============================================================================
 
 
-def corner_sessions(level, build):
+def corner_sessions(level, layout):
     """Faults where a Liberty view's session loaded a cell library other than its own corner's alone."""
     faults = []
     for corner in CORNERS:
-        log = build / level / "logs" / f"abstract_{corner}.log"
+        log = layout / "logs" / f"abstract_{corner}.log"
         if not log.is_file():
             faults.append(f"{level} {corner}: no log {log}")
             continue
@@ -304,12 +335,12 @@ def work_tree():
     return f"commit {commit}, " + ("clean work tree" if not changed else f"{len(changed)} files modified")
 
 
-def stale_views(level, build, database):
+def stale_views(level, layout, database):
     """Abstract views written before the final layout they describe."""
     if not database.is_file():
         return [f"{level}: no final layout {database}"]
     faults = []
-    for kind, source, _ in copied_views(level, build, Path("-")):
+    for kind, source, _ in copied_views(level, layout, Path("-")):
         if kind in ("LEF", "Liberty", "GDS") and source.is_file() and source.stat().st_mtime < database.stat().st_mtime:
             faults.append(f"{level}: {source} is older than {database}")
     return faults
@@ -317,12 +348,13 @@ def stale_views(level, build, database):
 
 def finish(arguments):
     folders = signoff_folders(arguments.signoff, arguments.signoff_root)
+    layouts = layout_folders(arguments.layout, arguments.build)
     databases = dict(pair.split("=", 1) for pair in arguments.database or [])
     missing = []
     faults = []
     manifest = []
     for level in arguments.levels:
-        expected = [(kind, name) for kind, _, name in copied_views(level, arguments.build, folders[level])]
+        expected = [(kind, name) for kind, _, name in copied_views(level, layouts[level], folders[level])]
         expected += written_views(level)
         for kind, name in expected:
             target = arguments.out / level / name
@@ -337,12 +369,13 @@ def finish(arguments):
         print(f"{level}: sign-off verdict {verdict} in {folders[level]}")
         if verdict != "PASS":
             faults.append(f"{level}: sign-off verdict {verdict}, PASS needed")
+        faults.extend(run_faults(level, folders[level], report, layouts[level]))
         faults.extend(layout_faults(level, report, arguments.build))
 
-        if (arguments.build / level / "abstract").is_dir():
-            faults.extend(corner_sessions(level, arguments.build))
+        if (layouts[level] / "abstract").is_dir():
+            faults.extend(corner_sessions(level, layouts[level]))
         if level in databases:
-            faults.extend(stale_views(level, arguments.build, Path(databases[level])))
+            faults.extend(stale_views(level, layouts[level], Path(databases[level])))
 
     for name in ["sdc_check.rst", "checklist.rst"] + [f"checklist_{level}.rst" for level in arguments.levels]:
         target = arguments.out / name
@@ -353,6 +386,8 @@ def finish(arguments):
 
     with open(arguments.out / "manifest.txt", "w") as stream:
         stream.write(f"# {work_tree()}\n")
+        for level in arguments.levels:
+            stream.write(f"# {level} from {layouts[level]}, sign-off run {folders[level]}\n")
         for level, kind, name, digest in manifest:
             stream.write(f"{level:12s} {kind:8s} {name:44s} {digest}\n")
 
@@ -375,6 +410,8 @@ def main():
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--database", action="append", metavar="LEVEL=FILE",
                         help="final layout of a level, which no view may be older than")
+    parser.add_argument("--layout", action="append", metavar="LEVEL=FOLDER",
+                        help="layout folder of a level, in place of BUILD/LEVEL")
     arguments = parser.parse_args()
     return {"collect": collect, "compare": compare, "finish": finish}[arguments.step](arguments)
 
