@@ -2,7 +2,7 @@
 # handoff.mk : top abstract and the hand-off views of both levels
 # =============================================================================
 
-.PHONY: abstract-solano_iqc handoff handoff-views handoff-timing
+.PHONY: abstract-solano_iqc view-diff-solano_iqc handoff handoff-views handoff-timing
 
 # Layout of the top that is handed off, as its folder's name under build:
 # solano_iqc_eco for revision 2 (release 1.3), solano_iqc for release 1.2.
@@ -26,6 +26,14 @@ abstract-solano_iqc:
 	    $(call PNR_RUN,flow/top_abstract.tcl,$(TOP_LAYOUT_DIR)/logs/abstract_$$corner.log) \
 	    || { tail -20 $(TOP_LAYOUT_DIR)/logs/abstract_$$corner.log; echo "FAIL abstract-solano_iqc: $$corner"; exit 1; }; \
 	done
+
+# Top views against another abstract, by default release 1.2's written by
+# make abstract-solano_iqc HANDOFF_TOP=solano_iqc
+VIEW_BASE ?= build/solano_iqc/abstract
+
+view-diff-solano_iqc:
+	python3 flow/view_diff.py $(VIEW_BASE) $(TOP_ABSTRACT_DIR) | tee $(TOP_ABSTRACT_DIR)/view_diff.rpt; \
+	  exit $${PIPESTATUS[0]}
 
 # =============================================================================
 # Hand-off folder
