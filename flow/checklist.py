@@ -126,8 +126,8 @@ def frozen_lines(level, report, run):
     values = {name: figures.get(name, {}).get("value") for name in FROZEN_CELL_FIGURES + ("nets_rerouted",)}
     unread = [name for name, value in values.items() if not isinstance(value, (int, float))]
     if unread:
-        return [Line("metal-only change against the base", f"no figure {', '.join(unread)}", "frozen check passes",
-                     "FAIL", run)]
+        return [Line("metal-only change against the base", f"frozen check {check['status']} in the run of "
+                     f"{report.get('name')}, no figure {', '.join(unread)}", "frozen check passes", "FAIL", run)]
     lines = [Line("metal-only change against the base", f"{check['status']}, {failing_items(check) or 'every item kept'}",
                   "frozen check passes", passed(check["status"] == "pass"), run)]
     cells = sum(values[name] for name in FROZEN_CELL_FIGURES)
