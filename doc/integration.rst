@@ -316,3 +316,95 @@ The checklists hold 36 passing lines, none failing and 2 not applicable
 (the partition's density, judged at the top, and the top's spare reach,
 which binds the partition only). The IR lines are those of the peak
 workloads of section 8.
+
+12 Release 1.3, revision 2
+==========================
+
+Revision 2 changes the top's register logic only: bit 12 of IRQ_STATUS
+and IRQ_ENABLE flags a refused staging write, and the ID register reads
+0x5149_4302. It is a metal-only change of release 1.2's routed top, in
+which 17 spare cells already placed are wired in below TopMetal1. The
+revision's sign-off configuration freezes the cells and their places, the
+ports and pins, the outline, the clock tree, and TopMetal1 and TopMetal2
+with their vias at release 1.2's. The partition is not changed, and its
+layout is release 1.2's.
+
+``make handoff`` builds release 1.3 by default. It reads the top from the
+revision's layout (build/solano_iqc_eco) and its sign-off run
+(build/signoff/solano_iqc_eco), and still names it ``solano_iqc`` in the
+hand-off folder, since the module name is unchanged. ``make handoff
+HANDOFF_TOP=solano_iqc`` builds release 1.2's hand-off again. The
+hand-off fails while the revision has no whole sign-off run that read its
+final DEF and passed. The top's checklist also lists that run's frozen
+check, which must find no cell added, removed, moved or resized.
+
+12.1 Views to take again
+------------------------
+
+The views of both levels in release 1.3 are listed below against release
+1.2.
+
+.. table:: Hand-off views of release 1.3
+
+   ============ =========== ========================================== ================
+   View         Level       Against release 1.2                        Chip integration
+   ============ =========== ========================================== ================
+   GDS          solano_iqc  new wiring below TopMetal1                 take again
+   Netlist      solano_iqc  17 spare cells connected                   take again
+   SPEF         solano_iqc  extracted from the revised wiring          take again
+   SDC          solano_iqc  same constraints, written from the         take again
+                            revised layout
+   Liberty      solano_iqc  same pins and arcs, values moved by at     take again
+                            most 0.015 ns (section 12.2)
+   LEF          solano_iqc  identical                                  no change
+   all views    iqc_channel unchanged                                  no change
+   ============ =========== ========================================== ================
+
+The partition's LEF and Liberty are those of release 1.2 byte for byte,
+and its netlist and SPEF come from the same layout.
+
+12.2 Top abstract against release 1.2
+-------------------------------------
+
+The top's LEF and its Liberty views at the three corners were written from
+the revision's database (final DEF with SHA-256 302e2564...) by ``make
+abstract-solano_iqc``, one session per corner, and compared with release
+1.2's by ``make view-diff-solano_iqc``, both at commit a44993c. Release 1.2's
+views, written again from its database by the same script, are identical
+to those handed off in run make_signoff_04.
+
+The LEF is identical to release 1.2's: 441 pins with the same shapes and
+antenna figures, and the same 7 obstructions. Each Liberty view keeps the
+429 pins and 847 timing groups of release 1.2, with no arc added or
+removed. The values that move more than the last written digit are those
+of the register interface, the scan ports, the resets and the tree of
+``axi_aclk``. The largest change of each group of arcs is listed below, in
+ps, with a positive figure for a later output or a larger setup or hold
+requirement. The last
+row gives the largest change, either way, of the arcs not listed.
+
+.. table:: Largest change of the top's Liberty arcs against release 1.2
+
+   ============================== ======== =============== ===== ==== ====
+   Ports                          Clock    Arc             slow  typ  fast
+   ============================== ======== =============== ===== ==== ====
+   s_axi_wdata                    axi_aclk setup           +14.9 +9.8 +4.1
+   s_axi_wdata                    axi_aclk hold            -6.1  -4.1 -2.5
+   scan_out, 2 chains             clk      clock to output +10.1 +6.5 +4.1
+   s_axi_arvalid, awvalid, wvalid axi_aclk hold            -4.5  -2.9 -1.8
+   s_axi_arready                  axi_aclk clock to output +3.4  +2.0 +1.3
+   rst_n                          clk      setup           +3.0  +0.8 +0.5
+   s_axi_rdata                    axi_aclk clock to output +2.7  +1.6 +0.9
+   s_axi_rready                   axi_aclk setup           -2.6  -1.7 -1.3
+   s_axi_rready                   axi_aclk hold            +2.4  +1.6 +1.1
+   every other arc that moves     both     all             1.0   0.6  0.4
+   ============================== ======== =============== ===== ==== ====
+
+The sample ports (rxN_* and bbN_*), the tree of ``clk``, ``scan_en`` and
+``test_mode`` keep their arcs' values. Output slews move by 0.1 ps or
+less. Four input capacitances grow, by 0.08 fF on ``axi_aclk``, ``rst_n``
+and ``s_axi_araddr[15]`` and by 0.15 fF on ``test_mode`` (0.3633 to
+0.3635 pF at the slow corner). In 462 tables the last slew breakpoint,
+near 2.5066 ns, moves by 7 fs or less, and no other breakpoint changes.
+Every change is below the 0.02 ns to which the hand-off matches sign-off's
+slacks, but the Liberty views must still be taken again with the netlist.
