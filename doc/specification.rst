@@ -909,3 +909,67 @@ locked limits check.
    gain_switch_cycles         cycles from a gain change to the first sample         at most 64
                               corrected with the new gain's set
    ========================== ===================================================== ==========
+
+12 Revisions
+============
+
+Each revision of the top is listed below. The partition has not changed
+since release 1.2.
+
+.. table:: Revisions of the top
+
+   ========= ======== =============================================================
+   Revision  Release  Change
+   ========= ======== =============================================================
+   1         1.2      first taped-out design
+   2         1.3      ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 12 (staging refused),
+                      ID 0x5149_4302, as a metal-only change of release 1.2
+   ========= ======== =============================================================
+
+12.1 Revision 2
+---------------
+
+A refused staging write was visible to software only through the SLVERR
+of its own access, which a reset of the register interface alone can drop.
+Revision 2 sets ``IRQ_STATUS`` bit 12 from the core's refusal itself, so
+the event is kept even when its answer is lost (interface, revision 2).
+
+The change is made without new base masks. Release 1.2's RTL, testbench,
+model and scripts stay as they are and still rebuild its layout, which a
+step of the rebuild compares with the released DEFs. The revision's RTL,
+reference model and testbench are patches in eco/, applied to a copy in
+the build folder. The revision's netlist is synthesized from that copy and
+is the reference of the equivalence proofs.
+
+The patch stage (flow/solano_iqc_eco/patch.tcl) works on the routed and
+filled release 1.2 top. It builds only the new terms: the next state of
+bit 12 of both registers, the read of bit 12, the interrupt term and the
+ID's two changed bits. Each input of the patch is a base net that equals a
+net of the revision's netlist, and each such pair is proved by an
+exhaustive comparison over its inputs (flow/solano_iqc_eco/match_nets.py).
+The patch takes the spare cells of the band that lie nearest to the
+register logic, with the gates of the tighter registers choosing first.
+Six clusters lie within 300 um of that logic, and the patch needs at most
+four gates of one kind.
+
+.. table:: Spare cells of revision 2
+
+   ========= ==== ========================================= ==============
+   Kind      Used Purpose                                   Clusters
+   ========= ==== ========================================= ==============
+   scan flop 2    ``IRQ_STATUS[12]`` and ``IRQ_ENABLE[12]`` 19, 31
+   A21OI     4    set and hold, interrupt, ID bit 1         19, 20, 31, 32
+   inverter  4    outputs of the A21OI terms                19, 20, 31, 32
+   NAND2     3    write-1 data, read selects                19, 20, 31
+   NOR2      2    enable write, read merge                  19, 31
+   MUX2      2    enable next state, status hold            19, 31
+   ========= ==== ========================================= ==============
+
+ID bit 0 leaves the ID read by a tie-low cell of cluster 31. Both new
+flops take the core reset of ``IRQ_STATUS[11]`` and are stitched into
+their nearest chains (34 and 35, 843 flops each). The 38 touched nets are
+routed on Metal2 to Metal5, so the grid's TopMetal1 and TopMetal2 and all
+layers up to Metal1's cells stay as released. The masks that change are
+Via1 to Via4 and Metal2 to Metal5 with their fill, and Metal1 at the new
+Via1 landings only (2.6 um2). The spares left free are 303 of 29,639
+instances (1.02%).
