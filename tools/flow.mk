@@ -26,6 +26,9 @@ PNR_RUN        = laypnr -exit $(1) > $(2) 2>&1
 # Pictures: OpenROAD's own viewer, headless
 #   $(call PICTURE_RUN,script,log)
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(1) > $(2) 2>&1
+# Highlights need the viewer's own commands, which run only in its GUI
+# mode; the script ends with exit
+PICTURE_GUI_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(1) > $(2) 2>&1
 
 ALL_SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 include tools/verify.mk
