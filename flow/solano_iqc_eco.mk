@@ -169,3 +169,12 @@ masks-solano_iqc_eco:
 	for file in build/solano_iqc/final.gds $(ECO_DIR)/final.gds; do test -s $$file || { echo "FAIL masks-solano_iqc_eco: no $$file"; exit 1; }; done
 	$(PYTHON_EXE) flow/solano_iqc_eco/compare_masks.py build/solano_iqc/final.gds $(ECO_DIR)/final.gds \
 	  --map $(PLATFORM_DIR)/sg13g2.map -o $(ECO_DIR)/reports/masks.rpt
+
+# Picture of the register area with the patch's nets and spares highlighted
+.PHONY: picture-solano_iqc_eco
+
+picture-solano_iqc_eco:
+	test -s $(ECO_DIR)/final.def || { echo "FAIL picture-solano_iqc_eco: no $(ECO_DIR)/final.def"; exit 1; }
+	TOP_BUILD_DIR=$(ECO_DIR) ABSTRACT_DIR=build/iqc_channel/abstract \
+	  $(call PICTURE_GUI_RUN,flow/solano_iqc_eco/picture.tcl,$(ECO_DIR)/logs/picture.log)
+	test -s $(ECO_DIR)/reports/eco_patch.png
