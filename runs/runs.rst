@@ -77,4 +77,5 @@ their slacks are lower than the earlier runs' for the same layout.
    solano_iqc_route_06e   routed, ECO    +0.248   0.000      +0.152    -          0     -            98d131a
    outline_02_iqc_channel routed, ECO    +0.521   0.000      +0.085    0          0     722,322      e8687f9
    outline_02_solano_iqc  routed, ECO    +0.324   0.000      +0.153    0 edges    0     465,617      e8687f9
+   metal_eco_01           metal ECO      +0.323   0.000      +0.054    -          0     465,617      06c39b5
    ====================== ============== ======== ========== ========= ========== ===== ============ =======
