@@ -354,8 +354,8 @@ The views of both levels in release 1.3 are listed below against release
    SPEF         solano_iqc  extracted from the revised wiring          take again
    SDC          solano_iqc  same constraints, written from the         take again
                             revised layout
-   Liberty      solano_iqc  same pins and arcs, values moved by at     take again
-                            most 0.015 ns (section 12.2)
+   Liberty      solano_iqc  same pins and arcs, values moved by up to  take again
+                            0.033 ns (section 12.2)
    LEF          solano_iqc  identical                                  no change
    all views    iqc_channel unchanged                                  no change
    ============ =========== ========================================== ================
@@ -367,44 +367,44 @@ and its netlist and SPEF come from the same layout.
 -------------------------------------
 
 The top's LEF and its Liberty views at the three corners were written from
-the revision's database (final DEF with SHA-256 302e2564...) by ``make
-abstract-solano_iqc``, one session per corner, and compared with release
-1.2's by ``make view-diff-solano_iqc``, both at commit a44993c. Release 1.2's
-views, written again from its database by the same script, are identical
-to those handed off in run make_signoff_04.
+the revision's database of run make_signoff_05 by ``make
+abstract-solano_iqc``, one session per corner, and compared by ``make
+view-diff-solano_iqc`` with release 1.2's, written from the rebuilt base
+of the same run by ``make abstract-solano_iqc HANDOFF_TOP=solano_iqc``
+(commit 16cc0ed). Rewritten so, release 1.2's views are identical to
+those handed off in run make_signoff_04.
 
 The LEF is identical to release 1.2's: 441 pins with the same shapes and
 antenna figures, and the same 7 obstructions. Each Liberty view keeps the
 429 pins and 847 timing groups of release 1.2, with no arc added or
-removed. The values that move more than the last written digit are those
-of the register interface, the scan ports, the resets and the tree of
-``axi_aclk``. The largest change of each group of arcs is listed below, in
-ps, with a positive figure for a later output or a larger setup or hold
-requirement. The last
-row gives the largest change, either way, of the arcs not listed.
+removed, and 60 to 64 groups move beyond the last written digit. The
+largest change of each group of arcs that moves by more than 1 ps is
+listed below, in ps, with a positive figure for a later output or a
+larger setup or hold requirement. The last row gives the largest change,
+either way, of the arcs not listed.
 
 .. table:: Largest change of the top's Liberty arcs against release 1.2
 
-   ============================== ======== =============== ===== ==== ====
-   Ports                          Clock    Arc             slow  typ  fast
-   ============================== ======== =============== ===== ==== ====
-   s_axi_wdata                    axi_aclk setup           +14.9 +9.8 +4.1
-   s_axi_wdata                    axi_aclk hold            -6.1  -4.1 -2.5
-   scan_out, 2 chains             clk      clock to output +10.1 +6.5 +4.1
-   s_axi_arvalid, awvalid, wvalid axi_aclk hold            -4.5  -2.9 -1.8
-   s_axi_arready                  axi_aclk clock to output +3.4  +2.0 +1.3
-   rst_n                          clk      setup           +3.0  +0.8 +0.5
-   s_axi_rdata                    axi_aclk clock to output +2.7  +1.6 +0.9
-   s_axi_rready                   axi_aclk setup           -2.6  -1.7 -1.3
-   s_axi_rready                   axi_aclk hold            +2.4  +1.6 +1.1
-   every other arc that moves     both     all             1.0   0.6  0.4
-   ============================== ======== =============== ===== ==== ====
+   ============================== ======== =============== ===== ===== =====
+   Ports                          Clock    Arc             slow  typ   fast
+   ============================== ======== =============== ===== ===== =====
+   scan_out, 2 chains             clk      clock to output +32.8 +21.2 +13.6
+   s_axi_wdata                    axi_aclk setup           +16.9 +10.7 +6.7
+   s_axi_wdata                    axi_aclk hold            -15.6 -9.8  -6.6
+   s_axi_rdata                    axi_aclk clock to output +2.9  +73.2 +1.0
+   s_axi_arready                  axi_aclk clock to output +3.4  +2.1  +1.3
+   rst_n                          clk      setup           +2.6  +0.9  +0.6
+   s_axi_arvalid, awvalid, wvalid axi_aclk hold            -2.5  -1.6  -1.0
+   every other arc that moves     both     all             1.0   0.6   0.4
+   ============================== ======== =============== ===== ===== =====
 
-The sample ports (rxN_* and bbN_*), the tree of ``clk``, ``scan_en`` and
-``test_mode`` keep their arcs' values. Output slews move by 0.1 ps or
-less. Four input capacitances grow, by 0.08 fF on ``axi_aclk``, ``rst_n``
-and ``s_axi_araddr[15]`` and by 0.15 fF on ``test_mode`` (0.3633 to
-0.3635 pF at the slow corner). In 462 tables the last slew breakpoint,
-near 2.5066 ns, moves by 7 fs or less, and no other breakpoint changes.
-Every change is below the 0.02 ns to which the hand-off matches sign-off's
-slacks, but the Liberty views must still be taken again with the netlist.
+The figures are the largest over each table. At the first point of each
+table (least slew and load) no arc moves by more than 17 ps, and
+``s_axi_rdata`` by 1.7 ps at the typical corner, whose 73 ps lies at a
+single point of one table and was not traced further. The sample ports
+(rxN_* and bbN_*), the tree of ``clk``, ``scan_en`` and ``test_mode`` keep
+their arcs' values. Four input capacitances grow by less than 0.4 fF
+(``axi_aclk``, ``rst_n``, ``s_axi_araddr[15]`` and ``test_mode``). The
+chains that the revision lengthens end at ``scan_out[34]`` and
+``scan_out[35]``, so chip integration must take the Liberty views again
+with the netlist.

@@ -967,9 +967,9 @@ four gates of one kind.
 
 ID bit 0 leaves the ID read by a tie-low cell of cluster 31. Both new
 flops take the core reset of ``IRQ_STATUS[11]`` and are stitched into
-their nearest chains (34 and 35, 843 flops each). The 38 touched nets are
-routed on Metal2 to Metal5, so the grid's TopMetal1 and TopMetal2 and all
-layers up to Metal1's cells stay as released. The masks that change are
-Via1 to Via4 and Metal2 to Metal5 with their fill, and Metal1 at the new
-Via1 landings only (2.6 um2). The spares left free are 303 of 29,639
+their nearest chains (34 and 35, 843 flops each). The 42 touched nets are
+routed on Metal2 to Metal5, so the grid's TopMetal1 and TopMetal2 and every
+layer of the cells stay as released. The masks that change are Via1 to
+Via4 and Metal2 to Metal5 with their fill, and Metal1 at the new Via1
+landings only (2.5 um2, run make_signoff_05). The spares left free are 303 of 29,639
 instances (1.02%).

@@ -1657,49 +1657,46 @@ mutants were run in the four-state simulator alone.
 13.3 Results
 ------------
 
-The revision's function checks were run on 2026-12-26 with ``-j 8``, each
-into its own output folder: the bench check (bench1), coverage (cov) and
-mutants (mut) at commit ea7167f, and the bench check again (bench2) at
-commit 882801e, which differs only in the model's README. The figures are
-listed below with those of release 1.2 (section 11.2).
+The revision's function checks ran in its whole sign-off run of
+make_signoff_05 (commit 16cc0ed), on 6 cores beside the base top's run.
+Development runs of the same checks, at commits ea7167f and 882801e with
+``-j 8`` on a busier machine, gave the same pass counts, coverage and
+survivors. The figures are listed below with those of the rebuilt base
+in the same run.
 
 .. table:: Function checks of revision 2
 
    ============================ ============================ ============================
-   Measure                      Revision 2                   Release 1.2
+   Measure                      Revision 2                   Release 1.2 (base)
    ============================ ============================ ============================
-   bench runs                   12 of 12 pass (bench1 and    12 of 12 pass
-                                bench2)
-   bench runs, all together     42.2 s (bench1), 47.9 s      30.4 s
-                                (bench2)
+   bench runs                   12 of 12 pass                12 of 12 pass
+   bench runs, all together     32.6 s (42.2 and 47.9 s in   32.8 s
+                                development runs)
    simulated time               5,819 us                     5,796 us
+   gate-level runs              24 of 24 pass                24 of 24 pass
    lines                        99.3%                        99.3%
    branches                     98.1%                        98.1%
    mutants over all modules     26 of 30 (26 needed)         26 of 30 (26 needed)
-   mutants in control logic     16 of 20 (14 needed)         15 of 20 (14 needed)
+   mutants in control logic     15 of 20 (14 needed)         15 of 20 (14 needed)
    ============================ ============================ ============================
 
 The survivors are those of the release: 9, 12, 15 and 29 over all modules,
-and 92, 95, 101 and 109 in control logic, for the reasons of section 7.
-Mutant 97 was set aside by the sign-off command's rule for RAM pins and
-redrawn, which is why control logic shows 16 where make_signoff_04 showed
-15. No mutant of the draw lies in the revision's logic, so the mutants of
-section 13.2 are its only mutant test. Coverage leaves no line or branch of
-the revision uncovered.
+and 92, 95, 97, 101 and 109 in control logic, for the reasons of section 7.
+In one development run mutant 97 was set aside by the sign-off command's
+rule for RAM pins and redrawn, and control logic showed 16 of 20. No
+mutant of the draw lies in the revision's logic, so the mutants of
+section 13.2 are its only mutant test. Coverage leaves no line or branch
+of the revision uncovered.
 
 The revision's tests add 23 us of simulated time (6 us to the latching run
-and 17 us to the reset_axi run), 0.4% of the bench. Both bench checks ran
-while other jobs held the machine at a load average of 7 to 11, and both
-exceed the 40 s limit, which the sign-off reports as a note. The released
-testbench on the revision's RTL took 29.5 s in the same check on a less
-loaded machine (bench0). Run one after another in one shell at that load,
-the twelve runs took 37.9 s and 43.5 s with the released testbench and
-36.5 s and 37.7 s with the revision's, so the load, not the new tests,
-sets the figure. A bench check on an idle machine has not been made.
+and 17 us to the reset_axi run), 0.4% of the bench. In the rebuild the
+bench took 32.6 s against the 40 s target. The development runs, at a
+load average of 7 to 11, took 42.2 and 47.9 s, where the released
+testbench took 37.9 and 43.5 s run one after another at the same load, so
+the load, not the new tests, sets the figure.
 
 The points below are not covered.
 
-- The gate-level runs were not made for the revision.
 - The meeting of a refused write and a clear is checked at the ports,
   through its effect on bit 12, and not by an assertion on the core's
   signals.

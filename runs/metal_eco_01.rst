@@ -132,12 +132,29 @@ take as routed.
    fanout over 8, electrical            \           none (3 pins in the first run)
    ==================================== =========== ==============================
 
-The masks that change (compare_masks.py on the two GDS files, top cell and
-its vias and fill): Via1 to Via4, Metal2 to Metal5 with the fill of Metal2
-and Metal3, the fill cells of Metal4 and Metal5 (24 fewer), and Metal1 at
-the new Via1 landings only (2.6 um2). Every cell's placement and every
-layer up to Cont are unchanged, and so are TopVia1, TopMetal1, TopVia2 and
-TopMetal2 with their fill. The frozen check holds TopMetal1 and TopMetal2
+The masks that change were compared on the GDS files of the base and the
+revision of run make_signoff_05 (make masks-solano_iqc_eco, the top cell
+with its vias and fill). The 55,094 placements of cells are the same in
+both, and so is every layer below Metal1, with the fill of Activ and
+GatPoly.
+
+.. code-block:: text
+
+   layer                              base   revision  differing um2
+   8.0 Metal1                      1556384    1556452          2.459
+   19.0 Via1                       1699788    1699856          1.476
+   10.0 Metal2                     3143759    3144114        101.792
+   10.22 Metal2                      46174      46171        133.439
+   30.0 Metal3                     1848598    1849261        351.653
+   50.0 Metal4                      546281     546971        256.585
+   67.0 Metal5                      231141     231465        427.103
+   125.0 TopVia1                     82862      82862          0.000
+   126.0 TopMetal1                   17376      17376          0.000
+   134.0 TopMetal2                    5824       5824          0.000
+
+So Via1 to Via4 and Metal2 to Metal5 change with their fill, and Metal1
+only at the new Via1 landings (2.5 um2). TopVia1, TopMetal1, TopVia2 and
+TopMetal2, with their fill, are as released. The frozen check holds TopMetal1 and TopMetal2
 with their vias as well, so the router could be held off TopMetal1.
 
 5 Failures on the way

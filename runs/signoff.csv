@@ -33,3 +33,23 @@ solano_iqc,setup_slack_ns,0.400807
 solano_iqc,synth_cells,23106
 solano_iqc,timed_endpoints,31460
 solano_iqc,wire_length_um,2.3128e+06
+solano_iqc_eco,bench_corrector_latency,7
+solano_iqc_eco,bench_gain_switch_cycles,33
+solano_iqc_eco,bench_lanes,16
+solano_iqc_eco,bench_power_from_ns,79036.8
+solano_iqc_eco,bench_power_to_ns,202480
+solano_iqc_eco,bench_set_cycles,262144
+solano_iqc_eco,cell_area_um2,501707
+solano_iqc_eco,core_area_um2,7.37161e+06
+solano_iqc_eco,die_area_um2,7.39608e+06
+solano_iqc_eco,excepted_endpoints,8548
+solano_iqc_eco,exceptions,5
+solano_iqc_eco,hold_slack_ns,0.090847
+solano_iqc_eco,max_delays_ns,26
+solano_iqc_eco,period_ns,6.4
+solano_iqc_eco,power_mw,262.262
+solano_iqc_eco,set_throughput,4.1943e+06
+solano_iqc_eco,setup_slack_ns,0.400783
+solano_iqc_eco,synth_cells,23142
+solano_iqc_eco,timed_endpoints,31474
+solano_iqc_eco,wire_length_um,2.31643e+06
