@@ -97,8 +97,8 @@ step signoff-function-iqc_channel \
 step signoff-function-solano_iqc \
   signoff_step signoff/solano_iqc.toml --only lock,design,bench --out build/signoff/ci_function_solano_iqc
 step eco-source make eco-source synth-solano_iqc_eco
-step signoff-function-solano_iqc_eco \
-  signoff_step signoff/solano_iqc_eco.toml --only lock,design,bench --out build/signoff/ci_function_solano_iqc_eco
+background_step signoff-function-solano_iqc_eco \
+  signoff_step signoff/solano_iqc_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_solano_iqc_eco
 
 # Line and branch coverage of the bench, at least 90% at each level
 step signoff-coverage-iqc_channel \
