@@ -154,8 +154,15 @@ GatPoly.
 
 So Via1 to Via4 and Metal2 to Metal5 change with their fill, and Metal1
 only at the new Via1 landings (2.5 um2). TopVia1, TopMetal1, TopVia2 and
-TopMetal2, with their fill, are as released. The frozen check holds TopMetal1 and TopMetal2
-with their vias as well, so the router could be held off TopMetal1.
+TopMetal2, with their fill, are as released.
+
+The revision's configuration (signoff/solano_iqc_eco.toml) includes the
+top's locked limits, and ``signoff validate`` reads it and its lock check
+passes. Its frozen table keeps TopMetal1 and TopVia1 as well as TopMetal2
+and TopVia2, because the router could be held off TopMetal1: the touched
+nets are given Metal2 to Metal5, and the stage stops on a touched net
+that had wire above Metal5. The frozen check of run make_signoff_05
+found no change on any of the four.
 
 5 Failures on the way
 =====================
