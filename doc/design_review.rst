@@ -425,8 +425,9 @@ case, its severity, the fix and what covers it.
        pair proved by exhaustive comparison over its inputs. It takes 16
        gates and 2 scan flops of four clusters, and the equivalence check
        proves the patched netlist against the revision's.
-     - Run record metal_eco_01; equivalence of the patched netlist; the
-       sign-off run of the revision (frozen, equiv).
+     - Run record metal_eco_01; the equivalence of the patched netlist
+       and the revision's sign-off run (frozen, equiv, rtl) in
+       make_signoff_05.
    * - E2
      - The spare check fails on every spare that the patch wires in (its
        inputs leave their tie), and the layout checks would judge the
@@ -446,8 +447,10 @@ case, its severity, the fix and what covers it.
      - minor
      - No fix. Bit 12 keeps the set-wins form of the other bits, and the
        interface document says that the case cannot occur.
-     - The testbench assertion that the two never meet, in every run of
-       the revision's testbench.
+     - The monitor of bit 12 in every run of the revision's testbench,
+       which fails when bit 12 reads set after an answered clear with no
+       refused write since; seen failing on a mutant in which a set meets
+       the clear (verification document, section 13.2).
    * - E4
      - A reset of the register interface alone, applied while a refused
        staging write waits for its answer, drops the SLVERR, but the core
@@ -457,8 +460,10 @@ case, its severity, the fix and what covers it.
      - Bit 12 is set from the core's refusal event itself, not from the
        answer, so it is set when the answer is dropped. A reset of the
        register interface alone leaves the bit.
-     - The revision's reset test with an interface reset that drops the
-       SLVERR of a refused write.
+     - ``reset_irq`` in the reset_axi run, whose interface reset drops
+       the SLVERR of a refused write and which reads bit 12 set after it;
+       seen failing on a mutant that sets the bit only while the request
+       stands (verification document, section 13.2).
    * - E5
      - A revision made by editing the released RTL and scripts would stop
        release 1.2 from rebuilding from the work tree, and the base of the
@@ -469,5 +474,5 @@ case, its severity, the fix and what covers it.
        own sign-off configuration with the same limits, a frozen table
        and its own goals, and a step of the rebuild compares the base's
        final DEFs with release 1.2's.
-     - ``make check-base-solano_iqc`` in the rebuild; the frozen check of
-       the revision's sign-off run.
+     - ``make check-base-solano_iqc`` in make_signoff_05 (both DEFs equal
+       release 1.2's); the frozen check of the revision's sign-off run.
