@@ -181,7 +181,7 @@ are listed below with the run that will confirm them.
    =================================== ============== ============================
    Figure                              Derived value  Run or report
    =================================== ============== ============================
-   gain switch, worst case             32 cycles      ``gain_switch``: 30 measured
+   gain switch, worst case             33 cycles      ``gain_switch``: 33 measured
    corrector latency                   7 cycles       ``workload``: 7 measured
    solver cycles per fit               about 1,625    ``workload``
    reset lengths (8 clk, 4 axi_aclk)   sufficient     ``reset_both``

@@ -110,7 +110,8 @@ ended, 258 ``clk`` cycles after ``rst_n`` rises. Until then samples are
 corrected with the identity set (output equals input), nothing is
 accumulated, and host accesses to core resources complete with SLVERR.
 At the end of the sweeps each channel fetches the coefficients of its
-current gain.
+current gain. A channel's current gain is 0 until its first valid sample,
+so a ``COMMIT`` before then fetches the set of gain 0.
 
 A reset of the register interface alone clears the AXI4-Lite slave and
 ``irq`` and leaves every core setting, status bit and count as it was. A
@@ -122,13 +123,14 @@ running, and every access to a core resource then completes with SLVERR.
 3 Register map
 ==============
 
-Registers are 32 bits wide at byte addresses on 4-byte boundaries. Bits not
-listed read 0 and ignore writes. ``wstrb`` selects the bytes that a write
-changes. The ID register lives in the register interface; every other
-address is a core resource, reached through the request path of section 5,
-and answers SLVERR while the core is in reset or sweeping. An address
-outside the map answers DECERR. A write to a read-only register is ignored
-and answers OKAY.
+Registers are 32 bits wide at byte addresses on 4-byte boundaries, and
+address bits 1:0 are ignored. Bits not listed read 0 and ignore writes.
+``wstrb`` selects the bytes that a write changes. The ID register lives in
+the register interface; every other address is a core resource, reached
+through the request path of section 5, and answers SLVERR while the core is
+in reset or sweeping. An address outside the map answers DECERR, also while
+the core is in reset. A write to a read-only register is ignored and
+answers OKAY.
 
 .. table:: Register map
 
@@ -155,33 +157,39 @@ and answers OKAY.
 
 The reset values are: CONTROL 0x0000_1000 (disabled, no decay, window_log2
 16), THRESHOLD 1024, IRQ_ENABLE 0, TERM_SELECT 0, and 0 for every status
-and count. A window_log2 written below 10 is stored as 10 and one above 16
-as 16.
+and count. ``COMMAND`` and ``COMMIT`` read 0, and ``TERM_LOW`` and
+``TERM_HIGH`` read 0 until the first term read after a core reset. A
+window_log2 written below 10 is stored as 10 and one above 16 as 16.
 
 3.1 Register fields
 -------------------
 
 ``CONTROL.enable`` starts and stops estimation in every channel. Samples
-that arrive while it is low are not seen by the estimator at all: they
-move neither the lag line nor the window, and the block in progress stays
-open until estimation resumes. ``CONTROL.window_log2`` is the window
-length in valid samples, as a power of 2. A channel latches it at the
-start of each set. ``CONTROL.decay`` is latched at the start of each
-snapshot and makes the snapshot halve what it read.
+that arrive while it is low are not seen by the estimator at all: they move
+neither the lag line nor the window, and the block in progress stays open
+until estimation resumes. ``CONTROL.window_log2`` is the window length in
+valid samples, as a power of 2. A channel latches it with the first
+estimator sample of each set. ``CONTROL.decay`` is latched at the start of
+each snapshot and makes the snapshot halve what it read.
 
 ``THRESHOLD`` is latched at the start of each fit. A fit needs every window
 count it uses to be at least ``max(THRESHOLD, 1)``.
 
 Writing 1 to ``COMMAND.clear`` zeroes every bank and every count of every
-channel in a 256-cycle sweep and starts a new set in window 0. Blocks that
-end during the sweep are discarded. ``STATUS.clear_busy`` is high
-meanwhile.
+channel in a 256-cycle sweep and starts a new set in window 0.
+``STATUS.clear_busy`` is high meanwhile. Estimation goes on during the
+sweep: the sample that reaches a channel with the clear (at the partition,
+the one presented on ``in_*`` with ``cfg_clear``) is the first of the new
+set and starts the hold-off, and only blocks that end during the sweep are
+discarded.
 
 Writing ``COMMIT`` for channel N first writes the staged coefficient words
 of channel N to the memory, if the staging buffer holds any (section 3.2).
 It then posts one fetch for channel N, which loads the coefficients of that
-channel's current gain from the memory into its corrector. A write to
-``COMMIT`` with ``wstrb[0]`` low has no effect.
+channel's current gain from the memory into its corrector, and that set is
+in use within 64 ``clk`` cycles of the response, counted as for a gain
+change (section 4.1). A write to ``COMMIT`` with ``wstrb[0]`` low has no
+effect.
 
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1.
 ``round_done[N]`` is set when the solver has finished the round for a set
@@ -226,7 +234,8 @@ and gain, in two macros of 256 words of 32 bits. Word address
 ``4*word + 2*m`` and bits 31:16 coefficient ``4*word + 2*m + 1``.
 Coefficient 0 is the scale a in Q2.14, and coefficient 1+k is the tap h_k
 in Q1.15. Coefficients 9 to 11 and word 3 are unused and hold what was
-last written to the memory. The identity set is a = 0x4000 with every tap 0, so after
+last written to the memory. A solver burst writes 0 to coefficients
+9 to 11. The identity set is a = 0x4000 with every tap 0, so after
 the reset sweep word 0 of macro 0 of every set reads 0x0000_4000 and every
 other word reads 0.
 
@@ -324,26 +333,41 @@ fetch, and a solver burst and a host burst of that channel in the way.
 
 Four requesters share the banks of a channel: the clear sweep, flushes,
 snapshots for the solver, and single-term reads for the host. The clear
-sweep runs alone, and blocks that end during it are discarded. A block
-that has ended waits in the flush register until the drain is free. A
-snapshot or a term read starts only when the flush register is empty and
-no drain runs, so it sees every block that ended before it started. During
-a snapshot or term read the flush register holds its block. A block that
-ends while the flush register is full is dropped: it is not added, its
-samples are not counted, ``DROPS_N`` counts it and
-``IRQ_STATUS.block_dropped[N]`` is set. Snapshots and term reads of one
-channel are served one at a time, in the order in which they were asked
-for by the solver; a host term read that meets a solver snapshot waits
-for that snapshot to end.
+sweep runs alone. A clear that arrives during a snapshot or term read waits
+until its last word has been sent, and the answer keeps its length. A
+clear during a drain ends the drain, and a clear during the sweep restarts
+the sweep.
+
+A block that has ended is copied into the flush register, which stays full
+until the drain has taken the block's last term. A snapshot or a term read
+starts only when the flush register is empty and no drain runs, so it sees
+every block that ended before it started. During a snapshot or term read
+the flush register holds its block. A block that ends while the flush
+register is full is dropped: it is not added, its samples are not counted,
+``DROPS_N`` counts it and ``IRQ_STATUS.block_dropped[N]`` is set. Snapshots
+and term reads of one channel are served one at a time, in the order in
+which they were asked for by the solver; a host term read that meets a
+solver snapshot waits for that snapshot to end.
+
+The drain frees the flush register LANES/2 cycles after its block ended, or
+up to two cycles later when the block ended just as the drain before it
+freed the register. A block that holds a sample and ends 1 to LANES/2 - 1
+cycles after the block before it is therefore dropped, although no snapshot
+or term read is in the way: within 1 cycle at LANES = 4, 3 at 8, 7 at 16
+and 15 at 32. A block ends in the cycle of its last sample at a window-grid
+end and in the cycle of the new gain's first sample at a gain change. With
+a valid sample in every cycle, a gain change after a block end drops the
+block that it closes when that block holds 1 to LANES/2 - 2 samples: none
+at LANES = 4, up to 2 at 8, 6 at 16 and 14 at 32.
 
 4.3 Register interface
 ----------------------
 
 The AXI4-Lite slave serves one transaction at a time. A write needs both
 its address and its data. When a read and a write are both waiting, the
-one that was not served last goes first. A core request stays pending
-until the core answers, so responses come back in the order of the
-requests.
+one that was not served last goes first, and after a reset of the register
+interface the write goes first. A core request stays pending until the
+core answers, so responses come back in the order of the requests.
 
 5 Register interface to core
 ============================
@@ -415,10 +439,12 @@ The partition registers ``in_*`` (edge 1), multiplies in two stages (edges
 --------------------
 
 The top sends a set as nine words on ``coef_valid``, ``coef_index`` and
-``coef_data``, in any order, each written into the shadow set. A
-``coef_commit`` pulse, in a cycle after the last word, copies the whole
-shadow set into the active set at one clock edge, so every output sample
-is computed with one set. Both sets reset to the identity.
+``coef_data``, in any order, each written into the shadow set. The
+partition registers a ``coef_commit`` pulse, sent in a cycle after the last
+word, and copies the whole shadow set into the active set at the next
+edge, so every output sample is computed with one set. The first sample
+corrected with the new set is the one presented on ``in_*`` in the cycle
+after ``coef_commit``. Both sets reset to the identity.
 
 6.3 Snapshot and term read
 --------------------------

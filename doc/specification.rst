@@ -78,10 +78,12 @@ and A_DLY is tied to 1.
 3.1 Estimator samples
 ---------------------
 
-The estimator of a channel sees a sample when ``in_valid`` and the
-registered ``cfg_enable`` are both high. Only such estimator samples move
-the lag line, the window position and the block position, and only they
-are compared for gain changes.
+The estimator of a channel sees a sample when ``in_valid`` and
+``cfg_enable`` are both high. ``cfg_enable`` is registered together with
+``in_*``, so the sample presented with ``cfg_enable`` high is the first one
+seen, and the one presented with it low the first one not seen. Only such
+estimator samples move the lag line, the window position and the block
+position, and only they are compared for gain changes.
 
 Each sample is rounded to 10 bits, ``r = sat(round(x / 4), 10)``, for I and
 Q alike. The lag line holds the rounded I and Q of the last 16 estimator
@@ -105,11 +107,11 @@ lags k = 0 to 15.
    3    Q.I    Q[n] * I[n-k]
    ==== ====== ================
 
-A set is W = 64/LANES windows of 2^window_log2 estimator samples. The
-window length is latched when a set starts. In window w, lane l accumulates
-type ``l mod 4`` at lag ``(LANES/4)*w + floor(l/4)``, so every term is
-built in exactly one window of a set, and term (y, k) belongs to window
-``floor(k * W / 16)``.
+A set is W = 64/LANES windows of 2^window_log2 estimator samples. A
+channel latches the window length with the first estimator sample of each
+set. In window w, lane l accumulates type ``l mod 4`` at lag
+``(LANES/4)*w + floor(l/4)``, so every term is built in exactly one window
+of a set, and term (y, k) belongs to window ``floor(k * W / 16)``.
 
 3.3 Blocks
 ----------
@@ -131,10 +133,10 @@ register, sign-extended, to the 48-bit sum at bank y, address {g, k},
 saturating at the 48-bit range, and adds the block's count to the count of
 (window, gain), saturating at 2^28 - 1.
 
-The set ends with the last block of its last window. Once that block has
+The set ends with the last block of its last window, and the next
+estimator sample starts the next set in window 0. Once that last block has
 been drained, dropped or found empty, the partition pulses
-``sts_set_done`` and a new set starts in window 0, with the window length
-latched again.
+``sts_set_done``.
 
 A block holds at most 1,024 products of at most 2^18 in magnitude, so the
 30-bit accumulator cannot overflow.
@@ -183,13 +185,14 @@ CONTROL unchanged while it measures.
 
 A pulse of ``sts_set_done`` sets the pending bit of its channel. Pulses
 that arrive while the bit is set merge into it. The solver serves pending
-channels in turn, starting after the channel that it served last. A round
-of channel N clears its pending bit, takes a snapshot of each gain g = 0 to
-15 in order, and fits each gain that is seen. A gain is seen when any of
-its window counts is at least ``max(THRESHOLD, 1)``. A gain that is not
-seen is skipped and its FIT_FAIL bit is left as it was. At the end of the
-round ``ROUNDS_N`` counts up and ``round_done[N]`` is set, together with
-``fit_failed[N]`` if any fit of the round failed.
+channels in turn, starting after the channel that it served last. After a
+core reset it counts channel 3 as served last, so channel 0 is served
+first. A round of channel N clears its pending bit, takes a snapshot of
+each gain g = 0 to 15 in order, and fits each gain that is seen. A gain is
+seen when any of its window counts is at least ``max(THRESHOLD, 1)``. A
+gain that is not seen is skipped and its FIT_FAIL bit is left as it was.
+At the end of the round ``ROUNDS_N`` counts up and ``round_done[N]`` is
+set, together with ``fit_failed[N]`` if any fit of the round failed.
 
 4.2 The fit
 -----------
@@ -236,7 +239,9 @@ when:
 - a term that it uses equals the largest or the smallest 48-bit value;
 - a pivot of the factorization is below 2^-20 of its diagonal entry of T + H + L;
 - P is not positive;
-- a is not below 2, or an h_k is outside [-1, 1 - 2^-15].
+- a is not below 2, or an h_k is outside [-1, 1 - 2^-15];
+- the rounded a or an h_k does not fit 16 bits, as for a from 2 - 2^-15 up
+  to 2, which rounds to 2^15.
 
 Otherwise it clears its FIT_FAIL bit, writes a = floor(a * 2^14 + 1/2)
 and h_k = floor(h_k * 2^15 + 1/2) into the coefficient memory and posts a
@@ -461,13 +466,14 @@ earlier.
    3 to 21   15 reads in frames of four, each fourth cycle reserved
    22        last read captured at the macro's pin edge
    23 to 31  nine coefficients on ``coef_*``
-   32        ``coef_commit`` registered
-   33        active set loaded in the partition
-   34        first multiply stage of the sample presented in cycle 32
+   32        ``coef_commit`` registered in the top
+   33        ``coef_commit`` registered in the partition
+   34        active set loaded
+   35        first multiply stage of the sample presented in cycle 33
    ========= ==================================================================
 
 The first sample corrected with the new set is therefore presented in
-cycle 32, against a limit of 64. A burst to the same channel holds that
+cycle 33, against a limit of 64. A burst to the same channel holds that
 channel's fetch back. A solver burst holds it from the cycle after the
 solver begins the burst to two cycles after its last write, and a host
 burst from the cycle after ``COMMIT`` reaches the coefficient store to its
@@ -485,13 +491,14 @@ register interface, since a ``COMMIT`` with nothing of its channel staged
 makes no burst and only posts a fetch. The held fetch has begun its reads
 by then, within 20 cycles of its channel becoming free. A single host access cannot come
 between the two bursts, because the host is waiting for ``COMMIT`` or the
-access waits for the solver's burst. The worst case is therefore 32 + 26 =
-58 cycles. The count is pessimistic, because the other channels' reads go
-on while the bursts hold this channel. The margin of 6 cycles still covers
+access waits for the solver's burst. The worst case is therefore 33 + 26 =
+59 cycles. The count is pessimistic, because the other channels' reads go
+on while the bursts hold this channel. The margin of 5 cycles still covers
 one extra register stage in the request, the arbiter or the transfer.
 These figures are derived from the rules of the Solano-IQC interface,
-section 4.1, and will be confirmed by the testbench's ``gain_switch`` run
-(``FIGURE gain_switch_cycles``).
+section 4.1. The testbench's ``gain_switch`` run measured 33 cycles at
+worst (``FIGURE gain_switch_cycles``) in the sign-off's bench check of run
+make_signoff_05.
 
 5.3 Coefficient updates
 -----------------------

@@ -388,7 +388,7 @@ figure comes from ``gain_switch``, where a gain change behind a host burst
 of its channel reaches 33 cycles. Switches placed just ahead of a solver
 burst, with a host burst of the same channel in the way as well, reach 29
 cycles, because the other channels' reads go on while the two bursts hold
-the channel. The worst case of 58 cycles that the Solano-IQC specification,
+the channel. The worst case of 59 cycles that the Solano-IQC specification,
 section 5.2, derives was not reached by any switch of the run.
 
 The fitting cases run at window_log2 10, where every used count is below
