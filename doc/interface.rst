@@ -180,8 +180,11 @@ channel in a 256-cycle sweep and starts a new set in window 0.
 ``STATUS.clear_busy`` is high meanwhile. Estimation goes on during the
 sweep: the sample that reaches a channel with the clear (at the partition,
 the one presented on ``in_*`` with ``cfg_clear``) is the first of the new
-set and starts the hold-off, and only blocks that end during the sweep are
-discarded.
+set and starts the hold-off. Blocks that end from the clear to the end of
+its sweep are discarded, also while the clear waits for an answer
+(section 4.2). Their samples are not added or counted, ``sts_drop`` stays
+low, ``DROPS_N`` does not count them and ``IRQ_STATUS.block_dropped[N]``
+is not set.
 
 Writing ``COMMIT`` for channel N first writes the staged coefficient words
 of channel N to the memory, if the staging buffer holds any (section 3.2).
@@ -335,8 +338,10 @@ Four requesters share the banks of a channel: the clear sweep, flushes,
 snapshots for the solver, and single-term reads for the host. The clear
 sweep runs alone. A clear that arrives during a snapshot or term read waits
 until its last word has been sent, and the answer keeps its length. A
-clear during a drain ends the drain, and a clear during the sweep restarts
-the sweep.
+snapshot or term read that has not begun when the clear arrives, including
+one asked for in the cycle of ``cfg_clear``, is served after the sweep,
+from the cleared banks. A clear during a drain ends the drain, and a clear
+during the sweep restarts the sweep.
 
 A block that has ended is copied into the flush register, which stays full
 until the drain has taken the block's last term. A snapshot or a term read

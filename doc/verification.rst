@@ -1023,7 +1023,7 @@ given.
   taken with the source idle. ``sts_drop`` must stay low, and a drop is
   never provoked. Snapshots and term reads during traffic are not driven.
 - ``cfg_clear`` is pulsed only with the source idle, because the reference
-  does not follow the blocks that a clear sweep discards.
+  does not follow the blocks that a clear discards.
 - The halving flag set by a count of 2^26 and the count limit of
   2^28 - 1 are not reached (section 6). Sums at 2^46 and at the 48-bit
   limits start from preloaded bank words (section 11).
